@@ -1,0 +1,464 @@
+Trombone-RCU interface
+======================
+
+Trombone-RCU takes ray descriptors and configuration packets on one 256-bit
+AXI4-Stream, walks each ray through a sparse octree of signed-distance bricks
+held in memory, and returns exactly one 128-bit record for every ray that it
+accepted. Octree nodes and bricks are read through a 128-bit AXI4 read master on
+its own clock. This document gives what you see at the ports, fully enough to
+write a testbench and a reference model from it.
+
+Ports
+-----
+
+Every port is a scalar or a packed vector. Active-low resets end in ``_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 941.176 ps (1.0625 GHz)
+   * - ``clk_noc``
+     - in
+     - 1
+     -
+     - refill clock, 1000 ps, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, asserted asynchronously, released through a synchronizer
+   * - ``rst_noc_n``
+     - in
+     - 1
+     - async
+     - refill reset, asserted asynchronously, released through a synchronizer
+   * - ``s_ray_tvalid``
+     - in
+     - 1
+     - clk_core
+     - ray or configuration beat valid
+   * - ``s_ray_tready``
+     - out
+     - 1
+     - clk_core
+     - beat accepted when ``tvalid`` and ``tready`` are both high
+   * - ``s_ray_tdata``
+     - in
+     - 256
+     - clk_core
+     - ray descriptor or configuration packet
+   * - ``s_ray_tuser``
+     - in
+     - 1
+     - clk_core
+     - 1 for a configuration packet, 0 for a ray descriptor
+   * - ``s_ray_tlast``
+     - in
+     - 1
+     - clk_core
+     - accepted and ignored; every beat is a whole packet
+   * - ``m_hit_tvalid``
+     - out
+     - 1
+     - clk_core
+     - record valid
+   * - ``m_hit_tready``
+     - in
+     - 1
+     - clk_core
+     - record taken when ``tvalid`` and ``tready`` are both high
+   * - ``m_hit_tdata``
+     - out
+     - 128
+     - clk_core
+     - hit, miss, error or report record
+   * - ``m_hit_tlast``
+     - out
+     - 1
+     - clk_core
+     - high with every record
+   * - ``m_refill_arvalid``, ``arready``
+     - out, in
+     - 1, 1
+     - clk_noc
+     - AXI4 read address handshake
+   * - ``m_refill_araddr``
+     - out
+     - 40
+     - clk_noc
+     - byte address of a 256-byte block
+   * - ``m_refill_arid``
+     - out
+     - 2
+     - clk_noc
+     - miss entry of the L2
+   * - ``m_refill_arlen``, ``arsize``, ``arburst``
+     - out
+     - 8, 3, 2
+     - clk_noc
+     - always 15, 4 and 1 (16 beats of 16 bytes, INCR)
+   * - ``m_refill_rvalid``, ``rready``
+     - in, out
+     - 1, 1
+     - clk_noc
+     - AXI4 read data handshake
+   * - ``m_refill_rdata``
+     - in
+     - 128
+     - clk_noc
+     - read data, beat 0 holds bytes 0 to 15 of the block
+   * - ``m_refill_rid``, ``rresp``, ``rlast``
+     - in
+     - 2, 2, 1
+     - clk_noc
+     - AXI4 read response
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture; forces every clock gate on
+   * - ``scan_en``
+     - in
+     - 1
+     - clk_core
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - clk_core
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - clk_core
+     - scan chain outputs (0 in RTL; the chains are stitched in layout)
+   * - ``bist_start``
+     - in
+     - 1
+     - clk_core
+     - a rising edge starts memory BIST
+   * - ``bist_done``
+     - out
+     - 1
+     - clk_core
+     - high from the end of a BIST run until the next start or reset
+   * - ``bist_fail``
+     - out
+     - 1
+     - clk_core
+     - valid while ``bist_done`` is high; 1 if any SRAM failed
+
+Number formats
+--------------
+
+All values are unsigned fixed point unless the table says signed. A position is
+in voxels, and the volume spans 1024 voxels on each axis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Format
+     - Notes
+   * - position ``o``, ``p``
+     - 20
+     - 10.10
+     - 0 to 1023.999
+   * - direction ``d``
+     - 16
+     - signed 1.15
+     - a unit vector, one component at a time in [-1, 1)
+   * - reciprocal ``r``
+     - 20
+     - 12.8
+     - 1 / abs(d) per axis, saturated to 0xFFFFF; supplied by the front end
+   * - ray parameter ``t``
+     - 20
+     - 12.8
+     - distance along the ray
+   * - distance
+     - 16
+     - signed integer
+     - truncated signed distance of a voxel
+   * - weight
+     - 8
+     - integer
+     - 0 means unobserved
+
+Ray descriptor
+--------------
+
+A beat with ``s_ray_tuser`` = 0 is a ray. Bits not listed must be 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ray ID
+   * - 35:16, 55:36, 75:56
+     - origin ``o`` x, y, z
+   * - 91:76, 107:92, 123:108
+     - direction ``d`` x, y, z
+   * - 143:124, 163:144, 183:164
+     - reciprocal ``r`` x, y, z
+   * - 203:184
+     - ``t_start``
+   * - 223:204
+     - ``t_end``
+
+The front end clips the ray to the volume, so that ``o + t d`` lies inside it for
+every ``t`` from ``t_start`` to ``t_end``. A ray outside this rule ends as a miss
+when its position leaves the volume.
+
+Configuration packets
+---------------------
+
+A beat with ``s_ray_tuser`` = 1 is a configuration packet. Bits 7:0 hold the
+opcode. Packets take effect in stream order with respect to rays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Packet
+     - Fields
+   * - 0x01
+     - volume setup
+     - node base 47:8 (bytes), brick base 87:48 (bytes), root pointer 111:88,
+       step shift 115:112, minimum weight 123:116, cull bound 131:124
+   * - 0x02
+     - BIST start
+     - none
+   * - 0x03
+     - counter report
+     - none
+
+Any other opcode is dropped. A volume setup waits until no ray is queued or in
+flight, then loads the volume registers and invalidates the node caches, the
+brick directories and the L2, so that every ray after it sees only the new
+volume. A BIST start and a counter report also wait until no ray is queued or in
+flight. While a packet waits, ``s_ray_tready`` stays low. After reset the volume
+registers are 0 (root pointer 0, step shift 0, minimum weight 0, cull bound 0).
+
+Memory layout
+-------------
+
+A node is 16 bytes at ``node_base + 16 * pointer``, and a brick is 256 bytes at
+``brick_base + 256 * pointer``. Bases must be 256-byte aligned. Little-endian:
+bit ``i`` of a 128-bit node is bit ``i mod 8`` of byte ``i / 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node bits
+     - Field
+   * - 15:0
+     - tag (ignored in memory; the lane writes its own)
+   * - 39:16
+     - child base pointer
+   * - 47:40
+     - valid mask, bit ``c`` for child ``c``
+   * - 55:48
+     - leaf mask
+   * - 119:56
+     - minimum-distance bound of child ``c`` in bits ``56 + 8c + 7 : 56 + 8c``
+   * - 127:120
+     - reserved
+
+Child ``c`` of a node covers the octant ``c = x + 2y + 4z``, where x, y and z are
+the octant's upper-half bits. The tree has eight node levels, 0 (the root, all
+1024 voxels) to 7 (8 voxels). Children of nodes at levels 0 to 6 are nodes, and
+children of level-7 nodes are bricks. A child's pointer is the child base plus
+the number of valid children with a lower index. A node at levels 0 to 6 with
+any leaf bit set, or a level-7 node whose leaf mask differs from its valid mask,
+is malformed, and a ray that reads it ends with status error.
+
+A brick holds 4 x 4 x 4 voxels. The brick at brick coordinate ``(bx, by, bz)``
+(voxel coordinate divided by 4) holds voxels ``4b`` to ``4b + 3`` on each axis.
+Its 256 bytes are eight 32-byte records. Record ``k = x1 + 2 y1 + 4 z1`` holds, in
+bits ``24c + 23 : 24c`` for each parity class ``c = x0 + 2 y0 + 4 z0``, the voxel
+whose local coordinate bits are ``(x1 x0, y1 y0, z1 z0)``: distance in the low 16
+bits and weight in the high 8. Bits 255:192 of a record are reserved.
+
+Ray walk
+--------
+
+Each ray is walked by the steps below, which define its record exactly. The
+order of memory reads, caching and the interleaving of rays change nothing in
+the records, except that an error response from memory ends a ray that needed
+that block.
+
+Notation: ``>>>`` is an arithmetic shift (floor), ``int(p)`` is bits 19:10 of a
+position, ``step = 1 << step_shift`` in units of ``t``, and the minimum weight in
+use is ``mw = max(minimum weight, 1)``.
+
+Position::
+
+    pos(t)[a] = o[a] + ((t * d[a]) >>> 13)      for each axis a, 22-bit signed
+    the position is outside the volume if pos < 0 or pos >= 2^20
+
+State: ``t = t_start``, level ``L = 0``, node = root, mode DESCEND, no previous
+sample. Then repeat, ending the ray at the first record:
+
+1. If ``t > t_end``, ``t = 2^20 - 1`` or ``pos(t)`` is outside the volume, the ray
+   is a miss. Every addition to ``t`` saturates at ``2^20 - 1``.
+2. DESCEND at level ``L``: the ray's path is the chain of nodes from the root
+   whose cells contain ``pos(t)``. Node ``L`` of the path is read; if it is
+   malformed the ray ends with error. The child is
+   ``c = x + 2y + 4z`` from bit ``9 - L`` of ``int(p)`` on each axis.
+
+   a. If child ``c`` is valid and ``bound[c] <= cull_bound``:
+
+      * at ``L < 7`` the walk moves to that child node, ``L = L + 1``;
+      * at ``L = 7`` the ray enters SAMPLE mode at
+        ``t = (t + step - 1) & ~(step - 1)`` (the next multiple of ``step``).
+
+   b. Otherwise the child cell (size ``s = 512 >> L`` voxels, lower corner
+      ``lo = int(p) & ~(s - 1)`` on each axis) is empty for this ray, and the ray
+      leaves it::
+
+          diff[a] = d[a] >= 0 ? ((lo[a] + s) << 10) - p[a] : p[a] - (lo[a] << 10)
+          dt[a]   = d[a] == 0 ? 2^21 - 1 : min((diff[a] * r[a]) >> 10, 2^21 - 1)
+          t       = min(t + min(dt) + 1, 2^20 - 1)
+
+      The walk continues from the deepest node of the old path whose cell
+      contains the new ``pos(t)``; this changes only how long the walk takes.
+3. SAMPLE at ``t`` with ``p = pos(t)``, ``v = int(p)``:
+
+   a. If brick ``v >> 2`` is not the brick that DESCEND reached, the ray goes back
+      to DESCEND at the same ``t``.
+   b. Otherwise the eight voxels ``v + e``, ``e`` in {0, 1}^3, are read. A voxel
+      outside the volume, or in a brick whose path has an invalid child at any
+      level (no culling applies here), is unobserved: distance 0, weight 0. A
+      malformed node on that path ends the ray with error.
+   c. With ``fx``, ``fy``, ``fz`` = bits 9:2 of each axis of ``p``, and
+      ``lerp(a, b, f) = a + (((b - a) * f) >>> 8)`` on signed values::
+
+          dx[y][z] = lerp(D[0][y][z], D[1][y][z], fx)    four lerps
+          dy[z]    = lerp(dx[0][z], dx[1][z], fy)         two lerps
+          D        = lerp(dy[0], dy[1], fz)               one lerp
+          W        = minimum of the eight weights
+
+   d. The sample is a crossing if the previous sample of this ray was taken at
+      ``t - step`` with distance ``Dp > 0`` and weight ``Wp >= mw``, and this one
+      has ``D <= 0`` and ``W >= mw``. The ray then ends with a hit at::
+
+          q     = ((Dp << 8) / (Dp - D))             integer division, 0 to 256
+          depth = tp + ((q << step_shift) >> 8)
+
+   e. Otherwise this sample becomes the previous sample, ``t = t + step``, and
+      the ray stays in SAMPLE mode.
+
+An error response (``rresp`` other than OKAY) for the block that holds a node or
+brick that a ray needs ends that ray with error. The error stands for every later
+read of that block until a read of it succeeds.
+
+Records
+-------
+
+Every accepted ray gives exactly one record. Records leave in any order; match
+them by ray ID. Bits not listed are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ray ID (0xFFFF in a report)
+   * - 35:16
+     - depth (12.8), for a hit only
+   * - 51:36
+     - distance ``D`` of the crossing sample, for a hit only
+   * - 59:52
+     - weight ``W`` of the crossing sample, for a hit only
+   * - 61:60
+     - status: 0 hit, 1 miss, 2 error, 3 report
+   * - 67:64
+     - report kind: 1 BIST, 2 counters
+   * - 68
+     - BIST report: 1 if any SRAM failed
+   * - 69:68
+     - counter report: lane number
+   * - 99:72
+     - counter report: lane cycles issuing a step or a sample, or spending an
+       extra gather cycle
+   * - 127:100
+     - counter report: lane cycles with at least seven rays ready
+
+A counter report sends one record for each lane and clears that lane's
+counters. The counters also clear at reset.
+
+A BIST started by a configuration packet sends one BIST report. A BIST started
+by ``bist_start`` sends none. Either ends with every cache and directory invalid
+and the ray queue empty, so that the volume must be set up again.
+
+Ordering and shared resources
+-----------------------------
+
+* Records of different rays leave in any order. A ray's record never leaves
+  before the ray is accepted, and never twice.
+* A configuration packet takes effect after every ray accepted before it has
+  left its record, and before any ray accepted after it is dispatched.
+* Rays that use the same node, brick, L2 block, node-cache index, brick
+  directory slot, brick-store bank or L2 bank in the same cycle get the same
+  records as they would alone; the order in which they are served is free.
+* A refill that arrives for a block while a lane reads the same L2 set never
+  changes the data of that read.
+* Back-pressure on ``m_hit_tready`` stops records without losing any.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-stage
+synchronizers. Every ready and valid output is low while its domain's reset is
+asserted, except ``m_refill_arvalid`` as below. Each reset must be held low for
+at least 32 cycles of ``clk_noc`` (32 ns) while both clocks run, which covers the
+synchronizers, the lane port registers, the clock gates and the reset handshake
+of the refill FIFOs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - Every ray queued or in flight is dropped without a record, the volume
+       registers clear, every cache is invalid and BIST results clear. The
+       refill FIFOs are reset on both sides. An AR that is presented on
+       ``m_refill_ar*`` stays presented, unchanged, until accepted. The bursts
+       outstanding at the reset are taken to the end (``rlast``) and discarded,
+       before a new AR is issued.
+   * - ``rst_noc_n`` alone
+     - The refill engine resets and the router is taken to have dropped every
+       burst in flight. The refill FIFOs are reset on both sides, and the L2
+       issues every waiting miss again, so that every ray in flight still gets
+       exactly one correct record.
+   * - both
+     - As for ``rst_core_n``, with nothing outstanding.
+
+``s_ray_tready`` rises no earlier than the first ``clk_core`` cycle after the
+synchronized reset ends, and a beat offered in that cycle is accepted. No new AR
+is issued, and ``m_refill_rready`` stays low, until both domains are out of reset
+and the FIFO reset handshake has completed.
+
+Memory BIST
+-----------
+
+BIST runs March C- over all 43 SRAMs at speed on ``clk_core``. It starts on a
+BIST start packet or a rising edge of ``bist_start`` (with ``test_mode`` = 0),
+waits until no ray is queued or in flight, and takes about 20,000 cycles.
+While it runs, ``s_ray_tready`` is low. It ends with ``bist_done`` high and
+``bist_fail`` giving the result.
