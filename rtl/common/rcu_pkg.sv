@@ -1,8 +1,8 @@
-// Trombone-RCU shared definitions
+// Trombone-RCU common definitions
 package rcu_pkg;
 
   // Lane size
-  localparam int RAYS = 8;
+  localparam int RAYS = 7;
   localparam int SLOT_W = (RAYS > 8) ? 4 : 3;
   localparam int STACK_DEPTH = (RAYS > 8) ? 128 : 64;
   localparam int STACK_AW = (RAYS > 8) ? 7 : 6;
@@ -73,5 +73,17 @@ package rcu_pkg;
   // L2 request kinds
   localparam logic L2_NODE = 1'b0;
   localparam logic L2_BRICK = 1'b1;
+
+  // Lane ray modes
+  localparam logic [1:0] MODE_INIT = 2'd0;
+  localparam logic [1:0] MODE_DESCEND = 2'd1;
+  localparam logic [1:0] MODE_SAMPLE = 2'd2;
+  localparam logic [1:0] MODE_POINT = 2'd3;
+
+  // Brick directory entry states
+  localparam logic [1:0] DIR_FREE = 2'd0;
+  localparam logic [1:0] DIR_EMPTY = 2'd1;
+  localparam logic [1:0] DIR_FILLING = 2'd2;
+  localparam logic [1:0] DIR_RESIDENT = 2'd3;
 
 endpackage
