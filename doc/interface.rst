@@ -245,8 +245,8 @@ opcode. Packets take effect in stream order with respect to rays.
      - counter report
      - none
 
-Any other opcode is dropped. A volume setup waits until no ray is queued or in
-flight, then loads the volume registers and invalidates the node caches, the
+Any other opcode is dropped at once. A volume setup waits until no ray is
+queued or in flight and every earlier record has left ``m_hit_tdata``, then loads the volume registers and invalidates the node caches, the
 brick directories and the L2, so that every ray after it sees only the new
 volume. A BIST start and a counter report also wait until no ray is queued or in
 flight. While a packet waits, ``s_ray_tready`` stays low. After reset the volume
@@ -362,8 +362,9 @@ sample. Then repeat, ending the ray at the first record:
       the ray stays in SAMPLE mode.
 
 An error response (``rresp`` other than OKAY) for the block that holds a node or
-brick that a ray needs ends that ray with error. The error stands for every later
-read of that block until a read of it succeeds.
+brick that a ray needs ends that ray with error. The block is not installed, so
+every request that waits for that burst gets the error, and a later request
+reads memory again.
 
 Records
 -------
@@ -452,13 +453,20 @@ of the refill FIFOs.
 ``s_ray_tready`` rises no earlier than the first ``clk_core`` cycle after the
 synchronized reset ends, and a beat offered in that cycle is accepted. No new AR
 is issued, and ``m_refill_rready`` stays low, until both domains are out of reset
-and the FIFO reset handshake has completed.
+and the FIFO reset handshake has completed. The handshake completes 9 to 13
+``clk_noc`` cycles after the later of the two releases.
+
+The ``clk_noc`` side sees ``rst_core_n`` only through its synchronizer, so at the
+first one or two ``clk_noc`` edges after ``rst_core_n`` falls one more AR can be
+issued and one more R beat accepted. Such an AR counts as outstanding at the
+reset and is drained with the others.
 
 Memory BIST
 -----------
 
 BIST runs March C- over all 43 SRAMs at speed on ``clk_core``. It starts on a
-BIST start packet or a rising edge of ``bist_start`` (with ``test_mode`` = 0),
-waits until no ray is queued or in flight, and takes about 20,000 cycles.
-While it runs, ``s_ray_tready`` is low. It ends with ``bist_done`` high and
-``bist_fail`` giving the result.
+BIST start packet or a rising edge of ``bist_start`` seen after reset (with
+``test_mode`` = 0),
+waits until no ray is queued or in flight, and takes about 2,600 cycles.
+While it runs, ``s_ray_tready`` is low. It ends, after the caches are invalidated, with
+``bist_done`` and ``bist_fail`` rising together.

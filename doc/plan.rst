@@ -7,177 +7,261 @@ west to east) walk rays through the octree and sample the distance field, and
 the top (``trombone_rcu``) holds the ray queue, the dispatcher, a 16 KB node and
 brick L2 with its refill port, the lane-to-bank crossbar and the hit merge. The
 behaviour at the ports is given in the interface specification
-(``doc/interface.rst``). This document gives the structure that implements it,
-with its floorplan, clocking and budgets. The kit is ASAP7 and the clock is
-941.176 ps (1.0625 GHz) at SS, 0.63 V, 100 C.
+(*Trombone-RCU interface*). This document gives the structure that implements
+it, with its floorplan, clocking and budgets. The kit is ASAP7 and the clock is
+941.176 ps (1.0625 GHz) at SS, 0.63 V, 100 C. The layout scripts named here are
+in ``flow/``, and ``tools/`` says which tool runs each step.
+
+Levels and clocks
+-----------------
+
+==========  ================  ==========================  ==================================
+Level       Module            Instances                   Routing layers
+==========  ================  ==========================  ==================================
+partition   ``rcu_lane``      ``u_lane0`` .. ``u_lane3``  M2 to M6
+top         ``trombone_rcu``                              M2 to M7, with M8 and M9 for power
+==========  ================  ==========================  ==================================
+
+============  ==========  ========  ================================================
+Clock         Period      Shift     Domain
+============  ==========  ========  ================================================
+``clk_core``  941.176 ps  10 ns     everything except the refill engine
+``clk_noc``   1000 ps     10 ns     AXI4 refill master, asynchronous to ``clk_core``
+============  ==========  ========  ================================================
+
+Each level has one SDC for its three modes. In ``func`` both clocks run at
+speed with ``test_mode`` and ``scan_en`` low, and scan capture is timed in this
+mode. In ``shift`` the tester drives both clock ports at 100 MHz with
+``test_mode`` and ``scan_en`` high. In ``bist`` memory BIST runs at speed on
+``clk_core`` with ``test_mode`` low. Uncertainty is 30 ps for setup and 8 ps for
+hold in every mode. OCV is 5% on cells and nets, and 10% on the SRAMs because
+their Liberty is typical only.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_noc_n`` are asserted asynchronously and released
+through a two-stage ``rcu_reset_sync`` in their own domain. Behind it every
+reset is synchronous, because the kit's scan flops have no reset pin. The
+lanes take the synchronized ``rst_core_n`` as ``rst_n`` and register it once
+more at their port. ``s_ray_tready``, ``m_hit_tvalid``, ``m_refill_arvalid`` and
+``m_refill_rready`` are ANDed with their reset pin, so they fall at the first
+instant of a reset. These gates and the synchronizers are the only loads of
+the reset pins. The minimum reset length and the effect of each reset alone
+are given in the interface specification (section Resets).
+
+Each side of the refill FIFOs has its own reset handshake (``rcu_fifo_reset``).
+A side in reset raises a request, and the other side answers by holding its
+own pointers in reset. The requester clears its pointers for three cycles, and
+both sides become active once the other's request or answer has fallen. Until
+then no AR is loaded and ``m_refill_rready`` stays low. The presented AR and the
+per-ID counts of outstanding bursts are in ``clk_noc`` registers that only
+``rst_noc_n`` clears, so after ``rst_core_n`` alone the AR stays until accepted
+and the old bursts are drained to ``rlast`` and discarded. After ``rst_noc_n``
+alone the L2 requests every waiting miss again.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every gate is an ``rcu_clock_gate`` with ``test_mode`` on its test enable, and
+every enable is forced on while its domain's synchronized reset is asserted.
+
+=======================  ==================================================================
+Gate                     Enabled while
+=======================  ==================================================================
+lane, one per lane       the lane is busy, its ``wake`` is asserted, it has an L2 request
+                         or response in the crossbar or L2, an invalidation or report is
+                         requested, BIST runs, or within three cycles of a change at one
+                         of its inputs
+queue                    a ray waits at the ingress or in the queue, or BIST runs
+crossbar and L2          a lane is busy, the crossbar or L2 has work, an invalidation or
+                         BIST runs, or a refill FIFO reset handshake is in progress
+refill, one per domain   an AR or beat is queued or in flight, bursts are outstanding or
+                         draining, or a reset of either domain is in its handshake
+hit merge                a lane is busy, the merge holds a record, or a BIST report waits
+lane units               per ray slot, the ring, the gather, the brick directory, the miss
+                         entries and the node-cache valid bits, each while it has work
+=======================  ==================================================================
+
+A reset request from either domain therefore forces the refill and L2 gates on
+in both domains until the FIFO handshake completes. The dispatcher asserts a
+lane's ``wake`` from its decision to send a ray to that lane, awake or not,
+until four cycles after the send, and the lane's ``busy`` includes its
+registered ``wake``, so a lane's clock never stops with a ray on its way to it.
+The ingress, the configuration unit, the dispatcher, the BIST controller and
+the lane gate logic run on the ungated ``clk_core``. At idle they, the
+synchronizers and the top's clock trunk are all that is clocked.
+
+Top structure
+-------------
+
+===================  ===========================================================================
+Unit                 Contents as built
+===================  ===========================================================================
+``rcu_ingress``      Two-entry buffer registered next to the west pins. Rays go to the queue and
+                     configuration packets to ``rcu_config`` in stream order. ``s_ray_tready``
+                     comes from a flop and stays low behind a packet until the packet has acted,
+                     and while a BIST started by the pin waits.
+``rcu_config``       Decodes volume setup (0x01), BIST start (0x02) and counter report (0x03) and
+                     drops any other opcode. Each packet waits for the registered cluster-idle
+                     flag. A volume setup loads the volume registers, then invalidates every lane
+                     and the L2 by a four-phase handshake. Starts BIST from a packet or from a
+                     rising ``bist_start`` with ``test_mode`` low, and drives ``bist_done``,
+                     ``bist_fail`` and the BIST report record.
+``rcu_ray_queue``    64x256 single-port SRAM (fakeram7_64x256) and a two-entry output buffer in
+                     flops. A write wins over a read, and a ray bypasses an empty SRAM.
+``rcu_dispatch``     A credit counter per lane, starting at RAYS. The head ray goes to the
+                     lowest-numbered awake lane that is ready and has a credit, and the lowest
+                     sleeping lane is woken only when no awake lane can take it. The ray data
+                     leaves one register, broadcast with one valid per lane.
+``rcu_xbar``         Sixteen request slots, one for each lane's four miss tags. Each bank picks a
+                     slot a cycle, round robin, slots that finish a miss first because they free
+                     its lock. Lookups and the 256-bit responses to each lane are registered.
+``rcu_l2``           Two 256x256 banks (fakeram7_256x256), 64 direct-mapped blocks of 256 bytes,
+                     bank by block bit 0, tags and valid bits in flops, four miss entries. A
+                     lookup is granted only when its bank and the lane's response port are free
+                     for the whole read. A set with a miss outstanding or a read in progress is
+                     locked, and a second miss to it waits. Refill beats are paired into 256-bit
+                     words. A burst with any ``rresp`` other than OKAY installs nothing and
+                     answers its waiting requests with an error.
+``rcu_refill``       AXI4 read master on ``clk_noc`` issuing 16-beat INCR bursts of 16 bytes, a
+                     four-entry AR FIFO and an eight-entry R FIFO with Gray pointers
+                     (``rcu_async_fifo``), the reset handshake, the burst counts and the drain.
+                     ``rready`` is asserted only with room for every beat in flight.
+``rcu_hit_merge``    Two-entry FIFO per lane against the lane's two record credits, round robin
+                     over the lanes and the BIST report, the lane number written into counter
+                     reports, and a two-entry output buffer. ``m_hit_tready`` steers only its
+                     pointer and valid flops.
+``rcu_bist_ctrl``    March C- engines for the two L2 banks together and for the queue, the lanes'
+                     BIST starts, and the merged done and fail.
+===================  ===========================================================================
 
 Lane ports
 ----------
 
-Every lane input is registered at the lane's port, and every lane output comes
-from a register, so a top-to-lane wire has a whole cycle. All lane ports are on
-the south edge.
+Every functional lane input is registered at the lane's port, and every lane
+output comes from a register, so a top-to-lane wire has a whole cycle. The
+exceptions are ``test_mode``, which holds the clock gates open in shift and is
+static otherwise, and the scan ports. All lane ports are on the south edge.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Width
-     - Description
-   * - ``clk_core``
-     - in
-     - 1
-     - lane clock, from the top's lane clock gate
-   * - ``rst_n``
-     - in
-     - 1
-     - synchronized ``rst_core_n`` from the top; synchronous reset in the lane
-   * - ``ray_valid``, ``ray_data``
-     - in
-     - 1, 256
-     - one ray descriptor, a one-cycle pulse, sent only against a credit
-   * - ``ray_ready``
-     - out
-     - 1
-     - the lane is out of reset and accepts rays
-   * - ``ray_credit``
-     - out
-     - 1
-     - one-cycle pulse for each slot that frees; the top starts with RAYS credits
-   * - ``hit_valid``, ``hit_data``
-     - out
-     - 1, 128
-     - one record, a one-cycle pulse, sent only against a credit
-   * - ``hit_ready``
-     - in
-     - 1
-     - one-cycle pulse returning a record credit; the lane starts with 2
-   * - ``l2_req_valid``
-     - out
-     - 1
-     - one-cycle request pulse
-   * - ``l2_req_ready``
-     - in
-     - 1
-     - level: the top accepts requests (its per-lane queue holds all four)
-   * - ``l2_req_kind``, ``l2_req_addr``, ``l2_req_tag``
-     - out
-     - 1, 40, 2
-     - 0 node (16 bytes), 1 brick (256 bytes); byte address; miss entry
-   * - ``l2_rsp_valid``
-     - in
-     - 1
-     - one response beat
-   * - ``l2_rsp_tag``, ``l2_rsp_index``, ``l2_rsp_error``, ``l2_rsp_data``
-     - in
-     - 2, 3, 1, 256
-     - miss entry; word of the block (brick beats 0 to 7, a node one beat holding
-       its 32-byte L2 word); error ends the request in one beat
-   * - ``cfg_node_base``, ``cfg_brick_base``, ``cfg_root_ptr``
-     - in
-     - 40, 40, 24
-     - volume registers, static while the lane is busy
-   * - ``cfg_step_shift``, ``cfg_min_weight``, ``cfg_cull_bound``
-     - in
-     - 4, 8, 8
-     - volume registers
-   * - ``busy``
-     - out
-     - 1
-     - the lane holds a ray, a miss, a pending record or credit, a report, an
-       invalidation, a BIST run, or saw ``wake``
-   * - ``wake``
-     - in
-     - 1
-     - the dispatcher holds or has just sent a ray for this lane
-   * - ``inval_req``, ``inval_ack``
-     - in, out
-     - 1, 1
-     - four-phase: the lane clears its node-cache valid bits and brick directory,
-       then raises ``inval_ack`` until ``inval_req`` falls
-   * - ``report_req``
-     - in
-     - 1
-     - a rising edge queues one counter report record and clears the counters
-   * - ``bist_start``, ``bist_done``, ``bist_fail``
-     - in, out, out
-     - 1, 1, 1
-     - rising edge starts the lane's March C-; done stays high until the next start
-   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - in, in, in, out
-     - 1, 1, 2, 2
-     - two scan chains; ``scan_out`` is 0 in RTL
+======================  ====  =====  ===========================================================
+Port                    Dir   Width  Description
+======================  ====  =====  ===========================================================
+``clk_core``            in    1      lane clock, from the top's lane clock gate
+``rst_n``               in    1      synchronized ``rst_core_n`` from the top, a synchronous
+                                     reset in the lane
+``ray_valid``           in    1      one ray descriptor, a one-cycle pulse, sent only against a
+                                     credit
+``ray_data``            in    256    the descriptor
+``ray_ready``           out   1      the lane is out of reset and accepts rays
+``ray_credit``          out   1      one-cycle pulse for each slot that frees, and the top starts
+                                     with RAYS credits
+``hit_valid``           out   1      one record, a one-cycle pulse, sent only against a credit
+``hit_data``            out   128    the record
+``hit_ready``           in    1      one-cycle pulse returning a record credit, and the lane starts
+                                     with 2
+``l2_req_valid``        out   1      one-cycle request pulse
+``l2_req_ready``        in    1      a level, high while the top accepts requests (its slots
+                                     hold all four)
+``l2_req_kind``         out   1      0 node (16 bytes), 1 brick (256 bytes)
+``l2_req_addr``         out   40     byte address
+``l2_req_tag``          out   2      miss entry
+``l2_rsp_valid``        in    1      one response beat
+``l2_rsp_tag``          in    2      miss entry
+``l2_rsp_index``        in    3      word of the block, beats 0 to 7 of a brick or the one beat
+                                     of a node, which holds its 32-byte L2 word
+``l2_rsp_error``        in    1      error, which ends the request in one beat
+``l2_rsp_data``         in    256    the word
+``cfg_node_base``       in    40     volume registers, static while the lane is busy
+``cfg_brick_base``      in    40
+``cfg_root_ptr``        in    24
+``cfg_step_shift``      in    4
+``cfg_min_weight``      in    8
+``cfg_cull_bound``      in    8
+``busy``                out   1      the lane holds a ray, a miss, a pending record or credit, a
+                                     report, an invalidation, a BIST run, or saw ``wake``
+``wake``                in    1      asserted from the dispatcher's decision to send a ray to
+                                     this lane until four cycles after the send
+``inval_req``           in    1      four-phase handshake, in which the lane clears its
+                                     node-cache valid bits and brick directory, then raises
+                                     ``inval_ack`` until ``inval_req`` falls
+``inval_ack``           out   1
+``report_req``          in    1      a rising edge queues one counter report and clears the
+                                     counters
+``bist_start``          in    1      a rising edge starts the lane's March C-
+``bist_done``           out   1      stays high until the next start
+``bist_fail``           out   1      valid with ``bist_done``
+``scan_en``             in    1      scan shift enable
+``test_mode``           in    1      unregistered, forces the lane's clock gates on
+``scan_in``             in    2      two scan chains
+``scan_out``            out   2      0 in RTL, since the chains are stitched in layout
+======================  ====  =====  ===========================================================
 
 Lane structure
 --------------
 
-The lane runs a seven-stage ring shared by descent steps and samples. Each ray
-has at most one operation in the ring, and its next operation issues in the
-cycle after its write-back, so seven ready rays keep the ring full.
+The lane runs a seven-stage ring used by both descent steps and samples. Each
+ray has at most one operation in the ring, and its next operation issues in the
+cycle after its write-back, so seven ready rays keep the ring full. The issue
+pick lies inside this loop.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Descent step
-     - Sample
-   * - S0
-     - round-robin pick of a ready slot; stack read address (slot x 8 + level)
-       when the slot's last step left its node's cell
-     - pick; the number of bricks spanned (1, 2, 4 or 8) from the stored position
-       holds the pick for one extra cycle per extra brick
-   * - S1
-     - stack data or the stored pointer drives the node-cache address
-     - brick coordinates of the eight voxels
-   * - S2
-     - node-cache read and tag compare, in one cycle
-     - brick directory lookups, one a cycle, the front of the ring held meanwhile
-   * - S3
-     - child index, masks, rank, child pointer, min-distance cull, distances to the
-       child cell's faces
-     - eight bank addresses drive the brick store
-   * - S4
-     - three multiplies by the reciprocal direction
-     - gather register (192 bits)
-   * - S5
-     - minimum and new ``t``
-     - commit to the sampler
-   * - S6
-     - new position ``o + t d``, containment against the path, write-back, stack
-       push
-     - new ``t`` and position, write-back
+=====  ===========================================================  =================================
+Stage  Descent step                                                 Sample
+=====  ===========================================================  =================================
+S0     round-robin pick of a ready slot, stack read address         pick, base brick and spanned axes
+       (slot x 8 + level) when the last step left its node's cell,  registered
+       distances to the child cell's faces and the reciprocal
+       registered
+S1     node-cache address from the stack, the stored pointer or     ``t + step``, one directory
+       the root, child index, distances multiplied by the two       lookup a cycle (S1 holds and S0
+       halves of ``r``                                              stalls a cycle for each extra
+                                                                    brick), allocation, pins, fill
+                                                                    waits, point-descent start
+S2     node-cache read and tag compare in one cycle, the halves     bank addresses, brick-store read
+       joined
+S3     masks, malformed-node check, rank, child pointer, culling,   gather register (192 bits)
+       earliest exit and new ``t``
+S4     ``t`` multiplied by the two bytes of ``d``                   commit to the sampler, and the
+                                                                    step's multiply at ``t + step``
+S5     ``o + ((t d) >>> 13)`` as one sum, miss checks, containment  as for a step, and whether the
+       in the path and the restart level                            position stays in the brick
+S6     write-back and stack push                                    write-back of ``t`` and position
+=====  ===========================================================  =================================
 
 An operation is cancelled in the ring, and its ray issues it again, when its
 node is not cached (a node miss is requested), a brick it needs is absent from
 the directory (the ray then walks to that brick by point-descent steps, which
 do not touch its stack), a brick is still filling, or a fill writes the node
 cache or brick store in the cycle of its read. Fills always win the single port.
+A leaf bit at levels 0 to 6, or a level-7 node whose leaf mask differs from its
+valid mask, is malformed. S3 detects it and the ray ends with status error, so
+bricks occur only under level-7 nodes.
 
 The sampler (``lane_sampler``) takes a committed sample with its gathered
-voxels and is a fixed-latency pipeline: bank-to-voxel selection, three lerp
-stages, crossing test against the slot's previous sample, and a pipelined
-divider for the depth. Its result returns to the ray table in issue order. A
-slot is reused only when none of its samples or misses is outstanding, and a
-ray that ends as a miss or error first waits for its samples, so that a later
-crossing still wins.
+voxels and is a fixed-latency pipeline of 12 cycles: six lerp stages (a
+difference and an interpolation for each axis), the crossing test against the
+slot's previous sample, a four-stage divider and the depth sum. Its result
+returns to the ray table in issue order. A slot is reused only when none of its
+samples or misses is outstanding, and a ray that ends as a miss or error first
+waits for its samples, so that a later crossing still wins.
 
 Lane internal interfaces
 ------------------------
 
-``lane_brick_store``: read ports ``rd_en``, ``rd_addr[8][8]`` (bank ``c``, address
-slot x 8 + voxel bits 1), data ``rd_data[8][24]`` in the next cycle; write port
-``wr_en``, ``wr_addr[8]`` (slot x 8 + record), ``wr_data[192]`` (bank ``c`` in bits
-``24c + 23 : 24c``). A write in a read cycle wins, and ``rd_lost`` is high in that
-cycle.
+``lane_brick_store`` has read ports ``rd_en`` and ``rd_addr[8][8]`` (bank ``c``,
+address slot x 8 + voxel bits 1), with data on ``rd_data[8][24]`` in the next
+cycle. Its write port is ``wr_en``, ``wr_addr[8]`` (slot x 8 + record) and
+``wr_data[192]`` (bank ``c`` in bits ``24c + 23 : 24c``). A write in a read cycle
+wins, and ``rd_lost`` is high in that cycle.
 
-``lane_sampler`` input: ``smp_valid``, ``smp_slot``, ``smp_t[20]``,
+``lane_sampler`` takes ``smp_valid``, ``smp_slot``, ``smp_t[20]``,
 ``smp_frac[24]`` (fz, fy, fx from high to low), ``smp_parity[3]`` (bit 0 of the
-base voxel, z y x), ``smp_voxel[8][24]`` by bank, ``smp_unobserved[8]`` by bank;
-``clear_valid``, ``clear_slot`` when a ray is loaded into a slot; configuration
-``cfg_step_shift``, ``cfg_min_weight``. Output, a fixed number of cycles later:
-``res_valid``, ``res_slot``, ``res_cross``, ``res_depth[20]``, ``res_dist[16]``,
-``res_weight[8]``. Bank ``c`` holds voxel ``e = c xor parity`` of the
+base voxel, z y x), ``smp_voxel[8][24]`` and ``smp_unobserved[8]`` by bank, and
+``clear_valid`` with ``clear_slot`` when a ray is loaded into a slot, plus the
+configuration ``cfg_step_shift`` and ``cfg_min_weight``. Twelve cycles later it
+gives ``res_valid``, ``res_slot``, ``res_cross``, ``res_depth[20]``,
+``res_dist[16]`` and ``res_weight[8]``. Depth, distance and weight are valid
+only with ``res_cross``. Bank ``c`` holds voxel ``e = c xor parity`` of the
 neighbourhood.
 
 Wrappers
@@ -189,30 +273,226 @@ high. Clock gates sit behind ``rcu_clock_gate`` (``clk``, ``enable``,
 ``test_enable``, ``gated_clk``) on the kit's integrated clock-gate cell, and
 synchronizers behind ``rcu_sync`` (two stages).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Wrapper
-     - Macro
-     - Used by
-   * - ``rcu_sram_256x32``
-     - fakeram7_256x32
-     - brick store banks, 8 a lane
-   * - ``rcu_sram_256x128``
-     - fakeram_256x128
-     - node cache
-   * - ``rcu_sram_64x64``
-     - fakeregfile_64x64 (1R1W)
-     - descent stack
-   * - ``rcu_sram_64x256``
-     - fakeram7_64x256
-     - ray queue
-   * - ``rcu_sram_256x256``
-     - fakeram7_256x256
-     - L2 banks, 2
+=====================  ==========================  ===========================
+Wrapper                Macro                       Used by
+=====================  ==========================  ===========================
+``rcu_sram_256x32``    fakeram7_256x32             brick store banks, 8 a lane
+``rcu_sram_256x128``   fakeram_256x128             node cache
+``rcu_sram_64x64``     fakeregfile_64x64 (1R1W)    descent stack
+``rcu_sram_64x256``    fakeram7_64x256             ray queue
+``rcu_sram_256x256``   fakeram7_256x256            L2 banks, 2
+=====================  ==========================  ===========================
 
 A single-port wrapper has ``clk``, ``ce``, ``we``, ``addr``, ``wdata``, ``rdata``
 (valid in the cycle after a read with ``ce``), then ``test_mode``, ``bist_en``,
 ``bist_ce``, ``bist_we``, ``bist_addr``, ``bist_wdata``. The 1R1W wrapper has
 ``ren``, ``raddr``, ``rdata``, ``wen``, ``waddr``, ``wdata`` and the BIST set
 ``bist_ren``, ``bist_raddr``, ``bist_wen``, ``bist_waddr``, ``bist_wdata``.
+
+Sizes
+-----
+
+==================  ============  =====  ==========
+SRAM                Size (um)     Count  Area (um2)
+==================  ============  =====  ==========
+fakeram7_256x32     8.36 x 42.0   8      2,809
+fakeram_256x128     16.72 x 84.0  1      1,404
+fakeregfile_64x64   8.36 x 28.0   1      234
+lane                              10     4,448
+fakeram7_64x256     33.25 x 46.8  1      1,556
+fakeram7_256x256    33.25 x 84.0  2      5,586
+top                               3      7,142
+==================  ============  =====  ==========
+
+RAYS was set from a trial synthesis of the lane at SS, unplaced, which gave
+about 34,700 cells at 6 rays, 37,000 at 7, 40,000 at 8 and 45,600 at 12. Six
+rays come nearest to the 26,000-cell estimate, but six rays never give seven
+ready rays, so the lane could not sustain one step or sample per cycle and the
+sustained-rate goal could not be measured. RAYS is therefore 7, with the 64x64
+stack.
+
+The outline is planned at about 0.17 um2 a placed cell, scan flops, tap cells
+and repair buffers included. At 37,000 cells the lane's logic takes about
+6,290 um2, or 10,738 um2 with the SRAMs, so at 54% the core needs 19,900 um2,
+which is 172.7 x 115.1 um at 3:2. The lane's outline settings use a core of
+180.8 x 120.4 um (21,770 um2) inside a 1.08 um margin, a die of
+182.952 x 122.58 um. At 54% that core holds about 43,000 cells by the same
+figure, which leaves about 16% for growth beyond the trial synthesis. The 837
+signal pins take 80 um of the 183 um south edge at two M5 tracks (0.096 um) a
+pin.
+
+The top is four lane dies and three channels of 10.8 um (the limit is 12 um),
+764.208 um, and with the margins a die of 766.368 um. A third of that on the
+row grid gives a height of 255.42 um. The top's own logic came to about 35,000
+cells at the first synthesis, against the 16,000 estimate. The difference is
+mainly storage in flops, about 7,900 bits with their load multiplexers:
+the L2 tags and valid bits (1,728), the L2 fill words and beat halves
+(1,152), the merge FIFOs and output buffer (1,280), the crossbar's response
+registers (1,048), the R and AR FIFOs with the R capture register (1,365), and
+the ingress, queue output and dispatch registers (1,282). Below the lane row the core is 130.7 um high,
+about 99,900 um2, of which the top's SRAMs and logic fill about 13%. The top's
+height is set by the 3:1 outline, not by its logic.
+
+Floorplan
+---------
+
+In the lane, all ten SRAMs sit flush with the north edge of the core, found by
+master name (``flow/rcu_lane/macro_place.tcl``). Their pins are on the west
+edge in R0 and on the east edge in MY, and every pin edge faces a channel of
+logic. From west to east, the node cache (MY) and the stack (R0) face each
+other across the descent channel, then the eight brick banks follow in pairs,
+MY then R0, each pair facing across one of the sampler's gather channels.
+Between pairs the banks stand back to back, 2.16 um apart. The five channels
+share the rest of the width, about 16.0 um each in the present outline, and the
+script stops below 8 um. The ray table, issue, miss logic and port registers
+fill the south half next to the ports. The pins form four groups along the
+south edge in the order of the top's port street: rays and the volume setup,
+``clk_core`` and ``rst_n`` (at 42% of the width), L2 requests and responses,
+then hits, control and scan.
+
+In the top, the lanes stand in a row along the north edge in R0, west to east
+by name, with their ports facing a 20 um port street. Under the street the
+SRAMs follow the data. The ray queue is at the west edge beside the ingress
+(MY, pins facing east toward the dispatcher), and the two L2 banks face each
+other across a 20 um crossbar channel at the middle (MY, then R0). The refill
+engine takes the strip south of the banks and the hit merge the east edge.
+``clk_core`` enters at the southwest corner, followed along the south edge by
+the resets, ``clk_noc`` and the test pins. The refill port is on the south edge
+under the L2 banks. Rays enter on the west edge and hits leave on the east
+edge, both below the lane row.
+
+Every macro keeps a 1.08 um halo free of standard-cell rows.
+
+Clocking
+--------
+
+``clk_core`` enters at the southwest corner. The top's trunk runs north to the
+port street, east along it to the middle of the lane row, and splits as an H to
+the four lane gates. Each lane gate is placed in the street 3 um below its
+lane's clock pin, so the far lane is no later than the near one. The trunk and
+the H run on M7 and M6 at double width and spacing, their buffers stand in the
+port street, and the tree builder's clock wire RC is set to those layers
+(``flow/trombone_rcu/clock_trunk.tcl``).
+
+This is needed because of the wire length. By the first outline every lane pin
+was about 700 um of clock wire from the root, which costs over 370 ps with the
+stock wire estimate, more than the top's whole share. In the present outline
+the distance is about 790 um (129 um north, 366 um east and 291 um along the
+H), so the top's share must be confirmed by the trunk trial
+(``make trunk-trombone_rcu``), which reports the arrival at each lane clock pin
+at SS. The trial has not been run yet.
+
+===============================================  ======
+Insertion delay of ``clk_core`` at SS            Budget
+===============================================  ======
+port to a lane's clock pin, lane gate included   330 ps
+lane clock pin to the lane's registers           235 ps
+spare                                            30 ps
+total, the specification's limit                 595 ps
+===============================================  ======
+
+The top's own registers are balanced to the lanes' sinks at about 565 ps, so
+that skew over all ``clk_core`` registers of both levels stays within 100 ps.
+``clk_noc`` has a small tree of its own in the refill region. Insertion delay
+and skew of the flat hierarchy are not yet measured.
+
+Timing budgets
+--------------
+
+The top's port budgets are the specification's, for input and output delay
+alike, with a minimum delay of 0. They count from the mean clock arrival at
+each interface's own registers (``at_mean_arrival``), which is the chip's
+balanced clock, not from the ``clk_core`` port edge, so each interface's
+registers stand in one tight cluster next to its pins.
+
+=================================  ========  ===============
+Interface                          Clock     Budget
+=================================  ========  ===============
+rays and packets (``s_ray_*``)     clk_core  380 ps
+hit records (``m_hit_*``)          clk_core  420 ps
+refill (``m_refill_*``)            clk_noc   500 ps
+test ports                         clk_core  half the period
+=================================  ========  ===============
+
+Paths between the two clocks, which pass a synchronizer or a Gray-coded
+pointer, and paths from the reset pins are limited to one ``clk_core`` period
+without clock latency and have no hold check.
+
+Every functional lane port is registered on both sides of the boundary, so a
+path across it runs from a register in one level to a register in the other
+within one cycle. After the 30 ps setup uncertainty 911 ps remain, and the lane
+SDC splits them at the lane pin:
+
+* The lane keeps 171 ps. An output spends about 55 ps in its register's
+  clock-to-output at SS and about 9 ps in OCV, which leaves about 105 ps for the
+  port buffer and the short wire from a register next to its pin. An input
+  needs about 25 ps of setup instead and has about 135 ps for the same.
+* The top gets 740 ps, the lane SDC's input and output delay. After a top
+  register's setup (25 ps) or clock-to-output (55 ps) and 5% OCV, 650 to 680 ps
+  remain for the top's wire and its repeaters. The longest such wire carries
+  lane 0's hit records along the street to the merge at the east edge.
+
+Skew between the lane's interface registers and the top's comes out of the
+top's share. It is checked by flat timing of the routed hierarchy, which is
+planned. The lane's test ports are unregistered and get half the period.
+
+Power and IR
+------------
+
+Power is measured on the routed netlists with the activity of three testbench
+runs. None of these figures is measured yet.
+
+==========  ===============================================  ==========================
+Workload    Testbench run                                    Target
+==========  ===============================================  ==========================
+full load   ``workload``, four lanes at full rate, with      reference
+            cross-brick gathers and refill
+idle        ``idle``, clocks running between frames, no      standard-cell power at
+            rays                                             most 15% of full load
+one lane    ``one_lane``, one lane's worth of rays           at most 45% of full load
+==========  ===============================================  ==========================
+
+Rays are packed into the lowest-numbered awake lanes, so at one lane's load
+only that lane's gate, the queue, the crossbar and L2, and the merge are on.
+
+The specification allows a static drop of 3% per rail at 1.25 times full-load
+power. Drop scales with current, so that is 2.4% at full load, divided as 0.8%
+inside a lane and 1.6% at the top, per rail, because the drops of the two
+levels add. The kit's SRAM models are abstract, so the drop analysis uses the
+specification's SRAM power estimates and every drop figure is an estimate:
+1.5 mW for a 256x32 or the stack, 3 mW for the node cache and 5 mW for an L2
+bank or the queue, which is 16.5 mW a lane and 81 mW for the cluster.
+
+======  ====================================================================
+Layer   Power grid
+======  ====================================================================
+M1, M2  rails on every row, both levels
+M5      0.12 um straps at 2.7 um pitch in a lane and 5.4 um at the top,
+        dropping onto the SRAMs' M4 supply bars
+M6      0.288 um straps at 5.4 um pitch, which are a lane's supply pins
+M7      0.544 um straps at 10.8 um pitch, top only, dropping onto the lanes'
+        M6
+M8, M9  1.6 um straps on the bump grid, each rail every 50 um with VSS
+        halfway between VDD
+======  ====================================================================
+
+Test
+----
+
+Every rising-edge flop except the first stage of each synchronizer becomes a
+muxed-D scan flop after the floorplan (``flow/scan_swap.tcl``), and the chains
+are stitched by place after the first placement (``flow/scan_stitch.tcl``). A
+lane has two chains. The top has eight, and chain ``k`` is a top segment
+followed by chain ``k mod 2`` of lane ``k / 2``, whose scan output drives the
+top's ``scan_out[k]``. The top's scan flops are spread over the chains by x,
+west to east, so each segment lies near the lane that it feeds, and the
+``clk_noc`` flops come first in every chain.
+
+Memory BIST runs March C- (ten operations an address) over all 43 SRAMs
+through the BIST mux in each wrapper. In each lane the nine 256-word SRAMs run
+together with the stack beside them, and at the top the two L2 banks run
+together with the queue beside them. The lanes and the top run at once, so a
+run is 10 x 256 = 2,560 operations plus the start, the compares and the
+invalidation, about 2,600 cycles. BIST is started by a configuration packet or
+by a rising ``bist_start`` with ``test_mode`` low, waits until the cluster is
+idle, and ends with every cache invalidated and the queue empty.
