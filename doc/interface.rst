@@ -394,13 +394,16 @@ them by ray ID. Bits not listed are 0.
    * - 69:68
      - counter report: lane number
    * - 99:72
-     - counter report: lane cycles issuing a step or a sample, or spending an
-       extra gather cycle
+     - counter report: lane cycles with at least seven rays ready in which the
+       lane issues a step or a sample, or spends an extra gather cycle
    * - 127:100
      - counter report: lane cycles with at least seven rays ready
 
 A counter report sends one record for each lane and clears that lane's
-counters. The counters also clear at reset.
+counters. The counters also clear at reset. A ray is ready while its slot holds
+it and it waits for no fill, directory slot or returning sample. Rays in the
+ring count as ready. The lane's sustained rate is the first count over the
+second.
 
 A BIST started by a configuration packet sends one BIST report. A BIST started
 by ``bist_start`` sends none. Either ends with every cache and directory invalid

@@ -719,7 +719,7 @@ module rcu_lane
       count_issue <= '0;
       count_ready <= '0;
     end else begin
-      if ((issue_valid || hold) && count_issue != COUNT_MAX) begin
+      if ((issue_valid || hold) && ready_rays >= 5'd7 && count_issue != COUNT_MAX) begin
         count_issue <= count_issue + 28'd1;
       end
       if (ready_rays >= 5'd7 && count_ready != COUNT_MAX) begin
