@@ -1,0 +1,350 @@
+// Trombone-RCU testbench state and scoreboard
+package rcu_tb_pkg;
+  import rcu_model_pkg::*;
+  import rcu_scene_pkg::*;
+
+  localparam int MISMATCH_TRACES = 3;
+  localparam int MAX_ERRORS = 40;
+
+  class rcu_beat;
+    bit [255:0] data;
+    bit user;
+    bit last;
+
+    function new(bit [255:0] data, bit user, bit last);
+      this.data = data;
+      this.user = user;
+      this.last = last;
+    endfunction
+  endclass
+
+  class rcu_burst;
+    int id;
+    longint address;
+    bit [127:0] beats[16];
+    bit [1:0] resp[16];
+    int next_beat;
+    longint ready_cycle;
+    bit drain;
+    bit error;
+  endclass
+
+  class rcu_bench;
+    rcu_random random;
+    rcu_memory memory;
+    rcu_model model;
+    rcu_volume_t volume;
+    int errors;
+    int traces;
+
+    // Ray source
+    rcu_beat beats[$];
+    int source_gap_pct;
+    int outstanding_limit;
+    bit source_offering;
+    longint accept_sequence;
+    longint first_accept_cycle;
+    longint last_accept_cycle;
+    longint core_reset_release_cycle;
+    longint first_accept_after_reset;
+    longint first_ready_after_reset;
+
+    // Scoreboard
+    bit [127:0] expected[int];
+    bit [255:0] descriptors[int];
+    rcu_volume_t ray_volume[int];
+    longint ray_sequence[int];
+    longint ray_accept_cycle[int];
+    bit finished[int];
+    bit dropped[int];
+    bit [127:0] reports[$];
+    longint report_sequence[$];
+    longint reports_requested;
+    int next_ray_id;
+    int accepted_rays;
+    int records;
+    int hits;
+    int misses;
+    int error_records;
+    int dropped_rays;
+    int model_samples;
+    int model_descents;
+    int model_across;
+    longint last_record_cycle;
+
+    // Hit sink
+    int sink_ready_pct;
+    bit sink_stall;
+
+    // Refill memory
+    int latency_low;
+    int latency_high;
+    int arready_pct;
+    bit arready_hold;
+    int rvalid_pct;
+    bit reorder;
+    int error_modes;
+    rcu_burst bursts[$];
+    int ar_count;
+    int beat_count;
+    int error_bursts;
+    int drained_bursts;
+    int dropped_bursts;
+    int ar_stall_cycles;
+    int most_outstanding;
+
+    // Clocks
+    longint core_cycle;
+    longint noc_cycle;
+    realtime core_edge_time;
+    realtime noc_edge_time;
+    realtime core_period;
+    realtime noc_period;
+
+    function new(longint unsigned seed);
+      longint unsigned start;
+      start = seed ^ 64'h5EED;
+      random = new(start);
+      memory = new();
+      model = new(memory);
+      volume = volume_reset();
+      errors = 0;
+      traces = 0;
+      source_gap_pct = 0;
+      outstanding_limit = 1 << 30;
+      source_offering = 0;
+      accept_sequence = 0;
+      first_accept_cycle = -1;
+      last_accept_cycle = -1;
+      core_reset_release_cycle = -1;
+      first_accept_after_reset = -1;
+      first_ready_after_reset = -1;
+      reports_requested = 0;
+      next_ray_id = 1;
+      accepted_rays = 0;
+      records = 0;
+      hits = 0;
+      misses = 0;
+      error_records = 0;
+      dropped_rays = 0;
+      model_samples = 0;
+      model_descents = 0;
+      model_across = 0;
+      last_record_cycle = 0;
+      sink_ready_pct = 100;
+      sink_stall = 0;
+      latency_low = 8;
+      latency_high = 24;
+      arready_pct = 100;
+      arready_hold = 0;
+      rvalid_pct = 100;
+      reorder = 0;
+      error_modes = 1;
+      ar_count = 0;
+      beat_count = 0;
+      error_bursts = 0;
+      drained_bursts = 0;
+      dropped_bursts = 0;
+      ar_stall_cycles = 0;
+      most_outstanding = 0;
+      core_cycle = 0;
+      noc_cycle = 0;
+      core_edge_time = 0;
+      noc_edge_time = 0;
+      core_period = 1.0;
+      noc_period = 1.0;
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= MAX_ERRORS)
+        $display("[%0t] ERROR: %s", $realtime, text);
+    endfunction
+
+    // Scene in use by the model and the memory
+    function void use_memory(rcu_memory memory);
+      this.memory = memory;
+      model.memory = memory;
+    endfunction
+
+    function int take_id();
+      int id;
+      id = next_ray_id;
+      next_ray_id++;
+      if (next_ray_id >= 16'hFFFF)
+        next_ray_id = 1;
+      return id;
+    endfunction
+
+    function int outstanding();
+      return expected.size();
+    endfunction
+
+    // Ray source side
+    function void queue_ray(rcu_ray ray);
+      rcu_beat beat;
+      bit [255:0] data;
+      bit last;
+      // Pass a variable to new: Verilator 5.046 gives every call result in new's arguments the same value
+      data = ray.pack();
+      last = random.chance(50);
+      beat = new(data, 1'b0, last);
+      beats.push_back(beat);
+    endfunction
+
+    function void queue_config(bit [255:0] data);
+      rcu_beat beat;
+      beat = new(data, 1'b1, 1'b1);
+      beats.push_back(beat);
+    endfunction
+
+    function void on_accept(rcu_beat beat);
+      accept_sequence++;
+      last_accept_cycle = core_cycle;
+      if (first_accept_cycle < 0)
+        first_accept_cycle = core_cycle;
+      if (first_accept_after_reset < 0 && core_reset_release_cycle >= 0)
+        first_accept_after_reset = core_cycle;
+      if (beat.user) begin
+        case (beat.data[7:0])
+          8'h01: begin
+            volume = volume_from_packet(beat.data);
+            model.volume = volume;
+          end
+          8'h02, 8'h03: begin
+            reports_requested++;
+            report_sequence.push_back(accept_sequence);
+          end
+          default: ;
+        endcase
+      end else begin
+        int id;
+        bit [127:0] record;
+        id = int'(beat.data[15:0]);
+        if (expected.exists(id))
+          fail($sformatf("ray ID %0d sent again while outstanding", id));
+        model.volume = volume;
+        record = model.walk(beat.data);
+        expected[id] = record;
+        descriptors[id] = beat.data;
+        ray_volume[id] = volume;
+        ray_sequence[id] = accept_sequence;
+        ray_accept_cycle[id] = core_cycle;
+        if (finished.exists(id))
+          finished.delete(id);
+        if (dropped.exists(id))
+          dropped.delete(id);
+        accepted_rays++;
+        model_samples += model.samples;
+        model_descents += model.descents;
+        model_across += model.gathers_across;
+      end
+    endfunction
+
+    // Core reset: rays in flight give no record
+    function void on_core_reset();
+      foreach (expected[id]) begin
+        dropped[id] = 1'b1;
+        dropped_rays++;
+      end
+      expected.delete();
+      reports.delete();
+      report_sequence.delete();
+      volume = volume_reset();
+      model.volume = volume;
+    endfunction
+
+    // Hit sink side
+    function void on_record(bit [127:0] record, bit last);
+      int id;
+      records++;
+      last_record_cycle = core_cycle;
+      if (last !== 1'b1)
+        fail($sformatf("m_hit_tlast is %b with record %s", last, record_text(record)));
+      if (record[61:60] == STATUS_REPORT) begin
+        on_report(record);
+        return;
+      end
+      id = int'(record[15:0]);
+      if (!expected.exists(id)) begin
+        if (dropped.exists(id))
+          fail($sformatf("record for ray %0d, which a core reset dropped: %s", id, record_text(record)));
+        else if (finished.exists(id))
+          fail($sformatf("second record for ray %0d: %s", id, record_text(record)));
+        else
+          fail($sformatf("record for ray %0d, which was never accepted: %s", id, record_text(record)));
+        return;
+      end
+      if (record !== expected[id])
+        mismatch(id, record);
+      case (record[61:60])
+        STATUS_HIT: hits++;
+        STATUS_MISS: misses++;
+        default: error_records++;
+      endcase
+      expected.delete(id);
+      finished[id] = 1'b1;
+    endfunction
+
+    function void mismatch(int id, bit [127:0] record);
+      bit [127:0] want;
+      string what;
+      want = expected[id];
+      what = "";
+      if (want[61:60] != record[61:60])
+        what = $sformatf("status %s, expected %s", status_name(record[61:60]), status_name(want[61:60]));
+      else if (want[35:16] != record[35:16])
+        what = $sformatf("depth 0x%05h, expected 0x%05h (crossing depth of the walk)", record[35:16], want[35:16]);
+      else if (want[51:36] != record[51:36])
+        what = $sformatf("distance %0d, expected %0d (interpolated D of the crossing sample)",
+                         $signed(record[51:36]), $signed(want[51:36]));
+      else if (want[59:52] != record[59:52])
+        what = $sformatf("weight %0d, expected %0d (least of the eight weights)", record[59:52], want[59:52]);
+      else
+        what = $sformatf("bits that must be 0 are 0x%032h", record ^ want);
+      fail($sformatf("ray %0d: %s; got %s; expected %s", id, what, record_text(record), record_text(want)));
+      if (traces < MISMATCH_TRACES) begin
+        traces++;
+        $display("  descriptor 0x%064h", descriptors[id]);
+        model.volume = ray_volume[id];
+        model.trace = 1;
+        void'(model.walk(descriptors[id]));
+        model.trace = 0;
+        model.volume = volume;
+      end
+    endfunction
+
+    function void on_report(bit [127:0] record);
+      longint order;
+      if (record[15:0] != 16'hFFFF)
+        fail($sformatf("report record with ID 0x%04h", record[15:0]));
+      if (record[59:16] != 0 || record[63:62] != 0)
+        fail($sformatf("report record has hit fields set: 0x%032h", record));
+      if (report_sequence.size() == 0) begin
+        fail($sformatf("report record with no report or BIST packet sent: 0x%032h", record));
+      end else begin
+        order = report_sequence[0];
+        foreach (ray_sequence[id])
+          if (expected.exists(id) && ray_sequence[id] < order)
+            fail($sformatf("report record before the record of ray %0d, which was accepted ahead of the packet", id));
+      end
+      reports.push_back(record);
+    endfunction
+
+    // One packet's reports have been read
+    function void report_done();
+      if (report_sequence.size() > 0)
+        void'(report_sequence.pop_front());
+    endfunction
+
+    function void summary(string heading);
+      $display("%s: rays %0d, records %0d (hit %0d, miss %0d, error %0d), outstanding %0d, dropped %0d", heading,
+               accepted_rays, records, hits, misses, error_records, expected.size(), dropped_rays);
+      $display("%s: refill AR %0d, beats %0d, error bursts %0d, drained %0d, dropped %0d, most outstanding %0d",
+               heading, ar_count, beat_count, error_bursts, drained_bursts, dropped_bursts, most_outstanding);
+    endfunction
+  endclass
+
+  rcu_bench bench;
+
+endpackage
