@@ -219,7 +219,8 @@ A beat with ``s_ray_tuser`` = 0 is a ray. Bits not listed must be 0.
      - ``t_end``
 
 The front end clips the ray to the volume, so that ``o + t d`` lies inside it for
-every ``t`` from ``t_start`` to ``t_end``. A ray outside this rule ends as a miss
+every ``t`` from ``t_start`` to ``t_end``, and ``t_end`` must be below
+``2^20 - 2^15``. A ray outside this rule ends as a miss
 when its position leaves the volume.
 
 Configuration packets
@@ -306,7 +307,7 @@ use is ``mw = max(minimum weight, 1)``.
 
 Position::
 
-    pos(t)[a] = o[a] + ((t * d[a]) >>> 13)      for each axis a, 22-bit signed
+    pos(t)[a] = o[a] + ((t * d[a]) >>> 13)      for each axis a, at full width
     the position is outside the volume if pos < 0 or pos >= 2^20
 
 State: ``t = t_start``, level ``L = 0``, node = root, mode DESCEND, no previous
@@ -380,13 +381,16 @@ them by ray ID. Bits not listed are 0.
    * - 15:0
      - ray ID (0xFFFF in a report)
    * - 35:16
-     - depth (12.8), for a hit only
+     - depth (12.8), in a hit record only (0 in a miss or error record)
    * - 51:36
-     - distance ``D`` of the crossing sample, for a hit only
+     - distance ``D`` of the crossing sample, in a hit record only (0 in a miss or error record)
    * - 59:52
-     - weight ``W`` of the crossing sample, for a hit only
+     - weight ``W`` of the crossing sample, in a hit record only (0 in a miss or error record)
    * - 61:60
      - status: 0 hit, 1 miss, 2 error, 3 report
+   * - 47:20
+     - counter report: lane cycles issuing a step or a sample, or spending an
+       extra gather cycle
    * - 67:64
      - report kind: 1 BIST, 2 counters
    * - 68
@@ -402,8 +406,8 @@ them by ray ID. Bits not listed are 0.
 A counter report sends one record for each lane and clears that lane's
 counters. The counters also clear at reset. A ray is ready while its slot holds
 it and it waits for no fill, directory slot or returning sample. Rays in the
-ring count as ready. The lane's sustained rate is the first count over the
-second.
+ring count as ready. The lane's sustained rate is the count in bits 99:72 over
+the count in bits 127:100.
 
 A BIST started by a configuration packet sends one BIST report. A BIST started
 by ``bist_start`` sends none. Either ends with every cache and directory invalid

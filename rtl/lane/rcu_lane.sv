@@ -699,6 +699,7 @@ module rcu_lane
   // Count issue and ready cycles
   localparam logic [27:0] COUNT_MAX = '1;
 
+  logic [27:0] count_active;
   logic [27:0] count_issue;
   logic [27:0] count_ready;
   logic [4:0]  ready_rays;
@@ -716,9 +717,13 @@ module rcu_lane
 
   always_ff @(posedge clk) begin
     if (!rst_q || report_edge) begin
+      count_active <= '0;
       count_issue <= '0;
       count_ready <= '0;
     end else begin
+      if ((issue_valid || hold) && count_active != COUNT_MAX) begin
+        count_active <= count_active + 28'd1;
+      end
       if ((issue_valid || hold) && ready_rays >= 5'd7 && count_issue != COUNT_MAX) begin
         count_issue <= count_issue + 28'd1;
       end
@@ -730,6 +735,7 @@ module rcu_lane
 
   // Snapshot the counters for a report
   logic        report_pending;
+  logic [27:0] report_active;
   logic [27:0] report_issue;
   logic [27:0] report_ready;
 
@@ -743,6 +749,7 @@ module rcu_lane
 
   always_ff @(posedge clk) begin
     if (report_edge) begin
+      report_active <= count_active;
       report_issue <= count_issue;
       report_ready <= count_ready;
     end
@@ -782,7 +789,7 @@ module rcu_lane
   always_ff @(posedge clk) begin
     if (send) begin
       if (send_report) begin
-        hit_fields <= {STATUS_REPORT, 44'd0, 16'hFFFF};
+        hit_fields <= {STATUS_REPORT, 12'd0, report_active, 4'd0, 16'hFFFF};
         hit_counts <= {report_ready, report_issue};
       end else begin
         hit_fields <= rec_data[61:0];
