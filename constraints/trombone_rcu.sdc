@@ -1,0 +1,118 @@
+# Raycast cluster top constraints
+
+# Mode
+# Sign-off names the mode. Layout runs without one and leaves scan_en free,
+# so the shift paths get their hold repair too.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode layout
+}
+
+# Clocks
+if {$mode eq "shift"} {
+  set core_period 10000.0
+  set noc_period 10000.0
+} else {
+  set core_period 941.176
+  set noc_period 1000.0
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_noc -period $noc_period [get_ports clk_noc]
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_noc}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_noc}]
+
+# Test controls
+if {$mode eq "shift"} {
+  # Scan shift holds scan_en and test_mode high, which opens every clock gate
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  # test_mode is static and low outside scan, so its paths are never timed
+  set_case_analysis 0 [get_ports test_mode]
+  if {$mode ne "layout"} {
+    # Functional and BIST runs hold scan_en low
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+if {$mode eq "layout"} {
+  # Scan enable and the scan ports change only on the 10 ns shift clock, so
+  # their paths get ten core periods for setup while hold stays at the
+  # launching edge
+  set_multicycle_path 10 -setup -from [get_ports {scan_en scan_in*}]
+  set_multicycle_path 9 -hold -from [get_ports {scan_en scan_in*}]
+  set_multicycle_path 10 -setup -to [get_ports scan_out*]
+  set_multicycle_path 9 -hold -to [get_ports scan_out*]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so they carry twice the cell derate
+set sram_cells [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Interface groups
+set ray_inputs [get_ports {s_ray_tvalid s_ray_tdata* s_ray_tuser s_ray_tlast}]
+set ray_outputs [get_ports s_ray_tready]
+set hit_inputs [get_ports m_hit_tready]
+set hit_outputs [get_ports {m_hit_tvalid m_hit_tdata* m_hit_tlast}]
+set refill_inputs [get_ports {m_refill_arready m_refill_rvalid m_refill_rdata* m_refill_rid* m_refill_rresp* m_refill_rlast}]
+set refill_outputs [get_ports {m_refill_arvalid m_refill_araddr* m_refill_arid* m_refill_arlen* m_refill_arsize* m_refill_arburst* m_refill_rready}]
+set test_inputs [get_ports {test_mode scan_en scan_in* bist_start}]
+set test_outputs [get_ports {scan_out* bist_done bist_fail}]
+
+# Budgets count from the mean clock arrival at each interface's registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set noc_outside [at_mean_arrival clk_noc]
+
+# Ray input, west edge
+set_input_delay {*}$core_outside -max 380 $ray_inputs
+set_input_delay {*}$core_outside -min 0 $ray_inputs
+set_output_delay {*}$core_outside -max 380 $ray_outputs
+set_output_delay {*}$core_outside -min 0 $ray_outputs
+
+# Hit output, east edge
+set_input_delay {*}$core_outside -max 420 $hit_inputs
+set_input_delay {*}$core_outside -min 0 $hit_inputs
+set_output_delay {*}$core_outside -max 420 $hit_outputs
+set_output_delay {*}$core_outside -min 0 $hit_outputs
+
+# Refill port, south edge
+set_input_delay {*}$noc_outside -max 500 $refill_inputs
+set_input_delay {*}$noc_outside -min 0 $refill_inputs
+set_output_delay {*}$noc_outside -max 500 $refill_outputs
+set_output_delay {*}$noc_outside -min 0 $refill_outputs
+
+# Test ports take half of the core period
+set_input_delay {*}$core_outside -max [expr {$core_period / 2}] $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+set_output_delay {*}$core_outside -max [expr {$core_period / 2}] $test_outputs
+set_output_delay {*}$core_outside -min 0 $test_outputs
+
+# Clock domain crossings
+# clk_core and clk_noc are asynchronous. Every path between them passes a
+# synchronizer or a Gray-coded FIFO pointer, so its delay is bounded to one
+# core period and its hold check is dropped.
+set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
+set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
+set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
+
+# Asynchronous resets
+# Both resets are asserted asynchronously and released through two-stage
+# synchronizers, so they are bounded like a crossing and have no hold check.
+# The zero input delays only give their paths a start for the bound.
+set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
+set_input_delay {*}$noc_outside 0 [get_ports rst_noc_n]
+set_max_delay 941.176 -ignore_clock_latency -from [get_ports {rst_core_n rst_noc_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_noc_n}]
