@@ -1,0 +1,305 @@
+# Trombone-RCU build
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+THREADS ?= 4
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+SIGNOFF_SDC_DIR := /opt/signoff
+SIGNOFF_DIR ?= signoff
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: all lane top ci tools-check clean-flow
+all: lane top
+
+# Cell libraries
+CELL_GROUPS := AO INVBUF OA SEQ SIMPLE
+corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))
+SS_LIBS := $(call corner_libs,SS)
+TT_LIBS := $(call corner_libs,TT)
+FF_LIBS := $(call corner_libs,FF)
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells kept out of synthesis and layout
+# The inverting flops (DFFHQN) are the only ones with a scan twin, clock gates
+# are instantiated in RTL, and the platform bars the smallest sizes.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+SYNTH_DONT_USE := $(LAYOUT_DONT_USE)
+
+# Sources, from each level's design description, without the SRAM models
+DESIGN_DIR ?= designs
+design_files = $(shell test -f $(DESIGN_DIR)/$(1).json && python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' $(DESIGN_DIR)/$(1).json)
+design_clocks = $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_DIR)/$(1).json)
+design_reset = $(shell python3 -c 'import json,sys; r=json.load(open(sys.argv[1]))["reset"]; print("%s=%d" % (r["port"], r["active"] == "high"))' $(DESIGN_DIR)/$(1).json)
+need_sources = @test -n "$(strip $(2))" || { echo "$(1): no sources in $(DESIGN_DIR)/$(1).json"; exit 1; }
+LANE_MACROS := fakeram7_256x32 fakeram_256x128 fakeregfile_64x64
+TOP_MACROS := fakeram7_64x256 fakeram7_256x256
+macro_libs = $(foreach macro,$(1),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$(1),$(LEF_DIR)/$(macro).lef)
+
+# Stage runner: NAME, STAMP and LOG, then inputs, then -- and the command
+stage = flow/stage.sh
+
+tools-check:
+	@for tool in $(TOOL_NAMES) openroad signoff python3; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool not found"; exit 1; }; \
+	done
+	@test -d "$(FLOW_HOME)" || { echo "tools: FLOW_HOME is not set"; exit 1; }
+	@echo "tools: all found"
+
+# ---------------------------------------------------------------------------
+# Lane partition
+
+LANE := $(BUILD)/rcu_lane
+LANE_RESULTS := $(LANE)/results/asap7/rcu_lane/base
+LANE_SOURCES = $(call design_files,rcu_lane)
+LANE_FLOORPLAN_INPUTS := flow/rcu_lane/config.mk flow/rcu_lane/outline.mk flow/repair_settings.tcl \
+	flow/scan_swap.tcl flow/macros.tcl flow/rcu_lane/macro_place.tcl flow/rcu_lane/pdn.tcl constraints/rcu_lane.sdc
+LANE_PLACE_INPUTS := flow/rcu_lane/pin_place.tcl flow/scan_stitch.tcl
+
+.PHONY: synth-rcu_lane floorplan-rcu_lane global-place-rcu_lane place-rcu_lane
+.PHONY: cts-rcu_lane views-rcu_lane equivalence-rcu_lane
+lane: check-rcu_lane timing-rcu_lane early-rcu_lane views-rcu_lane
+
+synth-rcu_lane: tools-check
+	$(call need_sources,rcu_lane,$(LANE_SOURCES))
+	@$(stage) "synthesis rcu_lane" $(LANE)/stamps/synth $(LANE)/logs/synth.log \
+	  $(LANE_SOURCES) constraints/rcu_lane.sdc tools/synth.tcl -- \
+	  $(call synth_command,rcu_lane,$(LANE_SOURCES),,$(call macro_libs,$(LANE_MACROS)),$(LANE)/synth)
+	@$(call synth_summary,$(LANE)/logs/synth.log)
+
+floorplan-rcu_lane: synth-rcu_lane
+	@$(stage) "floorplan rcu_lane" $(LANE)/stamps/floorplan $(LANE)/logs/floorplan.log \
+	  $(LANE)/synth/rcu_lane.v $(LANE_FLOORPLAN_INPUTS) -- \
+	  $(call orfs_command,rcu_lane,do-yosys do-1_synth do-floorplan)
+
+global-place-rcu_lane: floorplan-rcu_lane
+	@$(stage) "global placement rcu_lane" $(LANE)/stamps/global_place $(LANE)/logs/global_place.log \
+	  $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_PLACE_INPUTS) flow/rcu_lane/config.mk -- \
+	  $(call orfs_command,rcu_lane,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place-rcu_lane: global-place-rcu_lane
+	@$(stage) "placement repair rcu_lane" $(LANE)/stamps/place $(LANE)/logs/place.log \
+	  $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_RESULTS)/2_floorplan.sdc -- \
+	  $(call orfs_command,rcu_lane,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	@$(stage) "timing repair rcu_lane" $(LANE)/stamps/repair $(LANE)/logs/repair.log \
+	  $(LANE_RESULTS)/3_5_place_dp.odb $(LANE_RESULTS)/3_place.sdc flow/repair_settings.tcl -- \
+	  $(call orfs_command,rcu_lane,do-3_6_place_repair_timing)
+	@cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
+
+# Clock tree, so far only to give the top's trunk trial a lane with a tree
+cts-rcu_lane: place-rcu_lane
+	@$(stage) "clock tree rcu_lane" $(LANE)/stamps/cts $(LANE)/logs/cts.log \
+	  $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc flow/post_cts.tcl -- \
+	  $(call orfs_command,rcu_lane,do-4_1_cts do-4_cts)
+
+# ---------------------------------------------------------------------------
+# Placed views of a level: DEF and netlist, checks and sign-off's early run
+# PLACED_STAGE picks the saved stage; CI stops at global placement.
+
+PLACED_STAGE ?= 3_place
+PLACED_STEP = $(if $(filter 3_3_place_gp,$(PLACED_STAGE)),global-place,$(if $(filter 4_cts,$(PLACED_STAGE)),cts,place))
+
+placed-%: FORCE
+	@$(MAKE) --no-print-directory $(PLACED_STEP)-$*
+	@$(stage) "views of $* at $(PLACED_STAGE)" $(BUILD)/$*/stamps/placed $(BUILD)/$*/logs/placed.log \
+	  $(BUILD)/$*/results/asap7/$*/base/$(PLACED_STAGE).odb flow/write_views.tcl -- \
+	  env LAYOUT_DB=$(BUILD)/$*/results/asap7/$*/base/$(PLACED_STAGE).odb \
+	  LAYOUT_DEF=$(BUILD)/$*/placed/$*.def LAYOUT_NETLIST=$(BUILD)/$*/placed/$*.v \
+	  $(pnr_command) flow/write_views.tcl
+
+# Constraints on the placed design: every endpoint timed, every name found
+constraints-%: placed-%
+	@echo "constraints $*: checking the SDC on the placed design"
+	@env TIMING_LEFS="$(CELL_LEFS) $(CHECK_LEFS_$*)" TIMING_LIBS="$(SS_LIBS) $(CHECK_LIBS_$*)" \
+	  TIMING_DEF=$(BUILD)/$*/placed/$*.def TIMING_SDC=constraints/$*.sdc \
+	  openroad -no_init -exit flow/check_constraints.tcl > $(BUILD)/$*/logs/constraints.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/logs/constraints.log; exit 1; }
+	@if sed -n '/constraints: reading/,$$p' $(BUILD)/$*/logs/constraints.log | grep -E "WARNING|ERROR"; then \
+	  echo "constraints $*: FAIL, the timer warned while reading the constraints"; exit 1; fi
+	@grep "constraints:" $(BUILD)/$*/logs/constraints.log
+
+# Floorplan and scan targets against the placed design and the flow's settings
+FLOW_SETTINGS := MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y SCAN_CHAINS SCAN_EXCLUDE
+flow_setting = $(shell $(call orfs_command,$(1),print-$(2)) 2>/dev/null | sed -n 's/^$(2): //p')
+check-%: constraints-%
+	@env CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/placed/$*.def CHECK_LEFS="$(CELL_LEFS) $(CHECK_LEFS_$*)" \
+	  CHECK_LEGALIZED=$(if $(filter 3_3_place_gp,$(PLACED_STAGE)),0,1) \
+	  $(foreach name,$(FLOW_SETTINGS),FLOW_$(name)="$(call flow_setting,$*,$(name))") \
+	  openroad -no_init -exit flow/check_floorplan.tcl > $(BUILD)/$*/logs/check.log 2>&1; \
+	  status=$$?; grep "check:" $(BUILD)/$*/logs/check.log; exit $$status
+
+# Timing of the placed stage at the slow corner, with the worst paths
+timing-%: placed-%
+	@$(stage) "timing $*" $(BUILD)/$*/stamps/timing $(BUILD)/$*/logs/timing.log \
+	  $(BUILD)/$*/results/asap7/$*/base/$(PLACED_STAGE).odb constraints/$*.sdc flow/report_timing.tcl -- \
+	  env REPORT_DB=$(BUILD)/$*/results/asap7/$*/base/$(PLACED_STAGE).odb REPORT_SDC=constraints/$*.sdc \
+	  REPORT_LIBS="$(SS_LIBS) $(CHECK_LIBS_$*)" REPORT_OUT=$(BUILD)/$*/reports/placed \
+	  $(pnr_command) flow/report_timing.tcl
+	@grep "timing:" $(BUILD)/$*/logs/timing.log
+
+# Sign-off's early run on the placed DEF
+early-%: placed-%
+	signoff run $(SIGNOFF_DIR)/$*.toml --early $(BUILD)/$*/placed/$*.def --out $(SIGNOFF_OUT)/$*.early
+
+CHECK_LEFS_rcu_lane = $(call macro_lefs,$(LANE_MACROS))
+CHECK_LIBS_rcu_lane = $(call macro_libs,$(LANE_MACROS))
+
+# ---------------------------------------------------------------------------
+# Lane views for the top, one corner a session, from constraints without
+# drivers, since a driver's delay would be counted into every arc
+
+LANE_VIEWS := $(LANE)/views
+
+# $(1) corner, $(2) its cell Liberty
+define lane_view
+	@$(stage) "lane view $(1)" $(LANE)/stamps/view_$(1) $(LANE)/logs/view_$(1).log \
+	  $(LANE_RESULTS)/$(PLACED_STAGE).odb $(LANE_VIEWS)/abstract.sdc flow/write_abstract.tcl -- \
+	  env VIEW_DB=$(LANE_RESULTS)/$(PLACED_STAGE).odb VIEW_SDC=$(LANE_VIEWS)/abstract.sdc \
+	  VIEW_PROPAGATED=$(if $(filter 4_cts,$(PLACED_STAGE)),1,0) \
+	  VIEW_LIB=$(LANE_VIEWS)/rcu_lane_$(1).lib VIEW_LEF=$(LANE_VIEWS)/rcu_lane.lef \
+	  VIEW_LIBS="$(2) $(call macro_libs,$(LANE_MACROS))" \
+	  $(pnr_command) flow/write_abstract.tcl
+endef
+
+views-rcu_lane: placed-rcu_lane
+	@mkdir -p $(LANE_VIEWS)
+	@grep -v "^set_driving_cell" constraints/rcu_lane.sdc > $(LANE_VIEWS)/abstract.sdc
+	$(call lane_view,slow,$(SS_LIBS))
+	$(call lane_view,typical,$(TT_LIBS))
+	$(call lane_view,fast,$(FF_LIBS))
+
+# Equivalence of the placed netlist with the RTL
+# Scan is held off, and its outputs are left out of both designs.
+equivalence-rcu_lane: placed-rcu_lane
+	@mkdir -p $(LANE)/equivalence
+	@$(stage) "reference rcu_lane" $(LANE)/stamps/reference $(LANE)/logs/reference.log \
+	  $(LANE_SOURCES) -- \
+	  $(call reference_command,rcu_lane,$(LANE_SOURCES),,$(call macro_libs,$(LANE_MACROS)),$(LANE)/equivalence/reference.v)
+	@$(call equivalence_command,$(LANE)/equivalence/job,rcu_lane,$(LANE)/placed/rcu_lane.v,$(LANE)/equivalence/reference.v,$(LANE)/synth/stages,$(call design_clocks,rcu_lane),$(call design_reset,rcu_lane),scan_en=0,$(SS_LIBS) $(call macro_libs,$(LANE_MACROS)))
+
+# ---------------------------------------------------------------------------
+# Top, with the four lanes as hardened blocks
+
+TOP := $(BUILD)/trombone_rcu
+TOP_RESULTS := $(TOP)/results/asap7/trombone_rcu/base
+TOP_SOURCES = $(call design_files,trombone_rcu)
+LANE_VIEW_FILES = $(wildcard $(LANE_VIEWS)/rcu_lane.lef $(LANE_VIEWS)/rcu_lane_*.lib)
+TOP_FLOORPLAN_INPUTS := flow/trombone_rcu/config.mk flow/trombone_rcu/outline.mk flow/repair_settings.tcl \
+	flow/scan_swap.tcl flow/macros.tcl flow/trombone_rcu/macro_place.tcl flow/trombone_rcu/pdn.tcl constraints/trombone_rcu.sdc
+TOP_PLACE_INPUTS := flow/trombone_rcu/pin_place.tcl flow/scan_stitch.tcl
+
+.PHONY: synth-trombone_rcu floorplan-trombone_rcu global-place-trombone_rcu place-trombone_rcu
+.PHONY: trunk-trombone_rcu early-synth-trombone_rcu
+top:
+	$(MAKE) views-rcu_lane
+	$(MAKE) check-trombone_rcu timing-trombone_rcu early-trombone_rcu trunk-trombone_rcu
+
+# Synthesis times the lanes by their slow view where it exists
+synth-trombone_rcu: tools-check
+	$(call need_sources,trombone_rcu,$(TOP_SOURCES))
+	@$(stage) "synthesis trombone_rcu" $(TOP)/stamps/synth $(TOP)/logs/synth.log \
+	  $(TOP_SOURCES) constraints/trombone_rcu.sdc tools/synth.tcl $(LANE_VIEW_FILES) -- \
+	  $(call synth_command,trombone_rcu,$(TOP_SOURCES),rcu_lane,$(call macro_libs,$(TOP_MACROS)) $(filter %_slow.lib,$(LANE_VIEW_FILES)),$(TOP)/synth)
+	@$(call synth_summary,$(TOP)/logs/synth.log)
+
+floorplan-trombone_rcu: synth-trombone_rcu
+	@test -f $(LANE_VIEWS)/rcu_lane.lef || { echo "floorplan trombone_rcu: no lane views, run make views-rcu_lane"; exit 1; }
+	@$(stage) "floorplan trombone_rcu" $(TOP)/stamps/floorplan $(TOP)/logs/floorplan.log \
+	  $(TOP)/synth/trombone_rcu.v $(TOP_FLOORPLAN_INPUTS) $(LANE_VIEW_FILES) -- \
+	  $(call orfs_command,trombone_rcu,do-yosys do-1_synth do-floorplan)
+
+global-place-trombone_rcu: floorplan-trombone_rcu
+	@$(stage) "global placement trombone_rcu" $(TOP)/stamps/global_place $(TOP)/logs/global_place.log \
+	  $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_PLACE_INPUTS) flow/trombone_rcu/config.mk $(LANE_VIEW_FILES) -- \
+	  $(call orfs_command,trombone_rcu,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place-trombone_rcu: global-place-trombone_rcu
+	@$(stage) "placement repair trombone_rcu" $(TOP)/stamps/place $(TOP)/logs/place.log \
+	  $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/2_floorplan.sdc $(LANE_VIEW_FILES) -- \
+	  $(call orfs_command,trombone_rcu,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	@$(stage) "timing repair trombone_rcu" $(TOP)/stamps/repair $(TOP)/logs/repair.log \
+	  $(TOP_RESULTS)/3_5_place_dp.odb $(TOP_RESULTS)/3_place.sdc flow/repair_settings.tcl $(LANE_VIEW_FILES) -- \
+	  $(call orfs_command,trombone_rcu,do-3_6_place_repair_timing)
+	@cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+
+CHECK_LEFS_trombone_rcu = $(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane.lef
+CHECK_LIBS_trombone_rcu = $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_slow.lib
+
+# Sign-off's early run on the synthesized netlist, for a top not yet placed
+early-synth-trombone_rcu: synth-trombone_rcu
+	signoff run $(SIGNOFF_DIR)/trombone_rcu.toml --early $(TOP)/synth/trombone_rcu.v --out $(SIGNOFF_OUT)/trombone_rcu.early
+
+# Clock trunk trial from the southwest corner to the four lane clock pins
+trunk-trombone_rcu: place-trombone_rcu
+	@$(stage) "clock trunk trial" $(TOP)/stamps/trunk $(TOP)/logs/trunk.log \
+	  $(TOP_RESULTS)/3_place.odb flow/trombone_rcu/clock_trunk.tcl -- \
+	  env TRUNK_DB=$(TOP_RESULTS)/3_place.odb TRUNK_SDC=$(TOP_RESULTS)/3_place.sdc \
+	  TRUNK_LIBS="$(SS_LIBS) $(CHECK_LIBS_trombone_rcu)" \
+	  $(pnr_command) flow/trombone_rcu/clock_trunk.tcl
+	@grep "trunk:" $(TOP)/logs/trunk.log
+
+# ---------------------------------------------------------------------------
+# The floorplan check fails on a bad layout
+
+.PHONY: check-floorplan-bad
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/tests
+	@if env CHECK_LEVEL=rcu_lane CHECK_DEF=$(FLOORPLAN_BAD)/rcu_lane.def CHECK_LEGALIZED=1 \
+	  CHECK_LEFS="$(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
+	  FLOW_MACRO_ROWS_HALO_X=1.08 FLOW_MACRO_ROWS_HALO_Y=1.08 FLOW_MAX_ROUTING_LAYER=M7 \
+	  FLOW_SCAN_CHAINS=2 FLOW_SCAN_EXCLUDE='*stage1_q*' \
+	  openroad -no_init -exit flow/check_floorplan.tcl > $(BUILD)/tests/floorplan_bad.log 2>&1; then \
+	  echo "floorplan check: passed a bad layout"; exit 1; fi
+	@grep "check: FAIL" $(BUILD)/tests/floorplan_bad.log
+	@for expected in "aspect" "not R0 or MY" "west edge" "routes to M7" "no supply net" "not a scan flop" "short of scan_out"; do \
+	  grep -q "check: FAIL.*$$expected" $(BUILD)/tests/floorplan_bad.log \
+	    || { echo "floorplan check: missed '$$expected' on the bad layout"; exit 1; }; \
+	done
+	@echo "floorplan check: the bad layout fails as expected"
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# The lane goes through global placement, and its views from there time the
+# top's synthesis. Each step prints its time, and the first failure stops the
+# run.
+
+CI_CHECKS ?= lock,design,bench
+CI_OUT := build/ci
+CI_MAKE = $(MAKE) --no-print-directory PLACED_STAGE=3_3_place_gp SIGNOFF_OUT=$(CI_OUT)
+
+# $(1) step, $(2) command
+ci_step = echo "ci: $(1)"; start=$$(date +%s); \
+	$(2) || { echo "ci: FAIL in $(1) after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"
+
+ci: tools-check
+	@$(call ci_step,sources of trombone_rcu,signoff run $(SIGNOFF_DIR)/trombone_rcu.toml --only $(CI_CHECKS) --out $(CI_OUT)/trombone_rcu)
+	@$(call ci_step,sources of rcu_lane,signoff run $(SIGNOFF_DIR)/rcu_lane.toml --only $(CI_CHECKS) --out $(CI_OUT)/rcu_lane)
+	@$(call ci_step,rcu_lane through global placement with its checks,$(CI_MAKE) check-rcu_lane)
+	@$(call ci_step,equivalence of the placed rcu_lane with the RTL,$(CI_MAKE) equivalence-rcu_lane)
+	@$(call ci_step,early sign-off of the placed rcu_lane,$(CI_MAKE) early-rcu_lane)
+	@$(call ci_step,rcu_lane views for the top,$(CI_MAKE) views-rcu_lane)
+	@$(call ci_step,early sign-off of the synthesized trombone_rcu,$(CI_MAKE) early-synth-trombone_rcu)
+	@$(call ci_step,the floorplan check on a bad layout,$(CI_MAKE) check-floorplan-bad)
+	@echo "ci: PASS"
+
+# Layout picture of the placed top, committed under doc/images
+.PHONY: picture
+picture:
+	@test -f $(TOP)/placed/trombone_rcu.def || { echo "picture: no placed top, run make place-trombone_rcu"; exit 1; }
+	env PICTURE_MACROS="$(TOP_MACROS)" PICTURE_LEFS=$(LANE)/views/rcu_lane.lef \
+	  PICTURE_DEF=$(TOP)/placed/trombone_rcu.def PICTURE_RESOLUTION=1.0 \
+	  PICTURE_PNG=doc/images/trombone_rcu_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl
+
+clean-flow:
+	rm -rf $(BUILD)/rcu_lane $(BUILD)/trombone_rcu $(BUILD)/tests $(CI_OUT)
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,72 @@
+# Top layout settings
+
+export DESIGN_NAME = trombone_rcu
+export DESIGN_NICKNAME = trombone_rcu
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+TOP_DIR := $(FLOW_DIR)/trombone_rcu
+LANE_VIEWS := $(abspath $(WORK_HOME)/../rcu_lane/views)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/trombone_rcu.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/trombone_rcu.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Cells: LVT first, so flops and clock buffers are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# SRAMs (ray queue and the two L2 banks) and the four placed lanes
+TOP_MACROS = fakeram7_64x256 fakeram7_256x256
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(LANE_VIEWS)/rcu_lane.lef
+export ADDITIONAL_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(LANE_VIEWS)/rcu_lane_slow.lib
+
+# Corners for repair: the SRAMs' typical view in both, the lanes' own views
+SRAM_LIBS = $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/rcu_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/rcu_lane_fast.lib
+
+# Floorplan
+# The outline and its derivation are in flow/trombone_rcu/outline.mk.
+include $(TOP_DIR)/outline.mk
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/repair_settings.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# Scan: eight chains, each a top segment that runs on into one lane chain
+export SCAN_CHAINS = 8
+export SCAN_EXCLUDE = *stage1_q*
+export SCAN_BLOCK_PINS = {u_lane0/scan_in[0] u_lane0/scan_out[0]} {u_lane0/scan_in[1] u_lane0/scan_out[1]} \
+	{u_lane1/scan_in[0] u_lane1/scan_out[0]} {u_lane1/scan_in[1] u_lane1/scan_out[1]} \
+	{u_lane2/scan_in[0] u_lane2/scan_out[0]} {u_lane2/scan_in[1] u_lane2/scan_out[1]} \
+	{u_lane3/scan_in[0] u_lane3/scan_out[0]} {u_lane3/scan_in[1] u_lane3/scan_out[1]}
+
+# Pins: rays west, hits east, refill and the rest south
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pin_place.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# Routing layers: the top ends at M7, M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_settings.tcl
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

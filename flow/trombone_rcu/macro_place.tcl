@@ -1,0 +1,52 @@
+# Top macro placement
+
+# The four lanes stand in a row along the north edge in R0, west to east by
+# name, with their ports facing the port street below them. Under the street
+# the SRAMs follow the data: the ray queue at the west edge beside ingress,
+# its pins (MY) facing east toward the dispatcher, and the two L2 banks in the
+# middle facing each other across the crossbar channel (MY, then R0). The
+# refill engine takes the strip south of the banks.
+
+source [file join [file dirname [info script]] .. macros.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# Find the lanes and SRAMs by master
+set lanes [macros_of $block rcu_lane]
+set queue [macros_of $block fakeram7_64x256]
+set banks [macros_of $block fakeram7_256x256]
+if {[llength $lanes] != 4 || [llength $queue] != 1 || [llength $banks] != 2} {
+  utl::error FLW 930 "top macros: [llength $lanes] lanes, [llength $queue] queues, [llength $banks] L2 banks"
+}
+
+# Lanes, evenly spread over the core width
+set lane_width [macro_width [lindex $lanes 0]]
+set channel [expr {($core_right - $core_left - 4 * $lane_width) / 3.0}]
+if {$channel > 12.0} {
+  utl::error FLW 931 "top macros: channels between lanes would be [format %.2f $channel] um"
+}
+set lane_bottom [expr {$core_top - [macro_height [lindex $lanes 0]]}]
+set x $core_left
+foreach lane $lanes {
+  place_at $lane $x $lane_bottom R0
+  set x [expr {$x + $lane_width + $channel}]
+}
+
+# Port street under the lanes, then the SRAMs' top edge
+set street 20.0
+set sram_top [expr {$lane_bottom - $street}]
+
+# Ray queue at the west edge
+place_at $queue $core_left [expr {$sram_top - [macro_height $queue]}] MY
+
+# L2 banks facing across the crossbar channel at the middle
+set crossbar 20.0
+set middle [expr {($core_left + $core_right) / 2.0}]
+lassign $banks bank0 bank1
+place_at $bank0 [expr {$middle - $crossbar / 2.0 - [macro_width $bank0]}] [expr {$sram_top - [macro_height $bank0]}] MY
+place_at $bank1 [expr {$middle + $crossbar / 2.0}] [expr {$sram_top - [macro_height $bank1]}] R0
