@@ -157,6 +157,12 @@ Every port is a scalar or a packed vector. Active-low resets end in ``_n``.
      - clk_core
      - valid while ``bist_done`` is high; 1 if any SRAM failed
 
+The ray, hit and refill ports have the budgets of the specification's
+limits, counted from the mean clock arrival at each interface's registers. The
+test ports (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``bist_start``,
+``bist_done`` and ``bist_fail``) are timed with half the ``clk_core`` period,
+470.588 ps, of input or output delay, and with 5 ns in scan shift.
+
 Number formats
 --------------
 

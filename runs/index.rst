@@ -33,27 +33,27 @@ so overflow and DRC counts do not exist yet.
    * - lane-place-1
      - rcu_lane
      - placement and repair
-     - +1.1
+     - +3.2
      - 0.0
-     - +17.3
+     - +17.6
      - not routed
      - not routed
-     - 50,268
+     - 50,244
      - :doc:`lane_place_1`
    * - top-place-1
      - trombone_rcu
      - placement and repair
-     - -46.5
-     - -91.6
-     - +20.8
+     - +5.0
+     - 0.0
+     - +20.6
      - not routed
      - not routed
-     - 58,627
+     - 59,044
      - :doc:`top_place_1`
    * - top-trunk-1
      - trombone_rcu
      - clock trunk trial on the placed top
-     - insertion 417 to 473 at the lane pins
+     - insertion 417 to 475 at the lane pins
      -
      -
      -
