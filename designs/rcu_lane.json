@@ -84,7 +84,8 @@
       "+test=errors +seed=8",
       "+test=backpressure +seed=9",
       "+test=review_a +seed=10",
-      "+test=review_b +seed=11"
+      "+test=review_b +seed=11",
+      "+test=directory +seed=12"
     ]
   },
   "macros": [

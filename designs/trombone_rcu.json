@@ -95,10 +95,12 @@
       "+test=errors +seed=8",
       "+test=backpressure +seed=9",
       "+test=review_a +seed=10",
-      "+test=review_b +seed=11"
+      "+test=review_b +seed=11",
+      "+test=directory +seed=12"
     ]
   },
   "macros": [
+    "rcu_lane",
     "fakeram7_256x256",
     "fakeram7_256x32",
     "fakeram7_64x256",

@@ -5,6 +5,7 @@ package rcu_tb_pkg;
 
   localparam int MISMATCH_TRACES = 3;
   localparam int MAX_ERRORS = 40;
+  localparam longint T_END_LIMIT = (64'sd1 << 20) - (64'sd1 << 15);
 
   class rcu_beat;
     bit [255:0] data;
@@ -185,6 +186,11 @@ package rcu_tb_pkg;
       rcu_beat beat;
       bit [255:0] data;
       bit last;
+
+      // Keep to the descriptor rule on t_end
+      if (ray.t_end >= T_END_LIMIT)
+        fail($sformatf("ray %0d has t_end 0x%05h, outside the descriptor rule", ray.id, ray.t_end));
+
       // Pass a variable to new: Verilator 5.046 gives every call result in new's arguments the same value
       data = ray.pack();
       last = random.chance(50);
@@ -318,8 +324,18 @@ package rcu_tb_pkg;
       longint order;
       if (record[15:0] != 16'hFFFF)
         fail($sformatf("report record with ID 0x%04h", record[15:0]));
-      if (record[59:16] != 0 || record[63:62] != 0)
-        fail($sformatf("report record has hit fields set: 0x%032h", record));
+      // Check the fields that each kind leaves at 0
+      case (record[67:64])
+        4'd1: begin
+          if (record[59:16] != 0 || record[63:62] != 0 || record[127:69] != 0)
+            fail($sformatf("BIST report has bits set outside its fields: 0x%032h", record));
+        end
+        4'd2: begin
+          if (record[19:16] != 0 || record[59:48] != 0 || record[63:62] != 0 || record[71:70] != 0)
+            fail($sformatf("counter report has bits set outside its fields: 0x%032h", record));
+        end
+        default: fail($sformatf("report record of kind %0d: 0x%032h", record[67:64], record));
+      endcase
       if (report_sequence.size() == 0) begin
         fail($sformatf("report record with no report or BIST packet sent: 0x%032h", record));
       end else begin

@@ -13,6 +13,7 @@ module trombone_rcu_tb;
   string       test;
   longint      seed;
   int          load;
+  longint      counters_cleared_cycle;
 
   logic         clk_core;
   logic         clk_noc;
@@ -227,6 +228,7 @@ module trombone_rcu_tb;
     if (core) begin
       rst_core_n = 1'b1;
       bench.core_reset_release_cycle = bench.core_cycle;
+      counters_cleared_cycle = bench.core_cycle;
       bench.first_ready_after_reset = -1;
       bench.first_accept_after_reset = -1;
     end
@@ -269,6 +271,7 @@ module trombone_rcu_tb;
     rst_noc_n = 1'b1;
     #3.3;
     rst_core_n = 1'b1;
+    counters_cleared_cycle = bench.core_cycle;
     core_cycles(4);
     if ($isunknown({bist_done, bist_fail}))
       bench.fail($sformatf("bist_done %b bist_fail %b unknown after reset", bist_done, bist_fail));
@@ -326,16 +329,22 @@ module trombone_rcu_tb;
     bench.report_done();
   endtask
 
-  task automatic counter_report(string what, output longint issue[4], output longint ready[4]);
+  // Counters of one report: every issue cycle, issue cycles with seven ready, cycles with seven ready
+  task automatic counter_report(string what, output longint active[4], output longint issue[4],
+                                output longint ready[4]);
     bit [127:0] taken[4];
     bit seen[4];
+    longint elapsed;
     for (int lane = 0; lane < 4; lane++) begin
+      active[lane] = 0;
       issue[lane] = 0;
       ready[lane] = 0;
       seen[lane] = 1'b0;
     end
     bench.queue_config(256'h03);
     take_reports(4, 20000, taken);
+    elapsed = bench.core_cycle - counters_cleared_cycle;
+    counters_cleared_cycle = bench.core_cycle;
     for (int i = 0; i < 4; i++) begin
       int lane;
       lane = int'(taken[i][69:68]);
@@ -344,11 +353,23 @@ module trombone_rcu_tb;
       if (seen[lane])
         bench.fail($sformatf("%s: two counter records for lane %0d", what, lane));
       seen[lane] = 1'b1;
+      active[lane] = longint'(taken[i][47:20]);
       issue[lane] = longint'(taken[i][99:72]);
       ready[lane] = longint'(taken[i][127:100]);
     end
-    progress($sformatf("%s: issue %0d %0d %0d %0d, seven ready %0d %0d %0d %0d", what, issue[0], issue[1], issue[2],
-                       issue[3], ready[0], ready[1], ready[2], ready[3]));
+
+    // Check that each count is a subset of the cycles that contain it
+    for (int lane = 0; lane < 4; lane++) begin
+      if (issue[lane] > active[lane] || issue[lane] > ready[lane])
+        bench.fail($sformatf("%s: lane %0d counts %0d issue cycles with seven ready, above %0d issue or %0d ready",
+                             what, lane, issue[lane], active[lane], ready[lane]));
+      if (active[lane] > elapsed || ready[lane] > elapsed)
+        bench.fail($sformatf("%s: lane %0d counts %0d issue and %0d ready cycles in %0d cycles since they cleared",
+                             what, lane, active[lane], ready[lane], elapsed));
+    end
+    progress($sformatf("%s: issue %0d %0d %0d %0d, with seven ready %0d %0d %0d %0d, seven ready %0d %0d %0d %0d", what,
+                       active[0], active[1], active[2], active[3], issue[0], issue[1], issue[2], issue[3], ready[0],
+                       ready[1], ready[2], ready[3]));
   endtask
 
   function automatic longint unsigned scene_seed(int number);
@@ -457,10 +478,13 @@ module trombone_rcu_tb;
 
   task automatic run_workload();
     rcu_scene scene;
+    longint active[4];
     longint issue[4];
     longint ready[4];
+    longint worked;
     longint issued;
     longint readied;
+    longint window;
     longint start_cycle;
     realtime start_time;
     int rays;
@@ -476,7 +500,7 @@ module trombone_rcu_tb;
     bench.latency_low = latency;
     bench.latency_high = 2 * latency;
     send_volume(scene);
-    counter_report("counters before", issue, ready);
+    counter_report("counters before", active, issue, ready);
 
     // Sustained window: camera frames from two sides, pixels in raster order
     rays = 0;
@@ -502,18 +526,22 @@ module trombone_rcu_tb;
     end
     drain("workload", 400 * rays + 20000);
     $display("FIGURE window_end_ns %0.1f", $realtime);
-    counter_report("counters after", issue, ready);
+    counter_report("counters after", active, issue, ready);
+    worked = 0;
     issued = 0;
     readied = 0;
     for (int lane = 0; lane < 4; lane++) begin
+      worked += active[lane];
       issued += issue[lane];
       readied += ready[lane];
-      if (issue[lane] == 0)
-        bench.fail($sformatf("lane %0d issued nothing under full load", lane));
+      if (active[lane] == 0 || ready[lane] == 0)
+        bench.fail($sformatf("lane %0d issued %0d cycles and had seven ready rays %0d cycles under full load", lane,
+                             active[lane], ready[lane]));
     end
-    $display("FIGURE issue_pct %0d", readied > 0 ? 100 * issued / readied : 0);
-    $display("FIGURE cycles %0d", bench.last_record_cycle - start_cycle);
-    $display("FIGURE lane_issue_pct %0d", 100 * issued / (4 * (bench.last_record_cycle - start_cycle)));
+    window = bench.last_record_cycle - start_cycle;
+    $display("FIGURE issue_pct %0.2f", readied > 0 ? 100.0 * real'(issued) / real'(readied) : 0.0);
+    $display("FIGURE cycles %0d", window);
+    $display("FIGURE lane_issue_pct %0.2f", 100.0 * real'(worked) / real'(4 * window));
     $display("FIGURE rays %0d", rays);
     $display("FIGURE refill_bursts %0d", bench.ar_count);
     progress($sformatf("model: %0d samples, %0d descents, %0d gathers across bricks for %0d rays", bench.model_samples,
@@ -551,11 +579,12 @@ module trombone_rcu_tb;
 
   task automatic run_one_lane();
     rcu_scene scene;
+    longint active[4];
     longint issue[4];
     longint ready[4];
     scene = make_scene(1, 48, 6, 0, 16, 0);
     send_volume(scene);
-    counter_report("counters before", issue, ready);
+    counter_report("counters before", active, issue, ready);
 
     // A report wakes every lane, so let them fall asleep before the load starts
     core_cycles(200);
@@ -565,12 +594,14 @@ module trombone_rcu_tb;
     drain("one lane", 100000);
     $display("FIGURE one_lane_end_ns %0.1f", $realtime);
     bench.outstanding_limit = 1 << 30;
-    counter_report("counters after", issue, ready);
-    if (issue[0] == 0)
+
+    // Check that only lane 0 worked, since rays are packed into the lowest awake lane
+    counter_report("counters after", active, issue, ready);
+    if (active[0] == 0)
       bench.fail("lane 0 issued nothing");
     for (int lane = 1; lane < 4; lane++)
-      if (issue[lane] != 0 || ready[lane] != 0)
-        bench.fail($sformatf("lane %0d counted %0d issue and %0d ready cycles at one lane's load", lane, issue[lane],
+      if (active[lane] != 0 || issue[lane] != 0 || ready[lane] != 0)
+        bench.fail($sformatf("lane %0d counted %0d issue and %0d ready cycles at one lane's load", lane, active[lane],
                              ready[lane]));
   endtask
 
@@ -641,6 +672,7 @@ module trombone_rcu_tb;
 
   task automatic run_bist();
     rcu_scene scene;
+    longint active[4];
     longint issue[4];
     longint ready[4];
     bit [127:0] taken[4];
@@ -720,9 +752,9 @@ module trombone_rcu_tb;
     core_cycles(4);
     if (bist_done !== 1'b0)
       bench.fail("bist_done still high after rst_core_n");
-    counter_report("counters after reset", issue, ready);
+    counter_report("counters after reset", active, issue, ready);
     for (int lane = 0; lane < 4; lane++)
-      if (issue[lane] != 0 || ready[lane] != 0)
+      if (active[lane] != 0 || issue[lane] != 0 || ready[lane] != 0)
         bench.fail($sformatf("lane %0d counters not cleared by rst_core_n", lane));
     send_volume(scene);
     send_rays(scene, 8, 80, 0);
@@ -949,6 +981,21 @@ module trombone_rcu_tb;
     end
     bench.sink_stall = 1'b0;
     drain("on and off", 60000);
+
+    // Fill every lane and the queue's output buffer, then offer one more ray while nothing leaves
+    bench.latency_low = 400;
+    bench.latency_high = 500;
+    bench.source_gap_pct = 0;
+    send_volume(scene);
+    send_rays(scene, 4 * rcu_pkg::RAYS + 2, 80, 0);
+    core_cycles(80);
+    progress($sformatf("lanes and queue buffer full, %0d rays without record", bench.outstanding()));
+    send_rays(scene, 1, 80, 0);
+    core_cycles(40);
+    send_rays(scene, 2, 80, 0);
+    drain("one more ray behind full lanes", 60000);
+    bench.latency_low = 8;
+    bench.latency_high = 24;
   endtask
 
   // A ray sent as a lane finishes its last one
@@ -1170,6 +1217,183 @@ module trombone_rcu_tb;
     bench.queue_ray(ray);
   endtask
 
+  // A ray inside the voxel below a brick corner, along one axis, so that every sample
+  // gathers all eight bricks around that corner
+  function automatic rcu_ray corner_voxel_ray(rcu_scene scene);
+    rcu_ray ray;
+    real target[3];
+    real o[3];
+    real d[3];
+    int axis;
+    bit negative;
+    ray = new();
+    ray.id = bench.take_id();
+    scene.surface_point(target);
+    axis = scene.random.below(3);
+    negative = scene.random.chance(50);
+    for (int a = 0; a < 3; a++) begin
+      int corner;
+      corner = 4 * int'($floor((target[a] + 2.0) / 4.0)) - 1;
+      if (corner < scene.region_low[a] + 3)
+        corner = scene.region_low[a] + 3;
+      if (corner > scene.region_low[a] + scene.region_size - 5)
+        corner = scene.region_low[a] + scene.region_size - 5;
+      o[a] = real'(corner) + scene.random.between(0.1, 0.9);
+      d[a] = 0.0;
+      if (a == axis) begin
+        d[a] = negative ? -1.0 : 1.0;
+        o[a] = real'(corner) + (negative ? 0.98 : 0.02);
+      end
+    end
+    scene.set_direction(ray, d);
+    scene.set_origin(ray, o);
+    ray.t_start = 0;
+    ray.t_end = 240;
+    return ray;
+  endfunction
+
+  // A corner ray that crosses the surface, so that a wrong voxel shows in the record
+  function automatic rcu_ray crossing_corner_ray(rcu_scene scene);
+    rcu_ray ray;
+    rcu_volume_t saved;
+    saved = bench.model.volume;
+    bench.model.volume = scene.volume;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      bit [127:0] record;
+      ray = corner_voxel_ray(scene);
+      record = bench.model.walk(ray.pack());
+      if (record[61:60] == STATUS_HIT)
+        break;
+    end
+    bench.model.volume = saved;
+    return ray;
+  endfunction
+
+  // A ray along z that reaches a surface through a large empty cell, entering its first
+  // brick straight from that cell
+  function automatic rcu_ray boundary_ray(rcu_scene scene, int depth_below);
+    rcu_ray ray;
+    real o[3];
+    real d[3];
+    ray = new();
+    ray.id = bench.take_id();
+    for (int a = 0; a < 2; a++) begin
+      o[a] = real'(scene.region_low[a]) + scene.random.between(8.0, real'(scene.region_size) - 8.0);
+      d[a] = 0.0;
+    end
+    o[2] = real'(scene.region_low[2]) - scene.random.between(0.3, real'(depth_below) - 0.3);
+    d[2] = 1.0;
+    scene.set_direction(ray, d);
+    scene.set_origin(ray, o);
+    ray.t_start = 0;
+    ray.t_end = (depth_below + 3) * 256;
+    scene.clip(ray);
+    return ray;
+  endfunction
+
+  // Directory pressure with slow fills, surfaces behind large empty cells, high addresses and coarse steps
+  task automatic run_directory();
+    longint unsigned start;
+    rcu_scene thin;
+    rcu_scene shallow;
+    thin = make_scene(4, 32, 3, 0, 255, 0);
+    thin.band = 2.0;
+    thin.distance_scale = 1024.0;
+    thin.bound_divider = 256;
+
+    // Place the trees at the top of the 40-bit address space
+    thin.place((64'hA5 << 32) + (longint'(thin.random.below(4096)) << 20),
+               (64'hE9 << 32) + (longint'(thin.random.below(4096)) << 20), thin.volume.root_ptr, 3, 0, 255);
+    thin.build();
+    progress($sformatf("thin scene: %0d bricks, nodes at 0x%010h, bricks at 0x%010h", thin.brick_count(),
+                       thin.volume.node_base, thin.volume.brick_base));
+    send_volume(thin);
+
+    // Send seven rays a lane to 16 and then 24 corners, each ray pinning the eight bricks around
+    // its corner, with fills slow enough that entries are still filling when others are replaced
+    bench.latency_low = 200;
+    bench.latency_high = 600;
+    bench.reorder = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      rcu_ray pool[$];
+      int corners;
+      corners = round == 0 ? 16 : 24;
+      for (int i = 0; i < corners; i++)
+        pool.push_back(crossing_corner_ray(thin));
+      for (int i = 0; i < 112; i++) begin
+        rcu_ray ray;
+        ray = pool[thin.random.below(corners)];
+        ray.id = bench.take_id();
+        bench.queue_ray(ray);
+      end
+      drain($sformatf("rays on %0d corners", corners), 200000);
+    end
+    bench.latency_low = 8;
+    bench.latency_high = 24;
+
+    // Start regions at a 16, 32 and 256 voxel boundary, with empty cells below them
+    for (int kind = 0; kind < 3; kind++) begin
+      rcu_scene scene;
+      int face;
+      int depth_below;
+      start = scene_seed(20 + kind);
+      scene = new(start);
+      scene.region_size = 32;
+      case (kind)
+        0: begin
+          face = 32 * (12 + scene.random.below(8)) + 16;
+          depth_below = 16;
+        end
+        1: begin
+          face = 64 * (6 + scene.random.below(4)) + 32;
+          depth_below = 32;
+        end
+        default: begin
+          face = 768;
+          depth_below = 40;
+        end
+      endcase
+      for (int a = 0; a < 2; a++)
+        scene.region_low[a] = 4 * (100 + scene.random.below(20));
+      scene.region_low[2] = face;
+
+      // Put the surface within the first two samples past the face, so the exit time decides the hit
+      scene.set_plane(0.0, 0.0, -1.0, real'(scene.region_low[0] + 16), real'(scene.region_low[1] + 16),
+                      real'(face) + scene.random.between(1.3, 1.8) / 256.0);
+      scene.band = 5.0;
+      scene.distance_scale = 1024.0;
+      scene.bound_divider = 256;
+      scene.place(thin.volume.node_base, thin.volume.brick_base, thin.volume.root_ptr, 1, 0, 255);
+      scene.build();
+      progress($sformatf("face at %0d: %0d bricks", face, scene.brick_count()));
+      send_volume(scene);
+      for (int i = 0; i < 64; i++)
+        bench.queue_ray(boundary_ray(scene, depth_below));
+      drain($sformatf("entries from empty cells of %0d voxels", kind == 2 ? 256 : 16 * (kind + 1)), 100000);
+    end
+
+    // Take steps of one and two voxels in a shallow distance field, so that every bit of a small
+    // crossing quotient reaches the depth, with slow fills so that every lane takes rays
+    shallow = make_scene(6, 40, 8, 0, 255, 0);
+    shallow.distance_scale = 48.0;
+    shallow.bound_divider = 12;
+    shallow.build();
+    bench.latency_low = 200;
+    bench.latency_high = 300;
+    for (int shift = 8; shift < 10; shift++) begin
+      rcu_volume_t coarse;
+      coarse = shallow.volume;
+      coarse.step_shift = shift;
+      bench.use_memory(shallow.memory);
+      bench.queue_config(volume_packet(coarse));
+      for (int i = 0; i < 8 * rcu_pkg::RAYS; i++)
+        bench.queue_ray(shallow.aimed_ray(bench.take_id(), 6.0, 14.0, 2.0, 8.0));
+      drain($sformatf("steps of %0d voxels in every lane", 1 << (shift - 8)), 60000);
+    end
+    bench.latency_low = 8;
+    bench.latency_high = 24;
+  endtask
+
   // Main
   initial begin
     #0.01;
@@ -1186,6 +1410,7 @@ module trombone_rcu_tb;
       "backpressure": run_backpressure();
       "review_a": run_review_a();
       "review_b": run_review_b();
+      "directory": run_directory();
       default: bench.fail($sformatf("unknown test %s", test));
     endcase
 
