@@ -269,7 +269,8 @@ check-floorplan-bad:
 # top's synthesis. Each step prints its time, and the first failure stops the
 # run.
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
+CI_CORES ?= 8
 CI_OUT := build/ci
 CI_MAKE = $(MAKE) --no-print-directory PLACED_STAGE=3_3_place_gp SIGNOFF_OUT=$(CI_OUT)
 
@@ -279,8 +280,8 @@ ci_step = echo "ci: $(1)"; start=$$(date +%s); \
 	echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"
 
 ci: tools-check
-	@$(call ci_step,sources of trombone_rcu,signoff run $(SIGNOFF_DIR)/trombone_rcu.toml --only $(CI_CHECKS) --out $(CI_OUT)/trombone_rcu)
-	@$(call ci_step,sources of rcu_lane,signoff run $(SIGNOFF_DIR)/rcu_lane.toml --only $(CI_CHECKS) --out $(CI_OUT)/rcu_lane)
+	@$(call ci_step,sources of trombone_rcu,signoff run $(SIGNOFF_DIR)/trombone_rcu.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/trombone_rcu)
+	@$(call ci_step,sources of rcu_lane,signoff run $(SIGNOFF_DIR)/rcu_lane.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/rcu_lane)
 	@$(call ci_step,rcu_lane through global placement with its checks,$(CI_MAKE) check-rcu_lane)
 	@$(call ci_step,equivalence of the placed rcu_lane with the RTL,$(CI_MAKE) equivalence-rcu_lane)
 	@$(call ci_step,early sign-off of the placed rcu_lane,$(CI_MAKE) early-rcu_lane)
