@@ -60,3 +60,13 @@ so overflow and DRC counts do not exist yet.
      -
      -
      - :doc:`top_trunk_1`
+   * - mutants-1
+     - both
+     - mutants of the RTL
+     - rcu_lane 25 of 30, trombone_rcu 25 of 30 caught (bar 26)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_1`
