@@ -304,27 +304,25 @@ fakeram7_256x256    33.25 x 84.0  2      5,586
 top                               3      7,142
 ==================  ============  =====  ==========
 
-RAYS was set from a trial synthesis of the lane at SS, unplaced, which gave
-about 34,700 cells at 6 rays, 37,000 at 7, 40,000 at 8 and 45,600 at 12. Six
-rays come nearest to the 26,000-cell estimate, but six rays never give seven
-ready rays, so the lane could not sustain one step or sample per cycle and the
-sustained-rate goal could not be measured. RAYS is therefore 7, with the 64x64
-stack.
+RAYS was set from synthesis of the lane at SS, with registers kept and before
+scan and placement (run lane-synth-rays): 41,071 cells at 6 rays, 43,811 at 7
+and 45,761 at 8. Six rays come nearest to the 26,000-cell estimate, but six
+rays never give seven ready rays, so the lane could not sustain one step or
+sample per cycle and the sustained-rate goal could not be measured. RAYS is
+therefore 7, with the 64x64 stack.
 
-The outline is planned at about 0.17 um2 a placed cell, scan flops, tap cells
-and repair buffers included. At 37,000 cells the lane's logic takes about
-6,290 um2, or 10,738 um2 with the SRAMs, so at 54% the core needs 19,900 um2,
-which is 172.7 x 115.1 um at 3:2. The lane's outline settings use a core of
-180.8 x 120.4 um (21,770 um2) inside a 1.08 um margin, a die of
-182.952 x 122.58 um. At 54% that core holds about 43,000 cells by the same
-figure, which leaves about 16% for growth beyond the trial synthesis. The 837
-signal pins take 80 um of the 183 um south edge at two M5 tracks (0.096 um) a
-pin.
+The outline is planned from that synthesis: 6,216 um2 of cells, plus the scan
+flops, tap cells and about 5% of repair buffers, is about 7,320 um2, and with
+the 4,448 um2 of SRAMs the core needs about 21,800 um2 at 54%. At 3:2 on the
+site and row grid that is a core of 180.8 x 120.4 um inside a 1.08 um margin,
+a die of 182.952 x 122.58 um. The placed lane fills 53.1% of it (run
+lane-place-1). The 837 signal pins take 80 um of the 183 um south edge at two
+M5 tracks (0.096 um) a pin.
 
 The top is four lane dies and three channels of 10.8 um (the limit is 12 um),
 764.208 um, and with the margins a die of 766.368 um. A third of that on the
-row grid gives a height of 255.42 um. The top's own logic came to about 35,000
-cells at the first synthesis, against the 16,000 estimate. The difference is
+row grid gives a height of 255.42 um. The top's own logic came to 36,387
+cells at synthesis (run top-place-1), against the 16,000 estimate. The difference is
 mainly storage in flops, about 7,900 bits with their load multiplexers:
 the L2 tags and valid bits (1,728), the L2 fill words and beat halves
 (1,152), the merge FIFOs and output buffer (1,280), the crossbar's response
