@@ -105,16 +105,16 @@ module rcu_lane
     end
   end
 
+  // Capture port data every cycle
+  // A load enable from ray_valid or l2_rsp_valid would fan out to 256 flops
+  // inside the 171 ps that the port budget leaves, so the data registers take
+  // every cycle and only the registered valid is looked at.
   always_ff @(posedge clk) begin
-    if (ray_valid) begin
-      ray_data_q <= ray_data[223:0];
-    end
-    if (l2_rsp_valid) begin
-      l2_rsp_tag_q <= l2_rsp_tag;
-      l2_rsp_index_q <= l2_rsp_index;
-      l2_rsp_error_q <= l2_rsp_error;
-      l2_rsp_data_q <= l2_rsp_data;
-    end
+    ray_data_q <= ray_data[223:0];
+    l2_rsp_tag_q <= l2_rsp_tag;
+    l2_rsp_index_q <= l2_rsp_index;
+    l2_rsp_error_q <= l2_rsp_error;
+    l2_rsp_data_q <= l2_rsp_data;
     cfg_node_base_q <= cfg_node_base;
     cfg_brick_base_q <= cfg_brick_base;
     cfg_root_ptr_q <= cfg_root_ptr;
