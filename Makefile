@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/flow
-THREADS ?= 4
+THREADS := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
@@ -62,7 +62,7 @@ LANE_FLOORPLAN_INPUTS := flow/rcu_lane/config.mk flow/rcu_lane/outline.mk flow/r
 LANE_PLACE_INPUTS := flow/rcu_lane/pin_place.tcl flow/scan_stitch.tcl
 
 .PHONY: synth-rcu_lane floorplan-rcu_lane global-place-rcu_lane place-rcu_lane
-.PHONY: cts-rcu_lane views-rcu_lane equivalence-rcu_lane
+.PHONY: cts-rcu_lane route-rcu_lane final-rcu_lane views-rcu_lane equivalence-rcu_lane
 lane: check-rcu_lane timing-rcu_lane early-rcu_lane views-rcu_lane
 
 synth-rcu_lane: tools-check
@@ -91,11 +91,29 @@ place-rcu_lane: global-place-rcu_lane
 	  $(call orfs_command,rcu_lane,do-3_6_place_repair_timing)
 	@cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
 
-# Clock tree, so far only to give the top's trunk trial a lane with a tree
+# Clock tree, routing and the final database with its GDS
 cts-rcu_lane: place-rcu_lane
 	@$(stage) "clock tree rcu_lane" $(LANE)/stamps/cts $(LANE)/logs/cts.log \
-	  $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc flow/post_cts.tcl -- \
+	  $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc flow/post_cts.tcl flow/rcu_lane/config.mk -- \
 	  $(call orfs_command,rcu_lane,do-4_1_cts do-4_cts)
+
+route-rcu_lane: cts-rcu_lane
+	@$(stage) "routing rcu_lane" $(LANE)/stamps/route $(LANE)/logs/route.log \
+	  $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc flow/rcu_lane/config.mk -- \
+	  $(call orfs_command,rcu_lane,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final-rcu_lane: route-rcu_lane
+	@$(stage) "final rcu_lane" $(LANE)/stamps/final $(LANE)/logs/final.log \
+	  $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc -- \
+	  $(call orfs_command,rcu_lane,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	@$(call final_views,rcu_lane)
+
+# Final views of a level: DEF, netlist, SDC, SPEF and GDS under final/
+# $(1) level
+final_views = mkdir -p $(BUILD)/$(1)/final && \
+	for ext in def v sdc spef gds; do \
+	  cp $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.$$ext $(BUILD)/$(1)/final/$(1).$$ext || exit 1; \
+	done && echo "final $(1): views in $(BUILD)/$(1)/final"
 
 # ---------------------------------------------------------------------------
 # Placed views of a level: DEF and netlist, checks and sign-off's early run
@@ -155,18 +173,26 @@ CHECK_LIBS_rcu_lane = $(call macro_libs,$(LANE_MACROS))
 
 LANE_VIEWS := $(LANE)/views
 
+# Views come from the routed lane, or from PLACED_STAGE where LANE_VIEW_STAGE
+# names a placement stage (CI takes them from global placement)
+LANE_VIEW_STAGE ?= 6_final
+LANE_VIEW_ROUTED = $(filter 6_final,$(LANE_VIEW_STAGE))
+LANE_VIEW_DB = $(LANE_RESULTS)/$(if $(LANE_VIEW_ROUTED),6_final,$(PLACED_STAGE)).odb
+LANE_VIEW_SPEF = $(if $(LANE_VIEW_ROUTED),$(LANE)/final/rcu_lane.spef)
+
 # $(1) corner, $(2) its cell Liberty
 define lane_view
 	@$(stage) "lane view $(1)" $(LANE)/stamps/view_$(1) $(LANE)/logs/view_$(1).log \
-	  $(LANE_RESULTS)/$(PLACED_STAGE).odb $(LANE_VIEWS)/abstract.sdc flow/write_abstract.tcl -- \
-	  env VIEW_DB=$(LANE_RESULTS)/$(PLACED_STAGE).odb VIEW_SDC=$(LANE_VIEWS)/abstract.sdc \
-	  VIEW_PROPAGATED=$(if $(filter 4_cts,$(PLACED_STAGE)),1,0) \
+	  $(LANE_VIEW_DB) $(LANE_VIEW_SPEF) $(LANE_VIEWS)/abstract.sdc flow/write_abstract.tcl -- \
+	  env VIEW_DB=$(LANE_VIEW_DB) VIEW_SDC=$(LANE_VIEWS)/abstract.sdc \
+	  VIEW_PROPAGATED=$(if $(filter 4_cts 6_final,$(if $(LANE_VIEW_ROUTED),6_final,$(PLACED_STAGE))),1,0) \
+	  VIEW_SPEF=$(LANE_VIEW_SPEF) \
 	  VIEW_LIB=$(LANE_VIEWS)/rcu_lane_$(1).lib VIEW_LEF=$(LANE_VIEWS)/rcu_lane.lef \
 	  VIEW_LIBS="$(2) $(call macro_libs,$(LANE_MACROS))" \
 	  $(pnr_command) flow/write_abstract.tcl
 endef
 
-views-rcu_lane: placed-rcu_lane
+views-rcu_lane: $(if $(LANE_VIEW_ROUTED),final-rcu_lane,placed-rcu_lane)
 	@mkdir -p $(LANE_VIEWS)
 	@grep -v "^set_driving_cell" constraints/rcu_lane.sdc > $(LANE_VIEWS)/abstract.sdc
 	$(call lane_view,slow,$(SS_LIBS))
@@ -194,10 +220,10 @@ TOP_FLOORPLAN_INPUTS := flow/trombone_rcu/config.mk flow/trombone_rcu/outline.mk
 TOP_PLACE_INPUTS := flow/trombone_rcu/pin_place.tcl flow/scan_stitch.tcl
 
 .PHONY: synth-trombone_rcu floorplan-trombone_rcu global-place-trombone_rcu place-trombone_rcu
-.PHONY: trunk-trombone_rcu early-synth-trombone_rcu
+.PHONY: cts-trombone_rcu route-trombone_rcu final-trombone_rcu early-synth-trombone_rcu
 top:
 	$(MAKE) views-rcu_lane
-	$(MAKE) check-trombone_rcu timing-trombone_rcu early-trombone_rcu trunk-trombone_rcu
+	$(MAKE) check-trombone_rcu timing-trombone_rcu early-trombone_rcu final-trombone_rcu
 
 # Synthesis times the lanes by their slow view where it exists
 synth-trombone_rcu: tools-check
@@ -227,21 +253,30 @@ place-trombone_rcu: global-place-trombone_rcu
 	  $(call orfs_command,trombone_rcu,do-3_6_place_repair_timing)
 	@cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 
+# Clock trunk and trees, routing and the final database with its GDS
+cts-trombone_rcu: place-trombone_rcu
+	@$(stage) "clock tree trombone_rcu" $(TOP)/stamps/cts $(TOP)/logs/cts.log \
+	  $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc flow/post_cts.tcl flow/trombone_rcu/clock_trunk.tcl \
+	  flow/trombone_rcu/config.mk $(LANE_VIEW_FILES) -- \
+	  $(call orfs_command,trombone_rcu,do-4_1_cts do-4_cts)
+
+route-trombone_rcu: cts-trombone_rcu
+	@$(stage) "routing trombone_rcu" $(TOP)/stamps/route $(TOP)/logs/route.log \
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/trombone_rcu/config.mk $(LANE_VIEW_FILES) -- \
+	  $(call orfs_command,trombone_rcu,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final-trombone_rcu: route-trombone_rcu
+	@$(stage) "final trombone_rcu" $(TOP)/stamps/final $(TOP)/logs/final.log \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(LANE)/final/rcu_lane.gds -- \
+	  $(call orfs_command,trombone_rcu,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	@$(call final_views,trombone_rcu)
+
 CHECK_LEFS_trombone_rcu = $(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane.lef
 CHECK_LIBS_trombone_rcu = $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_slow.lib
 
 # Sign-off's early run on the synthesized netlist, for a top not yet placed
 early-synth-trombone_rcu: synth-trombone_rcu
 	signoff run $(SIGNOFF_DIR)/trombone_rcu.toml --early $(TOP)/synth/trombone_rcu.v --out $(SIGNOFF_OUT)/trombone_rcu.early
-
-# Clock trunk trial from the southwest corner to the four lane clock pins
-trunk-trombone_rcu: place-trombone_rcu
-	@$(stage) "clock trunk trial" $(TOP)/stamps/trunk $(TOP)/logs/trunk.log \
-	  $(TOP_RESULTS)/3_place.odb flow/trombone_rcu/clock_trunk.tcl -- \
-	  env TRUNK_DB=$(TOP_RESULTS)/3_place.odb TRUNK_SDC=$(TOP_RESULTS)/3_place.sdc \
-	  TRUNK_LIBS="$(SS_LIBS) $(CHECK_LIBS_trombone_rcu)" \
-	  $(pnr_command) flow/trombone_rcu/clock_trunk.tcl
-	@grep "trunk:" $(TOP)/logs/trunk.log
 
 # ---------------------------------------------------------------------------
 # The floorplan check fails on a bad layout
@@ -272,7 +307,7 @@ check-floorplan-bad:
 CI_CHECKS ?= lock,design,bench,mutants
 CI_CORES ?= 8
 CI_OUT := build/ci
-CI_MAKE = $(MAKE) --no-print-directory PLACED_STAGE=3_3_place_gp SIGNOFF_OUT=$(CI_OUT)
+CI_MAKE = $(MAKE) --no-print-directory PLACED_STAGE=3_3_place_gp LANE_VIEW_STAGE=3_3_place_gp SIGNOFF_OUT=$(CI_OUT)
 
 # $(1) step, $(2) command
 ci_step = echo "ci: $(1)"; start=$$(date +%s); \

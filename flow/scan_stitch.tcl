@@ -5,6 +5,12 @@
 # the order snakes through columns SCAN_COLUMN um wide. A chain may end in a
 # hardened block: SCAN_BLOCK_PINS names, for each chain, the block's scan input
 # and the scan output that then drives the chain's scan_out port.
+#
+# Where a chain passes from clk_noc flops to clk_core flops, a lockup latch on
+# the clk_noc side holds the data for half a shift cycle, so the skew between
+# the two trees cannot break hold. Every chain that runs into a block ends its
+# top segment on a clk_core flop, since the block's scan input is timed
+# against clk_core alone.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -39,17 +45,49 @@ proc stitch_release {object} {
   }
 }
 
+# Trace a clock net back through gates and buffers to its port
+proc stitch_clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  utl::error FLW 903 "scan stitch: no clock port behind net [$net getName]"
+}
+
 # Collect the scan flops with their places, clk_noc flops first in each chain
 set flops {}
+set noc_count 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
-  set clock [[[$inst findITerm CLK] getNet] getName]
-  set domain [expr {[string match *noc* $clock] ? 0 : 1}]
+  set clock [stitch_clock_root [[$inst findITerm CLK] getNet]]
+  set domain [expr {$clock eq "clk_noc" ? 0 : 1}]
+  incr noc_count [expr {1 - $domain}]
   lappend flops [list $inst $x $y $domain]
 }
+puts "scan stitch: [llength $flops] scan flops, $noc_count of them on clk_noc"
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 if {[llength $flops] < $chain_count} {
   utl::error FLW 902 "scan stitch: [llength $flops] scan flops for $chain_count chains"
 }
@@ -75,13 +113,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Link scan_in, the flops and the end of the chain
   set head [$block findBTerm "scan_in\[$chain\]"]
   set previous [stitch_net $block $head "scan_in\[$chain\]"]
+  set previous_domain -1
+  set previous_inst NULL
   foreach entry $ranked {
-    set inst [lindex $entry 3]
+    lassign $entry domain band along inst
+
+    # Put a lockup latch where the chain changes clock
+    if {$previous_domain == 0 && $domain == 1} {
+      set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+      $lockup setLocation {*}[$previous_inst getLocation]
+      $lockup setPlacementStatus PLACED
+      [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$lockup findITerm D] connect $previous
+      set previous [stitch_net $block [$lockup findITerm Q] "scan_lockup_${chain}_q"]
+      puts "scan stitch: chain $chain has a lockup latch after [$previous_inst getName]"
+    }
+
     [$inst findITerm SI] connect $previous
     set previous [stitch_net $block [$inst findITerm QN] "[$inst getName]_scan"]
+    set previous_domain $domain
+    set previous_inst $inst
   }
   set tail [$block findBTerm "scan_out\[$chain\]"]
   if {[info exists ::env(SCAN_BLOCK_PINS)] && $::env(SCAN_BLOCK_PINS) ne ""} {
+    if {$previous_domain != 1} {
+      utl::error FLW 904 "scan stitch: chain $chain reaches its block from a clk_noc flop"
+    }
     lassign [lindex $::env(SCAN_BLOCK_PINS) $chain] block_in block_out
     lassign [split $block_in /] inst_name pin_name
     set entry [[$block findInst $inst_name] findITerm $pin_name]

@@ -1,7 +1,8 @@
 # Abstract and timing view of a placed partition, one corner a session
 
 # The environment gives VIEW_DB, VIEW_LIBS (one corner's Liberty), VIEW_SDC,
-# VIEW_PROPAGATED (1 after the clock tree), VIEW_LIB and VIEW_LEF. Each corner
+# VIEW_PROPAGATED (1 after the clock tree), VIEW_SPEF (empty before routing),
+# VIEW_LIB and VIEW_LEF. Each corner
 # gets a session of its own, since a session with several corners gives every
 # view the slow clock-to-output.
 foreach lib $::env(VIEW_LIBS) {
@@ -9,8 +10,14 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+
+# Take the routed parasitics where there are any
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Once the tree is built the model carries its delay, but no source latency
 if {$::env(VIEW_PROPAGATED)} {

@@ -62,3 +62,14 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# Ports that the hit record and ray descriptor formats leave constant or unused
+[[allow]]
+what = "constant_output"
+names = ["hit_data[62]", "hit_data[63]", "hit_data[64]", "hit_data[66]", "hit_data[67]", "hit_data[68]", "hit_data[69]", "hit_data[70]", "hit_data[71]"]
+reason = "record bits 63:62 and 71:70 carry no field, a lane only sends counter reports (kind 2), and the top writes the lane number in bits 69:68"
+
+[[allow]]
+what = "unread_input"
+names = ["ray_data[224]", "ray_data[225]", "ray_data[226]", "ray_data[227]", "ray_data[228]", "ray_data[229]", "ray_data[230]", "ray_data[231]", "ray_data[232]", "ray_data[233]", "ray_data[234]", "ray_data[235]", "ray_data[236]", "ray_data[237]", "ray_data[238]", "ray_data[239]", "ray_data[240]", "ray_data[241]", "ray_data[242]", "ray_data[243]", "ray_data[244]", "ray_data[245]", "ray_data[246]", "ray_data[247]", "ray_data[248]", "ray_data[249]", "ray_data[250]", "ray_data[251]", "ray_data[252]", "ray_data[253]", "ray_data[254]", "ray_data[255]"]
+reason = "descriptor bits 255:224 carry no field"

@@ -103,3 +103,42 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# Ports that the stream and burst formats hold constant or leave unread
+[[allow]]
+what = "constant_output"
+names = ["m_hit_tlast", "m_refill_arburst", "m_refill_arlen", "m_refill_arsize"]
+reason = "every record is a whole packet, and every refill is a 16-beat INCR burst of 16-byte beats"
+
+[[allow]]
+what = "unread_input"
+names = ["s_ray_tlast"]
+reason = "every beat on the ray input is a whole packet, so tlast is accepted and ignored"
+
+# Scan lockup latches, added by the scan stitch where a chain leaves clk_noc
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the clk_noc and clk_core segments of a scan chain"
+
+# Refill crossings between clk_noc and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_refill.u_core_handshake.ack_q", "u_refill.u_core_handshake.req_q", "u_refill.u_noc_handshake.ack_q", "u_refill.u_noc_handshake.req_q"]
+reason = "reset handshake between the refill FIFOs' two sides, each request and acknowledge through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_refill.u_r_fifo.write_gray_q", "u_refill.u_r_fifo.read_gray_q", "u_refill.u_ar_fifo.write_gray_q", "u_refill.u_ar_fifo.read_gray_q"]
+reason = "Gray-coded FIFO pointers, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_refill.u_ar_fifo.mem_q", "u_refill.u_r_fifo.mem_q"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written, and held until the read pointer passes them"
+
+# Lane record bits that a lane ties low
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.hit_data"]
+reason = "record bits 63:62 and 71:64 but 65 are tied low inside the lane, so its timing view gives them no clock; they never change"

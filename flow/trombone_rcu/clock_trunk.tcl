@@ -1,29 +1,24 @@
-# Top clock trunk trial
+# Top clock trunk and H
 
 # clk_core enters at the southwest corner and must reach the four lane clock
-# pins, each behind its lane's clock gate, within the top's 330 ps of
-# insertion at the slow corner. The trunk is built by hand: buffers every
-# 200 um north to the port street and east along it to the middle of the lane
-# row, then an H whose arms end at the four lane gates, which stand under
-# their lanes' clock pins. The trunk nets run on M6 and M7 at double width and
-# spacing, and the estimates price clock wires on those layers. The top's own
-# registers hang on a tap at the middle of the H, where the tree builder
-# makes their tree. The environment gives TRUNK_DB, TRUNK_SDC and TRUNK_LIBS.
-foreach lib $::env(TRUNK_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(TRUNK_DB)
-read_sdc $::env(TRUNK_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# pins, each behind its lane's clock gate, within the top's share of the
+# insertion. The trunk is built here, ahead of the tree builder: SLVT buffers
+# every TRUNK_STEP um north to the port street and east along it to the middle
+# of the lane row, then an H whose arms end at the four lane gates, which
+# stand under their lanes' clock pins. The trunk nets run on M6 and M7 at
+# double width and spacing. The top's own registers hang on a tap at the
+# middle of the H, and the tree builder then makes only the trees that
+# CTS_ARGS names: below the tap, behind the top's own clock gates, and on
+# clk_noc.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 # Clock wires on M6 and M7 at double width and spacing
 set_wire_rc -clock -layers {M6 M7}
-set_routing_layers -signal M2-M7 -clock M6-M7
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
+set trunk_master [$db findMaster $::env(TRUNK_BUFFER)]
+set gate_master [$db findMaster $::env(TRUNK_GATE)]
 
 # Add a trunk buffer at x, y um that the net feeds, and return its output net
 proc trunk_buffer {block master name x y input} {
@@ -39,7 +34,8 @@ proc trunk_buffer {block master name x y input} {
 
 # Find the lanes and the clock gate in front of each
 set gates {}
-foreach lane [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "rcu_lane" ? [$inst getName] : [continue]}}]] {
+set lanes [lsort -dictionary [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "rcu_lane" ? [$inst getName] : [continue]}}]]
+foreach lane $lanes {
   set net [[[$block findInst $lane] findITerm clk_core] getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
@@ -53,8 +49,7 @@ if {[llength $gates] != 4} {
 
 # Key places: the root, the street under the lanes, and the H's arms
 set root_net [[$block findBTerm clk_core] getNet]
-lassign [[[$block findBTerm clk_core] getBBox] xCenter] root_x
-set root_x [expr {double($root_x) / $dbu}]
+set root_x [expr {double([[[$block findBTerm clk_core] getBBox] xCenter]) / $dbu}]
 set lane_bottom [expr {double([[[$block findInst [lindex $gates 0 0]] getBBox] yMin]) / $dbu}]
 set street_y [expr {$lane_bottom - 10.0}]
 set pin_x {}
@@ -67,11 +62,11 @@ set west_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
 set east_x [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2.0}]
 set middle_x [expr {($west_x + $east_x) / 2.0}]
 
-# Lane gates under their pins, sized up from the RTL's smallest gate, since
-# each drives a whole lane's tree
+# Size the lane gates up and put them under their pins
+# Each drives a whole lane's tree, which the RTL's smallest gate cannot.
 foreach entry $gates x $pin_x {
   lassign $entry lane gate
-  $gate swapMaster [$db findMaster ICGx3_ASAP7_75t_R]
+  $gate swapMaster $gate_master
   $gate setLocation [expr {round($x * $dbu)}] [expr {round(($lane_bottom - 3.0) * $dbu)}]
   $gate setPlacementStatus PLACED
 }
@@ -86,27 +81,31 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# Trunk: north to the street, then east to the middle
-set step 200.0
+# Build the trunk north to the street, then east to the middle
+set step $::env(TRUNK_STEP)
 set net $root_net
 set count 0
 set trunk_nets [list $root_net]
 for {set y $step} {$y < $street_y} {set y [expr {$y + $step}]} {
-  set net [trunk_buffer $block $trunk_buffer clock_trunk_[incr count] $root_x $y $net]
+  set net [trunk_buffer $block $trunk_master clock_trunk_[incr count] $root_x $y $net]
   lappend trunk_nets $net
 }
 for {set x $root_x} {$x < $middle_x - $step / 2} {set x [expr {$x + $step}]} {
-  set net [trunk_buffer $block $trunk_buffer clock_trunk_[incr count] $x $street_y $net]
+  set net [trunk_buffer $block $trunk_master clock_trunk_[incr count] $x $street_y $net]
   lappend trunk_nets $net
 }
-set middle [trunk_buffer $block $trunk_buffer clock_trunk_middle $middle_x $street_y $net]
+set middle [trunk_buffer $block $trunk_master clock_trunk_middle $middle_x $street_y $net]
 lappend trunk_nets $middle
 
-# H arms: one buffer halfway out, one at each arm's centre feeding two gates
+# Build the H arms, with a buffer at each arm's centre feeding two gates
 foreach side {west east} arm_x [list $west_x $east_x] pair {{0 1} {2 3}} {
-  set half [trunk_buffer $block $trunk_buffer clock_trunk_${side}_half [expr {($middle_x + $arm_x) / 2.0}] $street_y $middle]
-  set arm [trunk_buffer $block $trunk_buffer clock_trunk_$side $arm_x $street_y $half]
-  lappend trunk_nets $half $arm
+  set arm $middle
+  if {abs($middle_x - $arm_x) > $step} {
+    set arm [trunk_buffer $block $trunk_master clock_trunk_${side}_half [expr {($middle_x + $arm_x) / 2.0}] $street_y $arm]
+    lappend trunk_nets $arm
+  }
+  set arm [trunk_buffer $block $trunk_master clock_trunk_$side $arm_x $street_y $arm]
+  lappend trunk_nets $arm
   foreach index $pair {
     set gate_pin [[lindex $gates $index 1] findITerm CLK]
     $gate_pin disconnect
@@ -114,21 +113,28 @@ foreach side {west east} arm_x [list $west_x $east_x] pair {{0 1} {2 3}} {
   }
 }
 
-# Tap for the top's own registers at the middle
-set tap [trunk_buffer $block $trunk_buffer clock_tap_top $middle_x [expr {$street_y - 5.0}] $middle]
+# Tap the top's own registers off the middle
+# The tap passes as many trunk buffers as an H arm, so that the top's
+# registers see about the delay of the arms and lane gates, which balances
+# them to the lanes' sinks.
+set tap $middle
+for {set depth 1} {$depth <= $::env(TRUNK_TAP_DEPTH)} {incr depth} {
+  set tap [trunk_buffer $block $trunk_master clock_tap_$depth $middle_x [expr {$street_y - 5.0 * $depth}] $tap]
+  lappend trunk_nets $tap
+}
 foreach iterm $top_sinks {
   $iterm connect $tap
 }
 puts "trunk: $count trunk buffers to the middle, [llength $top_sinks] top sinks on the middle tap"
 
-# Rules and layers of the trunk nets
+# Route the trunk nets by the rule
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 detailed_placement
 
-# Trees of the top's own registers: below the tap, behind the top's own clock
-# gates, and on clk_noc
+# List the trees that the tree builder makes: below the tap, behind the top's
+# own clock gates, and on clk_noc
 set tree_nets [list [$tap getName] [[[$block findBTerm clk_noc] getNet] getName]]
 set lane_gates [lmap entry $gates {lindex $entry 1}]
 foreach inst [$block getInsts] {
@@ -139,21 +145,5 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
-clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
-detailed_placement
-
-# Insertion delay at the slow corner, port to each lane pin and to the gates
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-foreach entry $gates {
-  lassign $entry lane gate
-  foreach pin [list [$gate getName]/CLK $lane/clk_core] {
-    sta::with_output_to_variable report {report_arrival -digits 1 $pin}
-    if {![regexp {\(clk_core \^\) r ([0-9.]+):([0-9.]+)} $report -> early late]} {
-      utl::error FLW 952 "trunk: no clk_core arrival at $pin"
-    }
-    puts [format "trunk: %-32s insertion %6.1f to %6.1f ps" $pin $early $late]
-  }
-}
-report_clock_latency -clock clk_core
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+puts "trunk: the tree builder makes [llength $tree_nets] trees"

@@ -66,7 +66,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_settings.tcl
 
 # Clock tree and repair
+# The trunk and H to the lane gates are built by hand ahead of the tree
+# builder, which then makes the trees of the top's own registers and clk_noc.
+# A step of 150 um between SLVT trunk buffers is near the least delay per um
+# on M7 at double width.
+export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
+export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export TRUNK_GATE = ICGx4_ASAP7_75t_SL
+export TRUNK_STEP = 150.0
+export TRUNK_TAP_DEPTH = 3
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+	BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size 30 -sink_clustering_max_diameter 50 \
+	-buf_list {$(CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Routing and the GDS, with the routed lane merged in
+# The SRAMs have no layout, so the merge takes their outlines only.
+export ADDITIONAL_GDS = $(abspath $(WORK_HOME)/../rcu_lane/final/rcu_lane.gds)
+export GDS_ALLOW_EMPTY = fake.*
