@@ -62,7 +62,7 @@ LANE_FLOORPLAN_INPUTS := flow/rcu_lane/config.mk flow/rcu_lane/outline.mk flow/r
 LANE_PLACE_INPUTS := flow/rcu_lane/pin_place.tcl flow/scan_stitch.tcl
 
 .PHONY: synth-rcu_lane floorplan-rcu_lane global-place-rcu_lane place-rcu_lane
-.PHONY: cts-rcu_lane route-rcu_lane final-rcu_lane views-rcu_lane equivalence-rcu_lane
+.PHONY: cts-rcu_lane route-rcu_lane eco-rcu_lane final-rcu_lane views-rcu_lane equivalence-rcu_lane
 lane: check-rcu_lane timing-rcu_lane early-rcu_lane views-rcu_lane
 
 synth-rcu_lane: tools-check
@@ -100,13 +100,37 @@ cts-rcu_lane: place-rcu_lane
 route-rcu_lane: cts-rcu_lane
 	@$(stage) "routing rcu_lane" $(LANE)/stamps/route $(LANE)/logs/route.log \
 	  $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc flow/rcu_lane/config.mk -- \
-	  $(call orfs_command,rcu_lane,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(call orfs_command,rcu_lane,do-5_1_grt do-5_2_route do-5_3_fillcell)
 
-final-rcu_lane: route-rcu_lane
+eco-rcu_lane: route-rcu_lane
+	$(call eco_stage,rcu_lane,$(call macro_libs,$(LANE_MACROS)),$(call macro_libs,$(LANE_MACROS)))
+
+final-rcu_lane: eco-rcu_lane
 	@$(stage) "final rcu_lane" $(LANE)/stamps/final $(LANE)/logs/final.log \
 	  $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc -- \
 	  $(call orfs_command,rcu_lane,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	@$(call final_views,rcu_lane)
+
+# Timing ECO on the routed database: the last misses are repaired with
+# extracted parasitics at both corners, and the touched nets routed again.
+# The result is the flow's 5_route.odb, from which the final stage goes on.
+# $(1) level, $(2) slow macro Liberty, $(3) fast macro Liberty
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 10
+eco_results = $(BUILD)/$(1)/results/asap7/$(1)/base
+define eco_stage
+	@$(stage) "timing ECO $(1)" $(BUILD)/$(1)/stamps/eco $(BUILD)/$(1)/logs/eco.log \
+	  $(call eco_results,$(1))/5_3_fillcell.odb $(call eco_results,$(1))/5_1_grt.sdc flow/eco.tcl -- \
+	  env ECO_DB_IN=$(call eco_results,$(1))/5_3_fillcell.odb ECO_SDC=$(call eco_results,$(1))/5_1_grt.sdc \
+	  ECO_DB_OUT=$(call eco_results,$(1))/5_route.odb ECO_SDC_OUT=$(call eco_results,$(1))/5_route.sdc \
+	  ECO_DRC_REPORT=$(BUILD)/$(1)/reports/eco_drc.rpt \
+	  ECO_SLOW_LIBS="$(SS_LIBS) $(2)" ECO_FAST_LIBS="$(FF_LIBS) $(3)" \
+	  ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	  ECO_FILL_CELLS="$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))" \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  $(pnr_command) flow/eco.tcl
+	@grep -E "^eco:|worst slack|^tns" $(BUILD)/$(1)/logs/eco.log
+endef
 
 # Final views of a level: DEF, netlist, SDC, SPEF and GDS under final/
 # $(1) level
@@ -220,7 +244,7 @@ TOP_FLOORPLAN_INPUTS := flow/trombone_rcu/config.mk flow/trombone_rcu/outline.mk
 TOP_PLACE_INPUTS := flow/trombone_rcu/pin_place.tcl flow/scan_stitch.tcl
 
 .PHONY: synth-trombone_rcu floorplan-trombone_rcu global-place-trombone_rcu place-trombone_rcu
-.PHONY: cts-trombone_rcu route-trombone_rcu final-trombone_rcu early-synth-trombone_rcu
+.PHONY: cts-trombone_rcu route-trombone_rcu eco-trombone_rcu final-trombone_rcu early-synth-trombone_rcu
 top:
 	$(MAKE) views-rcu_lane
 	$(MAKE) check-trombone_rcu timing-trombone_rcu early-trombone_rcu final-trombone_rcu
@@ -263,13 +287,21 @@ cts-trombone_rcu: place-trombone_rcu
 route-trombone_rcu: cts-trombone_rcu
 	@$(stage) "routing trombone_rcu" $(TOP)/stamps/route $(TOP)/logs/route.log \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/trombone_rcu/config.mk $(LANE_VIEW_FILES) -- \
-	  $(call orfs_command,trombone_rcu,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(call orfs_command,trombone_rcu,do-5_1_grt do-5_2_route do-5_3_fillcell)
 
-final-trombone_rcu: route-trombone_rcu
+eco-trombone_rcu: route-trombone_rcu
+	$(call eco_stage,trombone_rcu,$(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_slow.lib,$(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_fast.lib)
+
+final-trombone_rcu: eco-trombone_rcu
 	@$(stage) "final trombone_rcu" $(TOP)/stamps/final $(TOP)/logs/final.log \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(LANE)/final/rcu_lane.gds -- \
 	  $(call orfs_command,trombone_rcu,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	@$(call final_views,trombone_rcu)
+
+# Sign-off's supply feed points, from the top's die size
+TOP_DIE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' flow/trombone_rcu/outline.mk)
+$(SIGNOFF_DIR)/trombone_rcu.bumps.toml: flow/trombone_rcu/bumps.tcl flow/trombone_rcu/outline.mk
+	tclsh flow/trombone_rcu/bumps.tcl $(TOP_DIE) $@
 
 CHECK_LEFS_trombone_rcu = $(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane.lef
 CHECK_LIBS_trombone_rcu = $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_slow.lib
@@ -277,6 +309,40 @@ CHECK_LIBS_trombone_rcu = $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lan
 # Sign-off's early run on the synthesized netlist, for a top not yet placed
 early-synth-trombone_rcu: synth-trombone_rcu
 	signoff run $(SIGNOFF_DIR)/trombone_rcu.toml --early $(TOP)/synth/trombone_rcu.v --out $(SIGNOFF_OUT)/trombone_rcu.early
+
+# ---------------------------------------------------------------------------
+# The project's own checks of the final layout, beside sign-off's
+
+include checks/netlist/netlist.mk
+include checks/timing/timing.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off of every level, lane first, then the project's own checks
+# Each level is rebuilt to GDS from the committed sources, and sign-off runs
+# whole on it. The own checks then run on the final netlists, each beside its
+# bad input. Every step runs even after a failure, and the target fails if
+# any did; SIGNOFF_RECORD=--record renews runs/signoff.csv.
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
+OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share \
+	check-scan-shift check-bist-netlist check-four-state
+OWN_BAD_INPUTS := check-floorplan-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
+	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad
+
+.PHONY: signoff
+signoff: $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
+	@failed=""; \
+	$(MAKE) --no-print-directory views-rcu_lane || failed="$$failed rcu_lane-layout"; \
+	signoff run $(SIGNOFF_DIR)/rcu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed rcu_lane-signoff"; \
+	$(MAKE) --no-print-directory final-trombone_rcu || failed="$$failed trombone_rcu-layout"; \
+	signoff run $(SIGNOFF_DIR)/trombone_rcu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed trombone_rcu-signoff"; \
+	for check in $(OWN_CHECKS) $(OWN_BAD_INPUTS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
 
 # ---------------------------------------------------------------------------
 # The floorplan check fails on a bad layout
@@ -304,7 +370,7 @@ check-floorplan-bad:
 # top's synthesis. Each step prints its time, and the first failure stops the
 # run.
 
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES ?= 8
 CI_OUT := build/ci
 CI_MAKE = $(MAKE) --no-print-directory PLACED_STAGE=3_3_place_gp LANE_VIEW_STAGE=3_3_place_gp SIGNOFF_OUT=$(CI_OUT)

@@ -53,6 +53,12 @@ set_timing_derate -late -net_delay 1.05
 
 # The SRAMs have a typical view only, so they carry twice the cell derate
 set sram_cells [get_lib_cells */fakeram*]
+
+# Add the lanes' descent stacks where the lanes' netlists are read flat
+set stack_cells [get_lib_cells -quiet */fakeregfile*]
+if {[llength $stack_cells]} {
+  set sram_cells [concat $sram_cells $stack_cells]
+}
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
@@ -102,15 +108,25 @@ set_output_delay {*}$core_outside -min 0 $test_outputs
 # Clock domain crossings
 # clk_core and clk_noc are asynchronous. Every path between them passes a
 # synchronizer or a Gray-coded FIFO pointer, so its delay is bounded to one
-# core period and its hold check is dropped.
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
-set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
-set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
+# core period and its hold check is dropped. In scan shift the tester drives
+# both clock ports from one 10 ns clock, so the chains' paths from one domain
+# into the other, through their lockup latches, are timed in full there.
+if {$mode ne "shift"} {
+  set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
+  set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
+  set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
+}
+if {$mode eq "layout"} {
+  # Layout leaves scan_en free, and the scan ports reach the clk_noc flops
+  # too. They change on the shift clock, so they get the scan ports' ten
+  # periods there as well.
+  set_max_delay [expr {10 * 941.176}] -ignore_clock_latency -from [get_ports {scan_en scan_in*}] -to [get_clocks clk_noc]
+}
 
 # Asynchronous resets
-# Both resets are asserted asynchronously and released through two-stage
-# synchronizers, so they are bounded like a crossing and have no hold check.
+# Both reset pins reach only their two-stage synchronizers, so they are
+# bounded like a crossing and have no hold check.
 # The zero input delays only give their paths a start for the bound.
 set_input_delay {*}$core_outside 0 [get_ports rst_core_n]
 set_input_delay {*}$noc_outside 0 [get_ports rst_noc_n]

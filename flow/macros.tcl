@@ -20,9 +20,16 @@ proc macro_height {inst} {
 }
 
 # Place a macro with its lower left corner at x, y, snapped down to the
-# placement site in x and to the M4 tracks in y, so that SRAM pins meet tracks
-proc place_at {inst x y orient} {
-  set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+# placement site in x and to the M4 tracks in y, so that SRAM pins meet tracks.
+# A hardened block's M5 pins need x on the M5 tracks as well, which a grid of
+# 0.432 um (eight sites, nine M5 tracks) gives. Blocks snap up, so that the
+# first stays inside the core.
+proc place_at {inst x y orient {x_grid 0.054}} {
+  if {$x_grid == 0.054} {
+    set x [expr {floor($x / $x_grid + 1e-6) * $x_grid}]
+  } else {
+    set x [expr {ceil($x / $x_grid - 1e-6) * $x_grid}]
+  }
   set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

@@ -29,7 +29,8 @@ fakeregfile_64x64 = 1.5
 # Scan and test controls reach the lane unregistered and get half the period.
 # Every functional port is registered on both sides of the boundary and gets
 # 740 ps outside the lane, where the top's register and wire take about 720 ps
-# on the longest dispatch, crossbar and hit paths.
+# on the longest dispatch, crossbar and hit paths. An input changes no sooner
+# than 20 ps after the clock, the least clock to output of the top's register.
 [[timing.port]]
 name = ["*"]
 input_ns = [0.0, 0.4705]
@@ -40,7 +41,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["rst_n", "ray_*", "hit_*", "l2_*", "cfg_*", "busy", "wake", "inval_*", "report_req", "bist_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.740]
+input_ns = [0.020, 0.740]
 output_ns = [0.0, 0.740]
 
 # Scan flops and chains are added in layout

@@ -1,6 +1,6 @@
 # Raycast cluster top (trombone_rcu) with four hardened lanes
 
-include = "signoff/trombone_rcu.limits.toml"
+include = ["signoff/trombone_rcu.limits.toml", "signoff/trombone_rcu.bumps.toml"]
 design = "designs/trombone_rcu.json"
 
 [files]
@@ -41,7 +41,7 @@ output_ns = [0.0, 0.380]
 scheme = "reset"
 from = ["rst_core_n", "rst_noc_n"]
 modes = ["func", "bist"]
-reason = "asynchronous reset pins, asserted at once and released through rcu_sync in their own domain"
+reason = "asynchronous reset pins, each sampled by a two-stage rcu_sync in its own domain and reaching nothing else"
 
 # Test ports take half of the core period
 [[timing.port]]

@@ -15,6 +15,10 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 # Clock wires on M6 and M7 at double width and spacing
+# The layer range for clock nets covers only those that reach no register, so
+# the trunk and the upper levels of each tree go there, and the estimates
+# price them on those layers.
+set_routing_layers -signal $::env(TRUNK_SIGNAL_LAYERS) -clock $::env(TRUNK_LAYERS)
 set_wire_rc -clock -layers {M6 M7}
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_master [$db findMaster $::env(TRUNK_BUFFER)]
@@ -81,11 +85,14 @@ foreach iterm [$root_net getITerms] {
   }
 }
 
-# Build the trunk north to the street, then east to the middle
+# Build the trunk from a buffer at the pin, north to the street, then east
+# to the middle
 set step $::env(TRUNK_STEP)
-set net $root_net
+set root_y [expr {double([[[$block findBTerm clk_core] getBBox] yCenter]) / $dbu}]
 set count 0
 set trunk_nets [list $root_net]
+set net [trunk_buffer $block $trunk_master clock_trunk_root [expr {$root_x + 1.0}] [expr {$root_y + 1.0}] $root_net]
+lappend trunk_nets $net
 for {set y $step} {$y < $street_y} {set y [expr {$y + $step}]} {
   set net [trunk_buffer $block $trunk_master clock_trunk_[incr count] $root_x $y $net]
   lappend trunk_nets $net
@@ -114,9 +121,9 @@ foreach side {west east} arm_x [list $west_x $east_x] pair {{0 1} {2 3}} {
 }
 
 # Tap the top's own registers off the middle
-# The tap passes as many trunk buffers as an H arm, so that the top's
-# registers see about the delay of the arms and lane gates, which balances
-# them to the lanes' sinks.
+# Most of the top's registers sit behind its own clock gates, whose trees
+# start below the tap's tree, so TRUNK_TAP_DEPTH buffers are enough to
+# balance them to the lanes' sinks behind the H arms and lane gates.
 set tap $middle
 for {set depth 1} {$depth <= $::env(TRUNK_TAP_DEPTH)} {incr depth} {
   set tap [trunk_buffer $block $trunk_master clock_tap_$depth $middle_x [expr {$street_y - 5.0 * $depth}] $tap]
@@ -127,9 +134,21 @@ foreach iterm $top_sinks {
 }
 puts "trunk: $count trunk buffers to the middle, [llength $top_sinks] top sinks on the middle tap"
 
-# Route the trunk nets by the rule
+# Route the trunk nets by the rule, and keep repair off them
+# Repair would otherwise buffer the trunk for slew as if it were data.
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
+  if {$net ne $tap} {
+    $net setDoNotTouch 1
+  }
+}
+foreach entry $gates {
+  [[[lindex $entry 1] findITerm GCLK] getNet] setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_trunk_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 detailed_placement
 

@@ -55,7 +55,7 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # Routing layers: the top ends at M7, M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 
 # Placement
@@ -74,7 +74,9 @@ export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export TRUNK_GATE = ICGx4_ASAP7_75t_SL
 export TRUNK_STEP = 150.0
-export TRUNK_TAP_DEPTH = 3
+export TRUNK_TAP_DEPTH = 1
+export TRUNK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TRUNK_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
 	BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
@@ -89,3 +91,4 @@ export SETUP_SLACK_MARGIN = 0
 # The SRAMs have no layout, so the merge takes their outlines only.
 export ADDITIONAL_GDS = $(abspath $(WORK_HOME)/../rcu_lane/final/rcu_lane.gds)
 export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_report.tcl

@@ -33,7 +33,7 @@ if {$channel > 12.0} {
 set lane_bottom [expr {$core_top - [macro_height [lindex $lanes 0]]}]
 set x $core_left
 foreach lane $lanes {
-  place_at $lane $x $lane_bottom R0
+  place_at $lane $x $lane_bottom R0 0.432
   set x [expr {$x + $lane_width + $channel}]
 }
 
@@ -45,8 +45,30 @@ set sram_top [expr {$lane_bottom - $street}]
 place_at $queue $core_left [expr {$sram_top - [macro_height $queue]}] MY
 
 # L2 banks facing across the crossbar channel at the middle
-set crossbar 20.0
+# The crossbar's muxes and registers for four lanes and both banks fill the
+# channel, which overflowed at global route when 20 um wide.
+set crossbar 40.0
 set middle [expr {($core_left + $core_right) / 2.0}]
 lassign $banks bank0 bank1
 place_at $bank0 [expr {$middle - $crossbar / 2.0 - [macro_width $bank0]}] [expr {$sram_top - [macro_height $bank0]}] MY
 place_at $bank1 [expr {$middle + $crossbar / 2.0}] [expr {$sram_top - [macro_height $bank1]}] R0
+
+# Region for the dispatcher and the volume registers
+# Both drive every lane from one register, so they stand in the middle of the
+# port street, no more than half the row from the farthest lane pin. Left to
+# the placer, the dispatcher sat near the ray queue, 700 um from lane 3.
+set region_half_width 60.0
+set region [odb::dbRegion_create $block lane_drivers]
+odb::dbBox_create $region [expr {round(($middle - $region_half_width) * $dbu)}] [expr {round($sram_top * $dbu)}] \
+  [expr {round(($middle + $region_half_width) * $dbu)}] [expr {round($lane_bottom * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region lane_drivers]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_dispatch.* [$inst getName]] || [string match u_config.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts [format "macros: %d dispatcher and volume register cells held to x %.1f to %.1f, y %.1f to %.1f" \
+  $members [expr {$middle - $region_half_width}] [expr {$middle + $region_half_width}] $sram_top $lane_bottom]

@@ -1,0 +1,52 @@
+# Timing ECO on the routed database
+
+# The last setup and hold misses after routing are repaired on the routed
+# database with extracted parasitics at both corners, and only the nets that
+# the repair touched are routed again. Repair keeps ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN ps in hand, since sign-off's own extraction and timing
+# differ from the flow's by a few ps.
+set rules $::env(ECO_RCX_RULES)
+
+# Read both corners and the routed database
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_DB_IN)
+read_sdc $::env(ECO_SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+puts "eco: read $::env(ECO_DB_IN)"
+
+# Time the routed layout
+extract_parasitics -ext_model_file $rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Repair with room for the new cells
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size,vt_swap,buffer"
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+detailed_placement
+check_placement
+
+# Route the touched nets again, then fill
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 0
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+
+# Time the repaired layout
+extract_parasitics -ext_model_file $rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+write_db $::env(ECO_DB_OUT)
+write_sdc -no_timestamp $::env(ECO_SDC_OUT)
+puts "eco: wrote $::env(ECO_DB_OUT)"
