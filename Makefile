@@ -123,7 +123,7 @@ define eco_stage
 	  $(call eco_results,$(1))/5_3_fillcell.odb $(call eco_results,$(1))/5_1_grt.sdc flow/eco.tcl -- \
 	  env ECO_DB_IN=$(call eco_results,$(1))/5_3_fillcell.odb ECO_SDC=$(call eco_results,$(1))/5_1_grt.sdc \
 	  ECO_DB_OUT=$(call eco_results,$(1))/5_route.odb ECO_SDC_OUT=$(call eco_results,$(1))/5_route.sdc \
-	  ECO_DRC_REPORT=$(BUILD)/$(1)/reports/eco_drc.rpt \
+	  ECO_DRC_REPORT=$(BUILD)/$(1)/reports/eco_drc.rpt ECO_SPEF=$(BUILD)/$(1)/reports/eco.spef \
 	  ECO_SLOW_LIBS="$(SS_LIBS) $(2)" ECO_FAST_LIBS="$(FF_LIBS) $(3)" \
 	  ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	  ECO_FILL_CELLS="$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))" \

@@ -59,9 +59,9 @@ balanced with ``clk_core``. In scan shift the tester drives both clocks at
 Resets
 ------
 
-``rst_core_n`` and ``rst_noc_n`` are active low, asserted asynchronously and
-released through synchronizers inside the cluster, so they need no
-synchronization on the chip side. Hold each one low for at least 32 ``clk_noc`` cycles (32 ns) with
+``rst_core_n`` and ``rst_noc_n`` are active low and sampled by synchronizers
+inside the cluster, so they need no synchronization on the chip side. Each
+takes effect at the first edge of its domain's clock after the pin falls. Hold each one low for at least 32 ``clk_noc`` cycles (32 ns) with
 both clocks running. Either reset may be applied alone, and the interface
 specification (section Resets) gives what each one does. After
 ``rst_core_n`` the volume registers are clear, so the volume must be set up

@@ -35,12 +35,12 @@ Every port is a scalar or a packed vector. Active-low resets end in ``_n``.
      - in
      - 1
      - async
-     - core reset, asserted asynchronously, released through a synchronizer
+     - core reset, sampled and released through a synchronizer
    * - ``rst_noc_n``
      - in
      - 1
      - async
-     - refill reset, asserted asynchronously, released through a synchronizer
+     - refill reset, sampled and released through a synchronizer
    * - ``s_ray_tvalid``
      - in
      - 1
@@ -140,7 +140,7 @@ Every port is a scalar or a packed vector. Active-low resets end in ``_n``.
      - out
      - 8
      - clk_core
-     - scan chain outputs (0 in RTL; the chains are stitched in layout)
+     - scan chain outputs, meaningful in scan shift only (0 in RTL, where the chains are not yet stitched)
    * - ``bist_start``
      - in
      - 1
@@ -436,9 +436,12 @@ Ordering and shared resources
 Resets
 ------
 
-Both resets are asserted asynchronously and released through two-stage
-synchronizers. Every ready and valid output is low while its domain's reset is
-asserted, except ``m_refill_arvalid`` as below. Each reset must be held low for
+Each reset pin is sampled by a two-stage synchronizer in its own clock domain.
+The reset takes effect at the first edge of that domain's clock after the pin
+falls, and ends two edges after the pin rises. Every ready and valid output is
+low from that first edge until the synchronized reset ends, except
+``m_refill_arvalid`` as below. A transfer in the cycle in which the pin falls
+may still be taken, and is then dropped with the reset. Each reset must be held low for
 at least 32 cycles of ``clk_noc`` (32 ns) while both clocks run, which covers the
 synchronizers, the lane port registers, the clock gates and the reset handshake
 of the refill FIFOs.

@@ -40,14 +40,16 @@ their Liberty is typical only.
 Resets
 ~~~~~~
 
-``rst_core_n`` and ``rst_noc_n`` are asserted asynchronously and released
-through a two-stage ``rcu_reset_sync`` in their own domain. Behind it every
-reset is synchronous, because the kit's scan flops have no reset pin. The
-lanes take the synchronized ``rst_core_n`` as ``rst_n`` and register it once
-more at their port. ``s_ray_tready``, ``m_hit_tvalid``, ``m_refill_arvalid`` and
-``m_refill_rready`` are ANDed with their reset pin, so they fall at the first
-instant of a reset. These gates and the synchronizers are the only loads of
-the reset pins. The minimum reset length and the effect of each reset alone
+``rst_core_n`` and ``rst_noc_n`` are sampled by a two-stage
+``rcu_reset_sync`` in their own domain, which asserts at the next clock edge
+and releases two edges after the pin. Behind it every reset is synchronous,
+because the kit's scan flops have no reset pin. The lanes take the
+synchronized ``rst_core_n`` as ``rst_n`` and register it once more at their
+port. ``s_ray_tready``, ``m_hit_tvalid``, ``m_refill_arvalid`` and
+``m_refill_rready`` are ANDed with their domain's synchronized reset, so they
+fall at the first clock edge of a reset, a cycle before the registers behind
+them clear. The synchronizers are the only loads of the reset pins, which
+keeps every reset path a timed path from a register. The minimum reset length and the effect of each reset alone
 are given in the interface specification (section Resets).
 
 Each side of the refill FIFOs has its own reset handshake (``rcu_fifo_reset``).
@@ -105,15 +107,18 @@ Unit                 Contents as built
 ``rcu_config``       Decodes volume setup (0x01), BIST start (0x02) and counter report (0x03) and
                      drops any other opcode. Each packet waits for the registered cluster-idle
                      flag. A volume setup loads the volume registers, then invalidates every lane
-                     and the L2 by a four-phase handshake. Starts BIST from a packet or from a
+                     and the L2 by a four-phase handshake. The top keeps a copy of the volume
+                     registers beside each lane, loaded during the invalidation and in reset on a
+                     clock of its own. Starts BIST from a packet or from a
                      rising ``bist_start`` with ``test_mode`` low, and drives ``bist_done``,
                      ``bist_fail`` and the BIST report record.
 ``rcu_ray_queue``    64x256 single-port SRAM (fakeram7_64x256) and a two-entry output buffer in
                      flops. A write wins over a read, and a ray bypasses an empty SRAM.
 ``rcu_dispatch``     A credit counter per lane, starting at RAYS. The head ray goes to the
                      lowest-numbered awake lane that is ready and has a credit, and the lowest
-                     sleeping lane is woken only when no awake lane can take it. The ray data
-                     leaves one register, broadcast with one valid per lane.
+                     sleeping lane is woken only when no awake lane can take it. Each lane has a
+                     ray data register of its own (descriptor bits 223:0), loaded as a ray is
+                     sent to it, so that each stands beside its lane.
 ``rcu_xbar``         Sixteen request slots, one for each lane's four miss tags. Each bank picks a
                      slot a cycle, round robin, slots that finish a miss first because they free
                      its lock. Lookups and the 256-bit responses to each lane are registered.

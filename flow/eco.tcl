@@ -22,8 +22,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 puts "eco: read $::env(ECO_DB_IN)"
 
+# Extract the routed wires and time with them
+# Timing takes the extraction through a SPEF, written and read back for
+# each corner. The kit has one rule set, so both corners get the same wires.
+proc eco_extract {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 # Time the routed layout
-extract_parasitics -ext_model_file $rules
+eco_extract $rules $::env(ECO_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -31,7 +41,10 @@ report_tns -digits 1
 # Repair with room for the new cells
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size,vt_swap,buffer"
+# Keep the repair to the failing paths: no cell is sized down, no buffer is
+# removed, no pin swapped and no gate cloned, since the rest met and is routed
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 detailed_placement
 check_placement
@@ -43,7 +56,7 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
 # Time the repaired layout
-extract_parasitics -ext_model_file $rules
+eco_extract $rules $::env(ECO_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

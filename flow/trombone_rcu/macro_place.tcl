@@ -53,22 +53,3 @@ lassign $banks bank0 bank1
 place_at $bank0 [expr {$middle - $crossbar / 2.0 - [macro_width $bank0]}] [expr {$sram_top - [macro_height $bank0]}] MY
 place_at $bank1 [expr {$middle + $crossbar / 2.0}] [expr {$sram_top - [macro_height $bank1]}] R0
 
-# Region for the dispatcher and the volume registers
-# Both drive every lane from one register, so they stand in the middle of the
-# port street, no more than half the row from the farthest lane pin. Left to
-# the placer, the dispatcher sat near the ray queue, 700 um from lane 3.
-set region_half_width 60.0
-set region [odb::dbRegion_create $block lane_drivers]
-odb::dbBox_create $region [expr {round(($middle - $region_half_width) * $dbu)}] [expr {round($sram_top * $dbu)}] \
-  [expr {round(($middle + $region_half_width) * $dbu)}] [expr {round($lane_bottom * $dbu)}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region lane_drivers]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_dispatch.* [$inst getName]] || [string match u_config.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts [format "macros: %d dispatcher and volume register cells held to x %.1f to %.1f, y %.1f to %.1f" \
-  $members [expr {$middle - $region_half_width}] [expr {$middle + $region_half_width}] $sram_top $lane_bottom]

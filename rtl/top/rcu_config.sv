@@ -22,6 +22,7 @@ module rcu_config
   output logic [3:0]          cfg_step_shift,
   output logic [WGT_W-1:0]    cfg_min_weight,
   output logic [7:0]          cfg_cull_bound,
+  output logic                cfg_update,
 
   // Cache invalidation
   output logic [LANES-1:0]    lane_inval_req,
@@ -233,6 +234,7 @@ module rcu_config
   assign report_req = report_q;
   assign bist_go = go_q;
   assign bist_running = (state_q == BIST_RUN);
+  assign cfg_update = (state_q == INVAL);
 
   // Build the BIST report record
   always_comb begin

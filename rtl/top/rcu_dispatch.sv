@@ -17,7 +17,7 @@ module rcu_dispatch
 
   // Lane ray ports
   output logic [LANES-1:0]   ray_valid,
-  output logic [255:0]       ray_data,
+  output logic [LANES-1:0][255:0] ray_data,
   output logic [LANES-1:0]   wake,
   output logic               idle
 );
@@ -39,7 +39,7 @@ module rcu_dispatch
   logic [LANES-1:0]    hold_active_next;
   logic [LANES-1:0]    ray_valid_q;
   logic [LANES-1:0]    wake_q;
-  logic [255:0]        ray_data_q;
+  logic [223:0]        ray_data_q [LANES];
   logic                send;
   logic                need_wake;
   logic [LANES-1:0]    credit_full;
@@ -97,15 +97,25 @@ module rcu_dispatch
     end
   end
 
-  // Broadcast the ray data, one valid per lane
+  // Hold the ray data in a register for each lane
+  // A register for each lane lets each copy stand beside its lane, where one
+  // shared register missed the lane port budget to the far lane. Descriptor
+  // bits 255:224 carry no field and are not kept.
   always_ff @(posedge clk) begin
-    if (send) begin
-      ray_data_q <= head_data;
+    for (int i = 0; i < LANES; i++) begin
+      if (send && send_select[i]) begin
+        ray_data_q[i] <= head_data[223:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      ray_data[i] = {32'd0, ray_data_q[i]};
     end
   end
 
   assign ray_valid = ray_valid_q;
-  assign ray_data = ray_data_q;
   assign wake = wake_q;
   assign idle = (&credit_full) & (ray_valid_q == '0) & (wake_q == '0);
 

@@ -86,6 +86,15 @@ module trombone_rcu
   logic [3:0]                     cfg_step_shift;
   logic [WGT_W-1:0]               cfg_min_weight;
   logic [7:0]                     cfg_cull_bound;
+  logic                           cfg_update;
+  logic                           cfg_copy_enable;
+  logic                           clk_cfg_copy;
+  logic [LANES-1:0][ADDR_W-1:0]   lane_cfg_node_base;
+  logic [LANES-1:0][ADDR_W-1:0]   lane_cfg_brick_base;
+  logic [LANES-1:0][PTR_W-1:0]    lane_cfg_root_ptr;
+  logic [LANES-1:0][3:0]          lane_cfg_step_shift;
+  logic [LANES-1:0][WGT_W-1:0]    lane_cfg_min_weight;
+  logic [LANES-1:0][7:0]          lane_cfg_cull_bound;
   logic                           l2_inval_req;
   logic                           l2_inval_ack;
   logic [LANES-1:0]               report_seen;
@@ -109,7 +118,7 @@ module trombone_rcu
 
   // Lane ports
   logic [LANES-1:0]               lane_ray_valid;
-  logic [255:0]                   lane_ray_data;
+  logic [LANES-1:0][255:0]        lane_ray_data;
   logic [LANES-1:0]               lane_ray_ready;
   logic [LANES-1:0]               lane_ray_credit;
   logic [LANES-1:0]               lane_hit_valid;
@@ -136,6 +145,9 @@ module trombone_rcu
 
   // Lane clock control
   logic [LANES-1:0]               lane_enable;
+  logic [LANES-1:0]               lane_ray_ready_q;
+  logic [LANES-1:0]               lane_busy_q;
+  logic [LANES-1:0]               lane_inval_ack_q;
   logic [LANES-1:0]               lane_touch;
   logic [1:0]                     lane_hold_q [LANES];
   logic [LANES-1:0]               lane_l2_pending;
@@ -252,6 +264,7 @@ module trombone_rcu
     .cfg_step_shift (cfg_step_shift),
     .cfg_min_weight (cfg_min_weight),
     .cfg_cull_bound (cfg_cull_bound),
+    .cfg_update     (cfg_update),
     .lane_inval_req (lane_inval_req),
     .lane_inval_ack (lane_inval_ack),
     .l2_inval_req   (l2_inval_req),
@@ -338,7 +351,7 @@ module trombone_rcu
     .head_valid  (queue_valid),
     .head_data   (queue_data),
     .head_pop    (queue_pop),
-    .lane_ready  (lane_ray_ready),
+    .lane_ready  (lane_ray_ready_q),
     .lane_credit (lane_ray_credit),
     .lane_awake  (lane_awake_q),
     .ray_valid   (lane_ray_valid),
@@ -347,13 +360,30 @@ module trombone_rcu
     .idle        (dispatch_idle)
   );
 
+  // Register the lane status that the dispatcher and the lane gates read
+  // A lane output leaves the lane late in the cycle, after the lane's own
+  // clock tree, and the lane gates are clocked ahead of that tree, so these
+  // take a cycle. Each falls only after the lane is idle, out of reset or
+  // acknowledged, so the gates stay on a cycle longer and nothing is lost.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      lane_ray_ready_q <= '0;
+      lane_busy_q <= '0;
+      lane_inval_ack_q <= '0;
+    end else begin
+      lane_ray_ready_q <= lane_ray_ready;
+      lane_busy_q <= lane_busy;
+      lane_inval_ack_q <= lane_inval_ack;
+    end
+  end
+
   // Keep each lane clock on while the lane has work or a port of it changes
   assign lane_l2_pending = xbar_lane_pending | l2_lane_reading;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       lane_touch[i] = lane_ray_valid[i] | lane_wake[i] | lane_hit_ready[i] | lane_l2_rsp_valid[i] | lane_report_req[i] | lane_inval_req[i] | lane_bist_start[i];
-      lane_enable[i] = ~rst_core_sync_n | lane_busy[i] | lane_wake[i] | lane_l2_pending[i] | lane_inval_req[i] | lane_inval_ack[i] | lane_report_req[i] | (lane_hold_q[i] != 2'd0) | bist_active;
+      lane_enable[i] = ~rst_core_sync_n | lane_busy_q[i] | lane_wake[i] | lane_l2_pending[i] | lane_inval_req[i] | lane_inval_ack_q[i] | lane_report_req[i] | (lane_hold_q[i] != 2'd0) | bist_active;
     end
   end
 
@@ -405,12 +435,37 @@ module trombone_rcu
     .gated_clk   (clk_lane[3])
   );
 
+  // Copy the volume registers beside each lane
+  // One copy a lane meets the lane port budget to the far lane, where the
+  // shared registers did not. The copies load while the lanes' caches are
+  // invalidated after a volume setup, before any ray, and in reset, and
+  // their clock runs only then.
+  assign cfg_copy_enable = cfg_update | ~rst_core_sync_n;
+
+  rcu_clock_gate u_cfg_copy_gate (
+    .clk         (clk_core),
+    .enable      (cfg_copy_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_cfg_copy)
+  );
+
+  always_ff @(posedge clk_cfg_copy) begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_cfg_node_base[i] <= cfg_node_base;
+      lane_cfg_brick_base[i] <= cfg_brick_base;
+      lane_cfg_root_ptr[i] <= cfg_root_ptr;
+      lane_cfg_step_shift[i] <= cfg_step_shift;
+      lane_cfg_min_weight[i] <= cfg_min_weight;
+      lane_cfg_cull_bound[i] <= cfg_cull_bound;
+    end
+  end
+
   // Lanes, west to east
   rcu_lane u_lane0 (
     .clk_core       (clk_lane[0]),
     .rst_n          (rst_core_sync_n),
     .ray_valid      (lane_ray_valid[0]),
-    .ray_data       (lane_ray_data),
+    .ray_data       (lane_ray_data[0]),
     .ray_ready      (lane_ray_ready[0]),
     .ray_credit     (lane_ray_credit[0]),
     .hit_valid      (lane_hit_valid[0]),
@@ -426,12 +481,12 @@ module trombone_rcu
     .l2_rsp_index   (lane_l2_rsp_index[0]),
     .l2_rsp_error   (lane_l2_rsp_error[0]),
     .l2_rsp_data    (lane_l2_rsp_data[0]),
-    .cfg_node_base  (cfg_node_base),
-    .cfg_brick_base (cfg_brick_base),
-    .cfg_root_ptr   (cfg_root_ptr),
-    .cfg_step_shift (cfg_step_shift),
-    .cfg_min_weight (cfg_min_weight),
-    .cfg_cull_bound (cfg_cull_bound),
+    .cfg_node_base  (lane_cfg_node_base[0]),
+    .cfg_brick_base (lane_cfg_brick_base[0]),
+    .cfg_root_ptr   (lane_cfg_root_ptr[0]),
+    .cfg_step_shift (lane_cfg_step_shift[0]),
+    .cfg_min_weight (lane_cfg_min_weight[0]),
+    .cfg_cull_bound (lane_cfg_cull_bound[0]),
     .busy           (lane_busy[0]),
     .wake           (lane_wake[0]),
     .inval_req      (lane_inval_req[0]),
@@ -450,7 +505,7 @@ module trombone_rcu
     .clk_core       (clk_lane[1]),
     .rst_n          (rst_core_sync_n),
     .ray_valid      (lane_ray_valid[1]),
-    .ray_data       (lane_ray_data),
+    .ray_data       (lane_ray_data[1]),
     .ray_ready      (lane_ray_ready[1]),
     .ray_credit     (lane_ray_credit[1]),
     .hit_valid      (lane_hit_valid[1]),
@@ -466,12 +521,12 @@ module trombone_rcu
     .l2_rsp_index   (lane_l2_rsp_index[1]),
     .l2_rsp_error   (lane_l2_rsp_error[1]),
     .l2_rsp_data    (lane_l2_rsp_data[1]),
-    .cfg_node_base  (cfg_node_base),
-    .cfg_brick_base (cfg_brick_base),
-    .cfg_root_ptr   (cfg_root_ptr),
-    .cfg_step_shift (cfg_step_shift),
-    .cfg_min_weight (cfg_min_weight),
-    .cfg_cull_bound (cfg_cull_bound),
+    .cfg_node_base  (lane_cfg_node_base[1]),
+    .cfg_brick_base (lane_cfg_brick_base[1]),
+    .cfg_root_ptr   (lane_cfg_root_ptr[1]),
+    .cfg_step_shift (lane_cfg_step_shift[1]),
+    .cfg_min_weight (lane_cfg_min_weight[1]),
+    .cfg_cull_bound (lane_cfg_cull_bound[1]),
     .busy           (lane_busy[1]),
     .wake           (lane_wake[1]),
     .inval_req      (lane_inval_req[1]),
@@ -490,7 +545,7 @@ module trombone_rcu
     .clk_core       (clk_lane[2]),
     .rst_n          (rst_core_sync_n),
     .ray_valid      (lane_ray_valid[2]),
-    .ray_data       (lane_ray_data),
+    .ray_data       (lane_ray_data[2]),
     .ray_ready      (lane_ray_ready[2]),
     .ray_credit     (lane_ray_credit[2]),
     .hit_valid      (lane_hit_valid[2]),
@@ -506,12 +561,12 @@ module trombone_rcu
     .l2_rsp_index   (lane_l2_rsp_index[2]),
     .l2_rsp_error   (lane_l2_rsp_error[2]),
     .l2_rsp_data    (lane_l2_rsp_data[2]),
-    .cfg_node_base  (cfg_node_base),
-    .cfg_brick_base (cfg_brick_base),
-    .cfg_root_ptr   (cfg_root_ptr),
-    .cfg_step_shift (cfg_step_shift),
-    .cfg_min_weight (cfg_min_weight),
-    .cfg_cull_bound (cfg_cull_bound),
+    .cfg_node_base  (lane_cfg_node_base[2]),
+    .cfg_brick_base (lane_cfg_brick_base[2]),
+    .cfg_root_ptr   (lane_cfg_root_ptr[2]),
+    .cfg_step_shift (lane_cfg_step_shift[2]),
+    .cfg_min_weight (lane_cfg_min_weight[2]),
+    .cfg_cull_bound (lane_cfg_cull_bound[2]),
     .busy           (lane_busy[2]),
     .wake           (lane_wake[2]),
     .inval_req      (lane_inval_req[2]),
@@ -530,7 +585,7 @@ module trombone_rcu
     .clk_core       (clk_lane[3]),
     .rst_n          (rst_core_sync_n),
     .ray_valid      (lane_ray_valid[3]),
-    .ray_data       (lane_ray_data),
+    .ray_data       (lane_ray_data[3]),
     .ray_ready      (lane_ray_ready[3]),
     .ray_credit     (lane_ray_credit[3]),
     .hit_valid      (lane_hit_valid[3]),
@@ -546,12 +601,12 @@ module trombone_rcu
     .l2_rsp_index   (lane_l2_rsp_index[3]),
     .l2_rsp_error   (lane_l2_rsp_error[3]),
     .l2_rsp_data    (lane_l2_rsp_data[3]),
-    .cfg_node_base  (cfg_node_base),
-    .cfg_brick_base (cfg_brick_base),
-    .cfg_root_ptr   (cfg_root_ptr),
-    .cfg_step_shift (cfg_step_shift),
-    .cfg_min_weight (cfg_min_weight),
-    .cfg_cull_bound (cfg_cull_bound),
+    .cfg_node_base  (lane_cfg_node_base[3]),
+    .cfg_brick_base (lane_cfg_brick_base[3]),
+    .cfg_root_ptr   (lane_cfg_root_ptr[3]),
+    .cfg_step_shift (lane_cfg_step_shift[3]),
+    .cfg_min_weight (lane_cfg_min_weight[3]),
+    .cfg_cull_bound (lane_cfg_cull_bound[3]),
     .busy           (lane_busy[3]),
     .wake           (lane_wake[3]),
     .inval_req      (lane_inval_req[3]),
@@ -738,10 +793,12 @@ module trombone_rcu
 
   assign m_hit_tlast = 1'b1;
 
-  // Hold the handshakes low from the first instant of a reset. The pins reach only these gates and the synchronizers.
-  assign s_ray_tready = ingress_tready & rst_core_n;
-  assign m_hit_tvalid = merge_tvalid & rst_core_n;
-  assign m_refill_arvalid = refill_arvalid & rst_noc_n;
-  assign m_refill_rready = refill_rready & rst_noc_n;
+  // Hold the handshakes low while each domain's synchronized reset is asserted
+  // The registers behind them clear a cycle later, so the synchronized reset
+  // gates them directly. The raw pins reach only the synchronizers.
+  assign s_ray_tready = ingress_tready & rst_core_sync_n;
+  assign m_hit_tvalid = merge_tvalid & rst_core_sync_n;
+  assign m_refill_arvalid = refill_arvalid & rst_noc_sync_n;
+  assign m_refill_rready = refill_rready & rst_noc_sync_n;
 
 endmodule
