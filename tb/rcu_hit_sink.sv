@@ -12,19 +12,25 @@ module rcu_hit_sink (
   logic         waiting;
   logic [127:0] waiting_data;
   logic         reset_seen;
+  logic         rst_q;
 
   initial begin
     tready = 1'b0;
     waiting = 1'b0;
     waiting_data = '0;
     reset_seen = 1'b0;
+    rst_q = 1'b1;
   end
 
   always @(posedge clk) begin
-    // Check valid against reset
+    bit falling;
+
+    // Check valid against reset, from the first edge after the pin falls
+    falling = !rst_n && rst_q;
+    rst_q = rst_n;
     if (!rst_n) begin
       reset_seen <= 1'b1;
-      if (tvalid !== 1'b0)
+      if (!falling && tvalid !== 1'b0)
         bench.fail($sformatf("m_hit_tvalid is %b while rst_core_n is low", tvalid));
       waiting <= 1'b0;
     end else if (reset_seen) begin

@@ -12,6 +12,7 @@ module rcu_ray_source (
 
   rcu_beat offered;
   logic    reset_seen;
+  logic    rst_q;
 
   initial begin
     tvalid = 1'b0;
@@ -20,18 +21,23 @@ module rcu_ray_source (
     tlast = 1'b0;
     offered = null;
     reset_seen = 1'b0;
+    rst_q = 1'b1;
   end
 
   always @(posedge clk) begin
     bit taken;
+    bit falling;
 
     bench.core_cycle++;
     bench.core_edge_time = $realtime;
 
-    // Check ready against reset
+    // Check ready against reset. The synchronized reset takes effect at the first edge after
+    // the pin falls, so ready is free in that edge and a beat taken there is dropped.
+    falling = !rst_n && rst_q;
+    rst_q = rst_n;
     if (!rst_n) begin
       reset_seen <= 1'b1;
-      if (tready !== 1'b0)
+      if (!falling && tready !== 1'b0)
         bench.fail($sformatf("s_ray_tready is %b while rst_core_n is low", tready));
     end else if (reset_seen && $isunknown(tready)) begin
       bench.fail("s_ray_tready is unknown after reset");
@@ -41,7 +47,10 @@ module rcu_ray_source (
 
     // Take a handshake
     taken = tvalid && tready === 1'b1;
-    if (taken) begin
+    if (taken && !rst_n) begin
+      bench.dropped_beats++;
+      offered = null;
+    end else if (taken) begin
       bench.on_accept(offered);
       offered = null;
     end

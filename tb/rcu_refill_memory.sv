@@ -24,6 +24,8 @@ module rcu_refill_memory (
   localparam int CORE_RESET_GRACE = 6;
 
   logic        reset_seen;
+  logic        noc_rst_q;
+  logic        noc_falling;
   logic        ar_waiting;
   logic [39:0] ar_address;
   logic [1:0]  ar_id;
@@ -41,6 +43,8 @@ module rcu_refill_memory (
     rresp = '0;
     rlast = 1'b0;
     reset_seen = 1'b0;
+    noc_rst_q = 1'b1;
+    noc_falling = 1'b0;
     ar_waiting = 1'b0;
     ar_address = '0;
     ar_id = '0;
@@ -115,12 +119,14 @@ module rcu_refill_memory (
     bench.noc_cycle++;
     bench.noc_edge_time = $realtime;
 
+    noc_falling = !rst_noc_n && noc_rst_q;
+    noc_rst_q = rst_noc_n;
     if (!rst_noc_n) begin
-      // Router drops every burst
+      // Router drops every burst, and the handshakes are low from the first edge after the pin falls
       reset_seen <= 1'b1;
-      if (arvalid !== 1'b0)
+      if (!noc_falling && arvalid !== 1'b0)
         bench.fail($sformatf("m_refill_arvalid is %b while rst_noc_n is low", arvalid));
-      if (rready !== 1'b0)
+      if (!noc_falling && rready !== 1'b0)
         bench.fail($sformatf("m_refill_rready is %b while rst_noc_n is low", rready));
       bench.dropped_bursts += bench.bursts.size();
       bench.bursts.delete();
@@ -192,7 +198,12 @@ module rcu_refill_memory (
                                  araddr, arid));
           burst = snapshot(longint'(araddr), int'(arid));
         end
-        burst.ready_cycle = bench.noc_cycle + bench.random.range(bench.latency_low, bench.latency_high);
+        if (bench.slow_blocks.exists(burst.address >> 8)) begin
+          burst.ready_cycle = bench.noc_cycle + bench.random.range(bench.slow_low, bench.slow_high);
+          bench.slow_bursts++;
+        end else begin
+          burst.ready_cycle = bench.noc_cycle + bench.random.range(bench.latency_low, bench.latency_high);
+        end
         if (burst.error)
           bench.error_bursts++;
         bench.bursts.push_back(burst);

@@ -68,6 +68,7 @@ package rcu_tb_pkg;
     int misses;
     int error_records;
     int dropped_rays;
+    int dropped_beats;
     int model_samples;
     int model_descents;
     int model_across;
@@ -80,6 +81,10 @@ package rcu_tb_pkg;
     // Refill memory
     int latency_low;
     int latency_high;
+    bit slow_blocks[longint];
+    int slow_bursts;
+    int slow_low;
+    int slow_high;
     int arready_pct;
     bit arready_hold;
     int rvalid_pct;
@@ -128,6 +133,7 @@ package rcu_tb_pkg;
       misses = 0;
       error_records = 0;
       dropped_rays = 0;
+      dropped_beats = 0;
       model_samples = 0;
       model_descents = 0;
       model_across = 0;
@@ -136,6 +142,9 @@ package rcu_tb_pkg;
       sink_stall = 0;
       latency_low = 8;
       latency_high = 24;
+      slow_bursts = 0;
+      slow_low = 0;
+      slow_high = 0;
       arready_pct = 100;
       arready_hold = 0;
       rvalid_pct = 100;
@@ -354,8 +363,8 @@ package rcu_tb_pkg;
     endfunction
 
     function void summary(string heading);
-      $display("%s: rays %0d, records %0d (hit %0d, miss %0d, error %0d), outstanding %0d, dropped %0d", heading,
-               accepted_rays, records, hits, misses, error_records, expected.size(), dropped_rays);
+      $display("%s: rays %0d, records %0d (hit %0d, miss %0d, error %0d), outstanding %0d, dropped %0d, beats taken at a reset %0d",
+               heading, accepted_rays, records, hits, misses, error_records, expected.size(), dropped_rays, dropped_beats);
       $display("%s: refill AR %0d, beats %0d, error bursts %0d, drained %0d, dropped %0d, most outstanding %0d",
                heading, ar_count, beat_count, error_bursts, drained_bursts, dropped_bursts, most_outstanding);
     endfunction

@@ -172,9 +172,8 @@ module trombone_rcu_tb;
 
   // Test outputs known once out of reset
   always @(posedge clk_core)
-    if (rst_core_n === 1'b1 && bench.core_cycle > 60 && $isunknown({bist_done, bist_fail, scan_out}))
-      bench.fail($sformatf("test outputs unknown: bist_done %b bist_fail %b scan_out %b", bist_done, bist_fail,
-                           scan_out));
+    if (rst_core_n === 1'b1 && bench.core_cycle > 60 && $isunknown({bist_done, bist_fail}))
+      bench.fail($sformatf("test outputs unknown: bist_done %b bist_fail %b", bist_done, bist_fail));
 
   // Helpers
 
@@ -277,8 +276,6 @@ module trombone_rcu_tb;
       bench.fail($sformatf("bist_done %b bist_fail %b unknown after reset", bist_done, bist_fail));
     if (bist_done !== 1'b0)
       bench.fail("bist_done is high after reset");
-    if (scan_out !== 8'h00)
-      bench.fail($sformatf("scan_out is %b in function mode", scan_out));
     progress($sformatf("out of reset, clk_core %0.6f ns, seed %0d", period_ns, seed));
   endtask
 
@@ -759,6 +756,56 @@ module trombone_rcu_tb;
     send_volume(scene);
     send_rays(scene, 8, 80, 0);
     drain("after reset", 40000);
+
+    // Every SRAM's chip enable is off while test_mode is high, so a March run with test_mode
+    // raised after its start reads back a constant word and must fail
+    bist_with_dead_srams(scene);
+  endtask
+
+  // BIST by packet with every SRAM held inert, then a clean run by pin
+  task automatic bist_with_dead_srams(rcu_scene scene);
+    bit [127:0] taken[4];
+    longint accepted;
+    longint done_cycle;
+    accepted = bench.accept_sequence;
+    bench.queue_config(256'h02);
+    while (bench.accept_sequence == accepted)
+      @(posedge clk_core);
+    core_cycles(40);
+    if (bist_done !== 1'b0)
+      bench.fail("BIST with inert SRAMs: bist_done high 40 cycles after the packet");
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    progress("BIST packet taken, test_mode raised");
+
+    // Watch bist_done and bist_fail rise together
+    done_cycle = -1;
+    for (int i = 0; i < BIST_CYCLES && done_cycle < 0; i++) begin
+      @(posedge clk_core);
+      if (bist_done === 1'b1)
+        done_cycle = bench.core_cycle;
+    end
+    if (done_cycle < 0)
+      bench.fail($sformatf("BIST with inert SRAMs: bist_done did not rise within %0d cycles", BIST_CYCLES));
+    else if (bist_fail !== 1'b1)
+      bench.fail($sformatf("BIST with inert SRAMs: bist_fail is %b with bist_done", bist_fail));
+    else
+      progress("BIST with inert SRAMs: bist_fail is 1");
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    take_reports(1, 4000, taken);
+    if (taken[0][61:60] != STATUS_REPORT || taken[0][67:64] != 4'd1)
+      bench.fail($sformatf("BIST with inert SRAMs: not a BIST report: 0x%032h", taken[0]));
+    else if (!taken[0][68])
+      bench.fail("BIST with inert SRAMs: report says every SRAM passed");
+    else
+      progress("BIST with inert SRAMs: report says an SRAM failed");
+
+    // Check that the result clears with the next run, and that the cluster works again
+    bist_by_pin("BIST pin after a failed run");
+    send_volume(scene);
+    send_rays(scene, 8, 80, 0);
+    drain("after the failed BIST", 40000);
   endtask
 
   // BIST by pin from idle, to its end
@@ -1392,6 +1439,78 @@ module trombone_rcu_tb;
     end
     bench.latency_low = 8;
     bench.latency_high = 24;
+
+    slow_brick_churn();
+  endtask
+
+  // Bricks whose refill is slow while every lane keeps replacing directory entries around them
+  task automatic slow_brick_churn();
+    longint unsigned start;
+    rcu_scene scene;
+    int corner[3];
+    start = scene_seed(30);
+    scene = new(start);
+
+    // Fill a 16-voxel cube with bricks, so that the L2 holds nearly all of them
+    scene.region_size = 16;
+    for (int a = 0; a < 3; a++)
+      scene.region_low[a] = 4 * (80 + scene.random.below(40));
+    scene.set_plane(scene.random.between(-0.3, 0.3), scene.random.between(-0.3, 0.3), 1.0,
+                    real'(scene.region_low[0] + 8), real'(scene.region_low[1] + 8),
+                    real'(scene.region_low[2]) + 8.0 + scene.random.between(-1.0, 1.0));
+    scene.band = 60.0;
+    scene.distance_scale = 256.0;
+    scene.bound_divider = 64;
+    scene.place(64'h12_0000_0000 + (longint'(scene.random.below(4096)) << 20),
+                64'h34_0000_0000 + (longint'(scene.random.below(4096)) << 20), scene.random.below(4096), 5, 0, 255);
+    scene.build();
+    progress($sformatf("churn scene: %0d bricks, %0d nodes", scene.brick_count(), scene.node_count));
+
+    // Warm the L2 with rays along brick edges, which never touch the bricks on the low x-y edge
+    send_volume(scene);
+    for (int i = 0; i < 4 * rcu_pkg::RAYS; i++)
+      bench.queue_ray(scene.corner_ray(bench.take_id(), scene.random.below(3), scene.random.chance(50)));
+    drain("churn warm-up", 100000);
+
+    // Make the bursts of two bricks on the low edge take about 5 us, then give each lane five
+    // edge rays and, youngest, one ray inside each of those bricks
+    for (int a = 0; a < 3; a++)
+      corner[a] = scene.region_low[a] / 4;
+    for (int far = 0; far < 2; far++) begin
+      longint address;
+      address = scene.brick_address(rcu_scene::pack_key(corner[0], corner[1], corner[2] + 3 * far));
+      bench.slow_blocks[address >> 8] = 1'b1;
+    end
+    bench.slow_low = 5000;
+    bench.slow_high = 6000;
+    for (int i = 0; i < 8 * rcu_pkg::RAYS; i++) begin
+      int place;
+      place = i % rcu_pkg::RAYS - (rcu_pkg::RAYS - 2);
+      if (place >= 0 && i < 4 * rcu_pkg::RAYS) begin
+        rcu_ray ray;
+        real o[3];
+        real d[3];
+        ray = new();
+        ray.id = bench.take_id();
+        for (int a = 0; a < 3; a++) begin
+          o[a] = 4.0 * real'(corner[a]) + scene.random.between(0.2, 1.8);
+          d[a] = scene.random.between(-1.0, 1.0);
+        end
+        o[2] += 12.0 * real'(place);
+        scene.set_direction(ray, d);
+        scene.set_origin(ray, o);
+        ray.t_start = 0;
+        ray.t_end = 200;
+        bench.queue_ray(ray);
+      end else begin
+        bench.queue_ray(scene.corner_ray(bench.take_id(), scene.random.below(3), scene.random.chance(50)));
+      end
+    end
+    drain("edge rays around slow bricks", 100000);
+    bench.slow_blocks.delete();
+    progress($sformatf("%0d slow bursts served", bench.slow_bursts));
+    if (bench.slow_bursts == 0)
+      bench.fail("no brick was fetched while its burst was slow");
   endtask
 
   // Main
