@@ -326,9 +326,9 @@ include checks/timing/timing.mk
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share \
-	check-scan-shift check-bist-netlist check-four-state
+	check-scan-shift check-bist-netlist check-four-state check-power check-ir-drop
 OWN_BAD_INPUTS := check-floorplan-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
-	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad
+	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad
 
 .PHONY: signoff
 signoff: $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
@@ -391,13 +391,13 @@ ci: tools-check
 	@$(call ci_step,the floorplan check on a bad layout,$(CI_MAKE) check-floorplan-bad)
 	@echo "ci: PASS"
 
-# Layout picture of the placed top, committed under doc/images
+# Layout picture of the routed top, committed under doc/images
 .PHONY: picture
 picture:
-	@test -f $(TOP)/placed/trombone_rcu.def || { echo "picture: no placed top, run make place-trombone_rcu"; exit 1; }
+	@test -f $(TOP)/final/trombone_rcu.def || { echo "picture: no routed top, run make final-trombone_rcu"; exit 1; }
 	env PICTURE_MACROS="$(TOP_MACROS)" PICTURE_LEFS=$(LANE)/views/rcu_lane.lef \
-	  PICTURE_DEF=$(TOP)/placed/trombone_rcu.def PICTURE_RESOLUTION=1.0 \
-	  PICTURE_PNG=doc/images/trombone_rcu_placed.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_DEF=$(TOP)/final/trombone_rcu.def PICTURE_RESOLUTION=1.0 \
+	  PICTURE_PNG=doc/images/trombone_rcu_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl
 
 clean-flow:
@@ -405,3 +405,6 @@ clean-flow:
 
 .PHONY: FORCE
 FORCE:
+
+# Power under three workloads and the static drop, on the final layout
+include checks/power/power.mk
