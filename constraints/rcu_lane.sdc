@@ -70,13 +70,9 @@ set lane_outputs [delete_from_list [all_outputs] $test_outputs]
 set_input_delay {*}$outside -max 740 $lane_inputs
 
 # The top drives every functional input from a register, whose clock to
-# output at the fast corner is over 20 ps, so hold is held to that. In scan
-# shift these inputs reach no register.
-if {$mode eq "shift"} {
-  set_input_delay {*}$outside -min 0 $lane_inputs
-} else {
-  set_input_delay {*}$outside -min 20 $lane_inputs
-}
+# output at the fast corner is over 20 ps, so hold is held to that. The
+# register shifts in scan shift and keeps that clock to output.
+set_input_delay {*}$outside -min 20 $lane_inputs
 set_output_delay {*}$outside -max 740 $lane_outputs
 set_output_delay {*}$outside -min 0 $lane_outputs
 

@@ -104,19 +104,28 @@ set_input_delay {*}$core_outside -max [expr {$core_period / 2}] $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max [expr {$core_period / 2}] $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
+if {$mode eq "func" || $mode eq "bist"} {
+  # scan_out carries chain data in scan shift only, and the specification
+  # gives it no meaning while scan_en is low, so nothing samples it in these
+  # modes. The path from the far lane's chain end runs across the die.
+  set_false_path -to [get_ports scan_out*]
+}
 
 # Clock domain crossings
 # clk_core and clk_noc are asynchronous. Every path between them passes a
 # synchronizer or a Gray-coded FIFO pointer, so its delay is bounded to one
 # core period and its hold check is dropped. In scan shift the tester drives
-# both clock ports from one 10 ns clock, so the chains' paths from one domain
-# into the other, through their lockup latches, are timed in full there.
+# both clock ports from one 10 ns clock, so paths between the domains are
+# timed for setup there. Their hold check is dropped in shift too: the only
+# paths that shift uses cross through the chains' lockup latches, which hold
+# the data for half a shift cycle, and the functional paths are not captured
+# while scan_en is high.
 if {$mode ne "shift"} {
   set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
   set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_core]
-  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
-  set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
 }
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
+set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
 if {$mode eq "layout"} {
   # Layout leaves scan_en free, and the scan ports reach the clk_noc flops
   # too. They change on the shift clock, so they get the scan ports' ten

@@ -355,9 +355,11 @@ then hits, control and scan.
 
 In the top, the lanes stand in a row along the north edge in R0, west to east
 by name, with their ports facing a 20 um port street. Under the street the
-SRAMs follow the data. The ray queue is at the west edge beside the ingress
-(MY, pins facing east toward the dispatcher), and the two L2 banks face each
-other across a 20 um crossbar channel at the middle (MY, then R0). The refill
+SRAMs follow the data. The two L2 banks face each other across a 40 um
+crossbar channel at the middle (MY, then R0), since 20 um overflowed at global
+route. The ray queue stands 20 um west of them (MY, pins facing east toward
+the dispatcher), so that its head reaches the dispatch register beside every
+lane in one cycle, which it did not from the west edge. The refill
 engine takes the strip south of the banks and the hit merge the east edge.
 ``clk_core`` enters at the southwest corner, followed along the south edge by
 the resets, ``clk_noc`` and the test pins. The refill port is on the south edge

@@ -3,9 +3,10 @@ Runs
 
 Each row is a run that decided something. Slack is at the SS corner with scan
 flops, clock gates, 5% OCV (10% on the SRAMs) and the specification's
-uncertainty in. Placement-stage wires are estimated, and the SRAM views are
-typical only, so every figure below is an estimate. Routing has not been run,
-so overflow and DRC counts do not exist yet.
+uncertainty in. Placement-stage wires are estimated, routed ones extracted.
+The SRAM views are typical only, so every figure that touches an SRAM is an
+estimate. Overflow is the global router's count of tracks over capacity, and
+DRC the detailed router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +71,23 @@ so overflow and DRC counts do not exist yet.
      -
      -
      - :doc:`mutants_1`
+   * - lane-route-1
+     - rcu_lane
+     - routed, GDS, whole sign-off run
+     - -1.0 (sign-off), after the port data change
+     - -1.5 (sign-off)
+     - -1.8 (sign-off, FF)
+     - 0
+     - 0
+     - 41,810 at synthesis
+     - :doc:`lane_route_1`
+   * - top-route-1
+     - trombone_rcu
+     - routed, GDS, six passes
+     - -341.5, then -59.7 after the RTL changes
+     - -2,952, then -15,602
+     - +14.6 (flow's ECO, FF)
+     - 2,456
+     - 0
+     - 36,490 at synthesis
+     - :doc:`top_route_1`

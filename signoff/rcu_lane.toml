@@ -33,14 +33,13 @@ fakeregfile_64x64 = 1.5
 # than 20 ps after the clock, the least clock to output of the top's register.
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.4705]
+input_ns = [0.020, 0.4705]
 output_ns = [0.0, 0.4705]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rst_n", "ray_*", "hit_*", "l2_*", "cfg_*", "busy", "wake", "inval_*", "report_req", "bist_*"]
-modes = ["func", "bist"]
 input_ns = [0.020, 0.740]
 output_ns = [0.0, 0.740]
 

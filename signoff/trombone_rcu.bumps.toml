@@ -2,5 +2,5 @@
 # for a die of 766.368 x 255.42 um. Do not edit.
 
 [power]
-sources.VDD = [["M9", 10.000, 10.000], ["M9", 10.000, 60.000], ["M9", 10.000, 110.000], ["M9", 10.000, 160.000], ["M9", 10.000, 210.000], ["M9", 60.000, 10.000], ["M9", 60.000, 60.000], ["M9", 60.000, 110.000], ["M9", 60.000, 160.000], ["M9", 60.000, 210.000], ["M9", 110.000, 10.000], ["M9", 110.000, 60.000], ["M9", 110.000, 110.000], ["M9", 110.000, 160.000], ["M9", 110.000, 210.000], ["M9", 160.000, 10.000], ["M9", 160.000, 60.000], ["M9", 160.000, 110.000], ["M9", 160.000, 160.000], ["M9", 160.000, 210.000], ["M9", 210.000, 10.000], ["M9", 210.000, 60.000], ["M9", 210.000, 110.000], ["M9", 210.000, 160.000], ["M9", 210.000, 210.000], ["M9", 260.000, 10.000], ["M9", 260.000, 60.000], ["M9", 260.000, 110.000], ["M9", 260.000, 160.000], ["M9", 260.000, 210.000], ["M9", 310.000, 10.000], ["M9", 310.000, 60.000], ["M9", 310.000, 110.000], ["M9", 310.000, 160.000], ["M9", 310.000, 210.000], ["M9", 360.000, 10.000], ["M9", 360.000, 60.000], ["M9", 360.000, 110.000], ["M9", 360.000, 160.000], ["M9", 360.000, 210.000], ["M9", 410.000, 10.000], ["M9", 410.000, 60.000], ["M9", 410.000, 110.000], ["M9", 410.000, 160.000], ["M9", 410.000, 210.000], ["M9", 460.000, 10.000], ["M9", 460.000, 60.000], ["M9", 460.000, 110.000], ["M9", 460.000, 160.000], ["M9", 460.000, 210.000], ["M9", 510.000, 10.000], ["M9", 510.000, 60.000], ["M9", 510.000, 110.000], ["M9", 510.000, 160.000], ["M9", 510.000, 210.000], ["M9", 560.000, 10.000], ["M9", 560.000, 60.000], ["M9", 560.000, 110.000], ["M9", 560.000, 160.000], ["M9", 560.000, 210.000], ["M9", 610.000, 10.000], ["M9", 610.000, 60.000], ["M9", 610.000, 110.000], ["M9", 610.000, 160.000], ["M9", 610.000, 210.000], ["M9", 660.000, 10.000], ["M9", 660.000, 60.000], ["M9", 660.000, 110.000], ["M9", 660.000, 160.000], ["M9", 660.000, 210.000], ["M9", 710.000, 10.000], ["M9", 710.000, 60.000], ["M9", 710.000, 110.000], ["M9", 710.000, 160.000], ["M9", 710.000, 210.000], ["M9", 760.000, 10.000], ["M9", 760.000, 60.000], ["M9", 760.000, 110.000], ["M9", 760.000, 160.000], ["M9", 760.000, 210.000]]
-sources.VSS = [["M9", 35.000, 35.000], ["M9", 35.000, 85.000], ["M9", 35.000, 135.000], ["M9", 35.000, 185.000], ["M9", 35.000, 235.000], ["M9", 85.000, 35.000], ["M9", 85.000, 85.000], ["M9", 85.000, 135.000], ["M9", 85.000, 185.000], ["M9", 85.000, 235.000], ["M9", 135.000, 35.000], ["M9", 135.000, 85.000], ["M9", 135.000, 135.000], ["M9", 135.000, 185.000], ["M9", 135.000, 235.000], ["M9", 185.000, 35.000], ["M9", 185.000, 85.000], ["M9", 185.000, 135.000], ["M9", 185.000, 185.000], ["M9", 185.000, 235.000], ["M9", 235.000, 35.000], ["M9", 235.000, 85.000], ["M9", 235.000, 135.000], ["M9", 235.000, 185.000], ["M9", 235.000, 235.000], ["M9", 285.000, 35.000], ["M9", 285.000, 85.000], ["M9", 285.000, 135.000], ["M9", 285.000, 185.000], ["M9", 285.000, 235.000], ["M9", 335.000, 35.000], ["M9", 335.000, 85.000], ["M9", 335.000, 135.000], ["M9", 335.000, 185.000], ["M9", 335.000, 235.000], ["M9", 385.000, 35.000], ["M9", 385.000, 85.000], ["M9", 385.000, 135.000], ["M9", 385.000, 185.000], ["M9", 385.000, 235.000], ["M9", 435.000, 35.000], ["M9", 435.000, 85.000], ["M9", 435.000, 135.000], ["M9", 435.000, 185.000], ["M9", 435.000, 235.000], ["M9", 485.000, 35.000], ["M9", 485.000, 85.000], ["M9", 485.000, 135.000], ["M9", 485.000, 185.000], ["M9", 485.000, 235.000], ["M9", 535.000, 35.000], ["M9", 535.000, 85.000], ["M9", 535.000, 135.000], ["M9", 535.000, 185.000], ["M9", 535.000, 235.000], ["M9", 585.000, 35.000], ["M9", 585.000, 85.000], ["M9", 585.000, 135.000], ["M9", 585.000, 185.000], ["M9", 585.000, 235.000], ["M9", 635.000, 35.000], ["M9", 635.000, 85.000], ["M9", 635.000, 135.000], ["M9", 635.000, 185.000], ["M9", 635.000, 235.000], ["M9", 685.000, 35.000], ["M9", 685.000, 85.000], ["M9", 685.000, 135.000], ["M9", 685.000, 185.000], ["M9", 685.000, 235.000], ["M9", 735.000, 35.000], ["M9", 735.000, 85.000], ["M9", 735.000, 135.000], ["M9", 735.000, 185.000], ["M9", 735.000, 235.000]]
+sources.VDD = [["M9", 36.080, 36.080], ["M9", 36.080, 86.080], ["M9", 36.080, 136.080], ["M9", 36.080, 186.080], ["M9", 36.080, 236.080], ["M9", 86.080, 36.080], ["M9", 86.080, 86.080], ["M9", 86.080, 136.080], ["M9", 86.080, 186.080], ["M9", 86.080, 236.080], ["M9", 136.080, 36.080], ["M9", 136.080, 86.080], ["M9", 136.080, 136.080], ["M9", 136.080, 186.080], ["M9", 136.080, 236.080], ["M9", 186.080, 36.080], ["M9", 186.080, 86.080], ["M9", 186.080, 136.080], ["M9", 186.080, 186.080], ["M9", 186.080, 236.080], ["M9", 236.080, 36.080], ["M9", 236.080, 86.080], ["M9", 236.080, 136.080], ["M9", 236.080, 186.080], ["M9", 236.080, 236.080], ["M9", 286.080, 36.080], ["M9", 286.080, 86.080], ["M9", 286.080, 136.080], ["M9", 286.080, 186.080], ["M9", 286.080, 236.080], ["M9", 336.080, 36.080], ["M9", 336.080, 86.080], ["M9", 336.080, 136.080], ["M9", 336.080, 186.080], ["M9", 336.080, 236.080], ["M9", 386.080, 36.080], ["M9", 386.080, 86.080], ["M9", 386.080, 136.080], ["M9", 386.080, 186.080], ["M9", 386.080, 236.080], ["M9", 436.080, 36.080], ["M9", 436.080, 86.080], ["M9", 436.080, 136.080], ["M9", 436.080, 186.080], ["M9", 436.080, 236.080], ["M9", 486.080, 36.080], ["M9", 486.080, 86.080], ["M9", 486.080, 136.080], ["M9", 486.080, 186.080], ["M9", 486.080, 236.080], ["M9", 536.080, 36.080], ["M9", 536.080, 86.080], ["M9", 536.080, 136.080], ["M9", 536.080, 186.080], ["M9", 536.080, 236.080], ["M9", 586.080, 36.080], ["M9", 586.080, 86.080], ["M9", 586.080, 136.080], ["M9", 586.080, 186.080], ["M9", 586.080, 236.080], ["M9", 636.080, 36.080], ["M9", 636.080, 86.080], ["M9", 636.080, 136.080], ["M9", 636.080, 186.080], ["M9", 636.080, 236.080], ["M9", 686.080, 36.080], ["M9", 686.080, 86.080], ["M9", 686.080, 136.080], ["M9", 686.080, 186.080], ["M9", 686.080, 236.080], ["M9", 736.080, 36.080], ["M9", 736.080, 86.080], ["M9", 736.080, 136.080], ["M9", 736.080, 186.080], ["M9", 736.080, 236.080]]
+sources.VSS = [["M9", 11.080, 11.080], ["M9", 11.080, 61.080], ["M9", 11.080, 111.080], ["M9", 11.080, 161.080], ["M9", 11.080, 211.080], ["M9", 61.080, 11.080], ["M9", 61.080, 61.080], ["M9", 61.080, 111.080], ["M9", 61.080, 161.080], ["M9", 61.080, 211.080], ["M9", 111.080, 11.080], ["M9", 111.080, 61.080], ["M9", 111.080, 111.080], ["M9", 111.080, 161.080], ["M9", 111.080, 211.080], ["M9", 161.080, 11.080], ["M9", 161.080, 61.080], ["M9", 161.080, 111.080], ["M9", 161.080, 161.080], ["M9", 161.080, 211.080], ["M9", 211.080, 11.080], ["M9", 211.080, 61.080], ["M9", 211.080, 111.080], ["M9", 211.080, 161.080], ["M9", 211.080, 211.080], ["M9", 261.080, 11.080], ["M9", 261.080, 61.080], ["M9", 261.080, 111.080], ["M9", 261.080, 161.080], ["M9", 261.080, 211.080], ["M9", 311.080, 11.080], ["M9", 311.080, 61.080], ["M9", 311.080, 111.080], ["M9", 311.080, 161.080], ["M9", 311.080, 211.080], ["M9", 361.080, 11.080], ["M9", 361.080, 61.080], ["M9", 361.080, 111.080], ["M9", 361.080, 161.080], ["M9", 361.080, 211.080], ["M9", 411.080, 11.080], ["M9", 411.080, 61.080], ["M9", 411.080, 111.080], ["M9", 411.080, 161.080], ["M9", 411.080, 211.080], ["M9", 461.080, 11.080], ["M9", 461.080, 61.080], ["M9", 461.080, 111.080], ["M9", 461.080, 161.080], ["M9", 461.080, 211.080], ["M9", 511.080, 11.080], ["M9", 511.080, 61.080], ["M9", 511.080, 111.080], ["M9", 511.080, 161.080], ["M9", 511.080, 211.080], ["M9", 561.080, 11.080], ["M9", 561.080, 61.080], ["M9", 561.080, 111.080], ["M9", 561.080, 161.080], ["M9", 561.080, 211.080], ["M9", 611.080, 11.080], ["M9", 611.080, 61.080], ["M9", 611.080, 111.080], ["M9", 611.080, 161.080], ["M9", 611.080, 211.080], ["M9", 661.080, 11.080], ["M9", 661.080, 61.080], ["M9", 661.080, 111.080], ["M9", 661.080, 161.080], ["M9", 661.080, 211.080], ["M9", 711.080, 11.080], ["M9", 711.080, 61.080], ["M9", 711.080, 111.080], ["M9", 711.080, 161.080], ["M9", 711.080, 211.080], ["M9", 761.080, 11.080], ["M9", 761.080, 61.080], ["M9", 761.080, 111.080], ["M9", 761.080, 161.080], ["M9", 761.080, 211.080]]

@@ -1,8 +1,9 @@
 # Supply bumps of the top
 
-# The bumps stand on a 50 um grid for each rail, VDD from (10, 10) and VSS
-# from (35, 35), each on an M9 strap of its own net as the power grid lays
-# them. Run as: tclsh flow/trombone_rcu/bumps.tcl WIDTH HEIGHT OUTPUT, with
+# The bumps stand on a 50 um grid for each rail, VSS from (11.08, 11.08) and
+# VDD from (36.08, 36.08), each where an M9 strap of its own net crosses an M8
+# one. The power grid starts its straps 10 um from the core edge at 1.08 um,
+# VSS first. Run as: tclsh flow/trombone_rcu/bumps.tcl WIDTH HEIGHT OUTPUT, with
 # the die size in um. The output is sign-off's list of feed points.
 lassign $argv width height output
 if {$output eq "" || ![string is double -strict $width] || ![string is double -strict $height]} {
@@ -29,7 +30,7 @@ puts $file "# Supply bumps of trombone_rcu, written by flow/trombone_rcu/bumps.t
 puts $file "# for a die of $width x $height um. Do not edit."
 puts $file ""
 puts $file "\[power\]"
-foreach net {VDD VSS} start {10.0 35.0} {
+foreach net {VDD VSS} start {36.08 11.08} {
   set points [rail_bumps $start $pitch $margin $width $height]
   puts $file "sources.$net = \[[join $points {, }]\]"
   puts "bumps: [llength $points] $net bumps"

@@ -2,10 +2,10 @@
 
 # The four lanes stand in a row along the north edge in R0, west to east by
 # name, with their ports facing the port street below them. Under the street
-# the SRAMs follow the data: the ray queue at the west edge beside ingress,
-# its pins (MY) facing east toward the dispatcher, and the two L2 banks in the
-# middle facing each other across the crossbar channel (MY, then R0). The
-# refill engine takes the strip south of the banks.
+# the SRAMs follow the data: the two L2 banks in the middle facing each other
+# across the crossbar channel (MY, then R0), and the ray queue west of them,
+# its pins (MY) facing east toward the dispatcher. The refill engine takes the
+# strip south of the banks.
 
 source [file join [file dirname [info script]] .. macros.tcl]
 
@@ -41,9 +41,6 @@ foreach lane $lanes {
 set street 20.0
 set sram_top [expr {$lane_bottom - $street}]
 
-# Ray queue at the west edge
-place_at $queue $core_left [expr {$sram_top - [macro_height $queue]}] MY
-
 # L2 banks facing across the crossbar channel at the middle
 # The crossbar's muxes and registers for four lanes and both banks fill the
 # channel, which overflowed at global route when 20 um wide.
@@ -52,4 +49,12 @@ set middle [expr {($core_left + $core_right) / 2.0}]
 lassign $banks bank0 bank1
 place_at $bank0 [expr {$middle - $crossbar / 2.0 - [macro_width $bank0]}] [expr {$sram_top - [macro_height $bank0]}] MY
 place_at $bank1 [expr {$middle + $crossbar / 2.0}] [expr {$sram_top - [macro_height $bank1]}] R0
+
+# Ray queue west of the banks, pins east
+# Its head feeds the dispatch register beside every lane in one cycle, which
+# missed by 60 ps to lane 3 from the west edge. Here the far lane is under
+# 470 um away, and the ingress has a whole cycle to write it.
+set queue_gap 20.0
+set queue_x [expr {$middle - $crossbar / 2.0 - [macro_width $bank0] - $queue_gap - [macro_width $queue]}]
+place_at $queue $queue_x [expr {$sram_top - [macro_height $queue]}] MY
 
