@@ -144,6 +144,12 @@ module four_state_tb;
     end
   endtask
 
+  // Count clk_core edges since rst_core_n fell
+  // The handshakes fall at the first edge of their own clock in a reset.
+  int core_edges_in_reset = 0;
+  always @(posedge clk_core)
+    core_edges_in_reset = rst_core_n ? 0 : core_edges_in_reset + 1;
+
   // Hold one or both resets for exactly the minimum length, from one clk_noc
   // falling edge to another, and check the port handshakes meanwhile
   task automatic reset_pulse(bit core, bit noc, string name);
@@ -159,7 +165,7 @@ module four_state_tb;
         $display("four state: %0d of %0d control signals unknown in the first cycle of %s",
                  $countbits(control, 1'bx, 1'bz), SIGNALS, name);
       end
-      if (!rst_core_n && (s_ray_tready !== 1'b0 || m_hit_tvalid !== 1'b0)) begin
+      if (!rst_core_n && core_edges_in_reset > 0 && (s_ray_tready !== 1'b0 || m_hit_tvalid !== 1'b0)) begin
         $display("four state: s_ray_tready %b, m_hit_tvalid %b in cycle %0d of %s, expected 0",
                  s_ray_tready, m_hit_tvalid, cycle, name);
         reset_faults++;
