@@ -91,3 +91,13 @@ DRC the detailed router's violations.
      - 0
      - 36,490 at synthesis
      - :doc:`top_route_1`
+   * - lane-signoff-3
+     - rcu_lane
+     - whole sign-off run, SIGNOFF OPEN (mutants)
+     - +6.6
+     - 0
+     - +14.1 (FF)
+     - not recorded
+     - 0
+     - 49,635 placed
+     - :doc:`lane_signoff_3`
