@@ -105,10 +105,12 @@ set_input_delay {*}$core_outside -min 0 $test_inputs
 set_output_delay {*}$core_outside -max [expr {$core_period / 2}] $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
 if {$mode eq "func" || $mode eq "bist"} {
-  # scan_out carries chain data in scan shift only, and the specification
-  # gives it no meaning while scan_en is low, so nothing samples it in these
-  # modes. The path from the far lane's chain end runs across the die.
-  set_false_path -to [get_ports scan_out*]
+  # scan_in and scan_out carry chain data in scan shift only. While scan_en
+  # is low the scan flops take no scan_in and nothing samples scan_out, as
+  # the specification gives them no meaning there. Their paths run from and
+  # to chain ends across the die, so only their hold is checked.
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Clock domain crossings

@@ -92,23 +92,27 @@ again.
 Power
 -----
 
-VDD and VSS arrive from bumps at 50 um pitch on the cluster's M8 and M9
-straps, which are 1.6 um wide with each rail every 50 um and VSS halfway
-between VDD. The strap positions are set in the top's power grid script
-(``flow/trombone_rcu/pdn.tcl``), and the chip's bump grid must be aligned with
-them where the cluster is placed. The cluster's static drop budget is 3% per
+VDD and VSS arrive from bumps at 50 um pitch on the cluster's M9 straps,
+which are 1.6 um wide with each rail every 50 um, VSS from 11.08 um and VDD
+halfway between, measured from the cluster's origin. M8 runs at half that
+pitch. The strap positions are set in the top's power grid script
+(``flow/trombone_rcu/pdn.tcl``), the bump positions that sign-off feeds are
+written by ``flow/trombone_rcu/bumps.tcl``, and the chip's bump grid must be
+aligned with them where the cluster is placed. The cluster's static drop budget is 3% per
 rail at 1.25 times full-load power. It covers the cluster's own grid from the
 M8 and M9 straps down, and the drop in the bumps and package is not part of
-it. The SRAMs account for about
-81 mW by the specification's estimates. The cluster's total power is not yet
-measured, and will be given in the power report.
+it. The SRAMs account for about 81 mW by the specification's estimates.
 
 Status
 ------
 
-Layout, sign-off and the hand-off views are not yet produced. The make flow
-currently runs synthesis, floorplan and placement of both levels and a trial of
-the top's clock trunk. Nothing is routed, and no GDS, SPEF, power report or
-sign-off run exists. The lane LEF and Liberty that the top's flow reads are
-written from the placed, unrouted lane for that flow only, and are not hand-off
-views. None of the limits above has been measured on a layout yet.
+Both levels are routed to GDS, and each has had a whole sign-off run. The lane
+is SIGNOFF OPEN with only the mutant score open. The top's state, the figures
+and the open items are in the README's table of targets and in
+``signoff/pending``, each with the run that measured it. The lane's abstract
+(``build/flow/rcu_lane/views/rcu_lane.lef``) and its Liberty views at each
+corner are written from the routed lane, each corner in a session of its own,
+from constraints without the port drivers. ``make signoff`` rebuilds all of
+them. Standard-cell power under the testbench's workload is 67 to 76 mW for
+the cluster at TT, with the SRAMs' own estimates on top (run top-route-2).
+The design is not signed off, so these are not yet hand-off views.

@@ -371,35 +371,37 @@ Every macro keeps a 1.08 um halo free of standard-cell rows.
 Clocking
 --------
 
-``clk_core`` enters at the southwest corner. The top's trunk runs north to the
-port street, east along it to the middle of the lane row, and splits as an H to
-the four lane gates. Each lane gate is placed in the street 3 um below its
-lane's clock pin, so the far lane is no later than the near one. The trunk and
-the H run on M7 and M6 at double width and spacing, their buffers stand in the
-port street, and the tree builder's clock wire RC is set to those layers
-(``flow/trombone_rcu/clock_trunk.tcl``).
+``clk_core`` enters at the southwest corner. The top's trunk starts with a
+buffer at the pin, runs to the port street, east along it to the middle of the
+lane row, and splits as an H to the four lane gates. Each lane gate is placed
+in the street 3 um below its lane's clock pin, so the far lane is no later
+than the near one. The trunk and the H are SLVT BUFx24 buffers about every
+150 um, the least delay per um on M7 at double width, with the nets on M6 and
+M7 at double width and spacing, kept from timing repair. Clock nets that reach
+no register are routed on M6 and M7. The lane gates are sized up to ICGx4
+SLVT, since each drives a whole lane's tree
+(``flow/trombone_rcu/clock_trunk.tcl``, a hook ahead of the tree builder).
+The top's own registers hang on a tap one buffer below the middle of the H,
+and the tree builder makes only their trees and that of ``clk_noc``.
 
-This is needed because of the wire length. By the first outline every lane pin
-was about 700 um of clock wire from the root, which costs over 370 ps with the
-stock wire estimate, more than the top's whole share. In the present outline
-the distance is about 790 um (129 um north, 366 um east and 291 um along the
-H), so the top's share must be confirmed by the trunk trial
-(``make trunk-trombone_rcu``), which reports the arrival at each lane clock pin
-at SS. The trial has not been run yet.
+Every lane pin is about 790 um of clock wire from the root (129 um north,
+366 um east and 291 um along the H). Inside the lane, SLVT buffers and leaf
+clusters of 30 sinks within 50 um keep the tree to five levels.
 
-===============================================  ======
-Insertion delay of ``clk_core`` at SS            Budget
-===============================================  ======
-port to a lane's clock pin, lane gate included   330 ps
-lane clock pin to the lane's registers           235 ps
+===============================================  ======  ========================
+Insertion delay of ``clk_core`` at SS            Budget  Routed (run top-route-2)
+===============================================  ======  ========================
+port to a lane's clock pin, lane gate included   330 ps  348 to 395 ps, by difference
+lane clock pin to the lane's registers           235 ps  174 ps (lane alone)
 spare                                            30 ps
-total, the specification's limit                 595 ps
-===============================================  ======
+total, the specification's limit                 595 ps  522 to 569 ps
+===============================================  ======  ========================
 
-The top's own registers are balanced to the lanes' sinks at about 565 ps, so
-that skew over all ``clk_core`` registers of both levels stays within 100 ps.
-``clk_noc`` has a small tree of its own in the refill region. Insertion delay
-and skew of the flat hierarchy are not yet measured.
+The lanes meet the limit through both levels. The top's own registers do not:
+behind the tap, the tree to the top's clock gates and the trees behind those
+gates bring them to 437 to 742 ps, so the skew over all ``clk_core`` registers
+of both levels is 305 ps against 100 ps. ``clk_noc`` has a small tree of its
+own in the refill region.
 
 Timing budgets
 --------------

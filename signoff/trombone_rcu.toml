@@ -71,9 +71,9 @@ output_ns = [0.0, 0.500]
 # Scan flops and chains are added in layout
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement, and each top chain segment then runs into a lane's scan input, which the RTL ties low"
 
 # The lane partition, placed four times
 [[macro]]
@@ -130,7 +130,8 @@ reason = "reset handshake between the refill FIFOs' two sides, each request and 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_refill.u_r_fifo.write_gray_q", "u_refill.u_r_fifo.read_gray_q", "u_refill.u_ar_fifo.write_gray_q", "u_refill.u_ar_fifo.read_gray_q"]
-reason = "Gray-coded FIFO pointers, each bit through a two-stage synchronizer"
+gated_by = ["u_refill.u_core_handshake.fifo_reset_q"]
+reason = "Gray-coded FIFO pointers, each bit through a two-stage synchronizer, which the FIFO reset handshake clears"
 
 [[crossing]]
 scheme = "qualified"
