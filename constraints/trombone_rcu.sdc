@@ -73,7 +73,11 @@ set hit_inputs [get_ports m_hit_tready]
 set hit_outputs [get_ports {m_hit_tvalid m_hit_tdata* m_hit_tlast}]
 set refill_inputs [get_ports {m_refill_arready m_refill_rvalid m_refill_rdata* m_refill_rid* m_refill_rresp* m_refill_rlast}]
 set refill_outputs [get_ports {m_refill_arvalid m_refill_araddr* m_refill_arid* m_refill_arlen* m_refill_arsize* m_refill_arburst* m_refill_rready}]
-set test_inputs [get_ports {test_mode scan_en scan_in* bist_start}]
+if {$mode eq "func" || $mode eq "bist"} {
+  set test_inputs [get_ports {test_mode scan_en bist_start}]
+} else {
+  set test_inputs [get_ports {test_mode scan_en scan_in* bist_start}]
+}
 set test_outputs [get_ports {scan_out* bist_done bist_fail}]
 
 # Budgets count from the mean clock arrival at each interface's registers
@@ -107,9 +111,12 @@ set_output_delay {*}$core_outside -min 0 $test_outputs
 if {$mode eq "func" || $mode eq "bist"} {
   # scan_in and scan_out carry chain data in scan shift only. While scan_en
   # is low the scan flops take no scan_in and nothing samples scan_out, as
-  # the specification gives them no meaning there. Their paths run from and
-  # to chain ends across the die, so only their hold is checked.
-  set_false_path -setup -from [get_ports scan_in*]
+  # the specification gives them no meaning there. scan_in is bounded as an
+  # asynchronous pin, since the chains start on either clock, and the path to
+  # scan_out from the far lane's chain end, across the die, keeps its hold
+  # check only.
+  set_max_delay 941.176 -ignore_clock_latency -from [get_ports scan_in*]
+  set_false_path -hold -from [get_ports scan_in*]
   set_false_path -setup -to [get_ports scan_out*]
 }
 

@@ -22,19 +22,22 @@ name = "bist"
 sdc = ["constraints/trombone_rcu.sdc"]
 
 # Port budgets beside the specification's
-# Scan, test mode and BIST start and status reach the top unregistered and get
-# half the core period. In scan shift the functional ports keep their delays
-# against the 10 ns shift clock, the ray input's 380 ps being the least.
+# Test mode and BIST start and status reach the top unregistered and get half
+# the core period. The scan ports carry data in scan shift only and get half
+# the core period there, and outside it scan_in is bounded as an asynchronous
+# pin.
+# In scan shift the functional ports keep their delays against the 10 ns shift
+# clock.
 [[timing.port]]
-name = ["scan_*", "test_mode", "bist_*"]
+name = ["test_mode", "bist_*"]
 input_ns = [0.0, 0.470588]
 output_ns = [0.0, 0.470588]
 
 [[timing.port]]
-name = ["s_ray_*", "m_hit_*", "m_refill_*"]
+name = ["scan_*"]
 modes = ["shift"]
-input_ns = [0.0, 0.380]
-output_ns = [0.0, 0.380]
+input_ns = [0.0, 0.470588]
+output_ns = [0.0, 0.470588]
 
 # Both resets are asynchronous pins, each released by a two-stage synchronizer
 [[crossing]]
@@ -42,12 +45,6 @@ scheme = "reset"
 from = ["rst_core_n", "rst_noc_n"]
 modes = ["func", "bist"]
 reason = "asynchronous reset pins, each sampled by a two-stage rcu_sync in its own domain and reaching nothing else"
-
-# Test ports take half of the core period
-[[timing.port]]
-name = ["test_mode", "scan_en", "scan_in*", "bist_start", "scan_out*", "bist_done", "bist_fail"]
-input_ns = [0.0, 0.4705]
-output_ns = [0.0, 0.4705]
 
 # In scan shift the interfaces keep their functional budgets
 [[timing.port]]

@@ -12,15 +12,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pitch, so that both rails cross the lane row five times. At 50 um the lane
 # row got three VDD straps and two VSS ones, and the VSS drop at the lanes'
 # pins was 5.1% at 1.25 times full load against 1.8% on VDD (run
-# top-route-2).
+# top-route-2). M9 is thin, so its straps are 4 um wide to spread each bump's
+# current, and M8 takes its widest legal strap, 2 um (run top-route-3).
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 10.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 10.5 -pitch 25.0 -offset 10.0
+add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 21.0 -pitch 50.0 -offset 10.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
