@@ -67,10 +67,10 @@ output_ns = [0.0, 0.500]
 
 # Scan flops and chains are added in layout
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold = { scan_en = 0, "rcu_lane/scan_in[0]" = 0, "rcu_lane/scan_in[1]" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement, and each top chain segment then runs into a lane's scan input, which the RTL ties low"
+reason = "scan flops are swapped in after the floorplan and stitched after the first placement, and each top chain segment then runs into a lane's scan input, which the RTL ties low and which the comparison holds low too"
 
 # The lane partition, placed four times
 [[macro]]
@@ -127,7 +127,7 @@ reason = "reset handshake between the refill FIFOs' two sides, each request and 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_refill.u_r_fifo.write_gray_q", "u_refill.u_r_fifo.read_gray_q", "u_refill.u_ar_fifo.write_gray_q", "u_refill.u_ar_fifo.read_gray_q"]
-gated_by = ["u_refill.u_core_handshake.fifo_reset_q"]
+gated_by = ["u_refill.u_core_handshake.fifo_reset_q", "u_refill.u_noc_handshake.fifo_reset_q"]
 reason = "Gray-coded FIFO pointers, each bit through a two-stage synchronizer, which the FIFO reset handshake clears"
 
 [[crossing]]
