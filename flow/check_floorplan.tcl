@@ -406,7 +406,7 @@ proc next_scan_pin {net} {
         if {$pin eq "SI" || ([$master isBlock] && [string match scan_in* $pin])} {
           return [list pin $iterm]
         }
-        if {[regexp {^(BUF|INV)} [$master getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
           set out [[[$iterm getInst] findITerm Y] getNet]
           if {$out ne "NULL"} {
             lappend next $out

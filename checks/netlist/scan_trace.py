@@ -85,7 +85,7 @@ def follow(cells, loads, net, is_end):
                 found.append(("lane", name, width - 1 - position, inversions))
             elif re.match(r"(BUF|HB)", cell) and pin == "A":
                 pending.append((output_of(cells, name), inversions))
-            elif cell.startswith("INV") and pin == "A":
+            elif re.match(r"(INV|CKINV)", cell) and pin == "A":
                 pending.append((output_of(cells, name), inversions + 1))
             elif cell.startswith("DLL") and pin == "D":
                 # Lockup latches pass the bit on within the same shift cycle
