@@ -133,7 +133,12 @@ if {$mode ne "shift"} {
   set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_noc]
   set_max_delay 941.176 -ignore_clock_latency -from [get_clocks clk_noc] -to [get_clocks clk_core]
 }
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
+if {$mode eq "shift"} {
+  # scan_in leads a chain into a clk_noc flop, so it keeps its hold check
+  set_false_path -hold -from [all_registers -clock clk_core] -to [get_clocks clk_noc]
+} else {
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_noc]
+}
 set_false_path -hold -from [get_clocks clk_noc] -to [get_clocks clk_core]
 if {$mode eq "layout"} {
   # Layout leaves scan_en free, and the scan ports reach the clk_noc flops

@@ -446,8 +446,8 @@ planned. The lane's test ports are unregistered and get half the period.
 Power and IR
 ------------
 
-Power is measured on the routed netlists with the activity of three testbench
-runs. None of these figures is measured yet.
+Power is measured on the routed netlists of both levels with the activity of
+three testbench runs, simulated on those netlists (``checks/power``).
 
 ==========  ===============================================  ==========================
 Workload    Testbench run                                    Target
@@ -479,8 +479,10 @@ M5      0.12 um straps at 2.7 um pitch in a lane and 5.4 um at the top,
 M6      0.288 um straps at 5.4 um pitch, which are a lane's supply pins
 M7      0.544 um straps at 10.8 um pitch, top only, dropping onto the lanes'
         M6
-M8, M9  1.6 um straps on the bump grid, each rail every 50 um with VSS
-        halfway between VDD
+M8      2 um straps, each rail every 25 um, so that both rails cross the
+        lane row five times
+M9      4 um straps on the bump grid, each rail every 50 um with VDD
+        halfway between VSS, each bump feeding its strap over a 16 um pad
 ======  ====================================================================
 
 Test
@@ -492,8 +494,11 @@ are stitched by place after the first placement (``flow/scan_stitch.tcl``). A
 lane has two chains. The top has eight, and chain ``k`` is a top segment
 followed by chain ``k mod 2`` of lane ``k / 2``, whose scan output drives the
 top's ``scan_out[k]``. The top's scan flops are spread over the chains by x,
-west to east, so each segment lies near the lane that it feeds, and the
-``clk_noc`` flops come first in every chain.
+west to east, so each segment lies near the lane that it feeds. The
+``clk_noc`` flops come first in every chain, and a lockup latch on
+``clk_noc`` (DLLx1) stands where a chain passes to ``clk_core`` flops, so that
+the two trees' skew cannot break hold in shift. Every segment ends on a
+``clk_core`` flop before its lane.
 
 Memory BIST runs March C- (ten operations an address) over all 43 SRAMs
 through the BIST mux in each wrapper. In each lane the nine 256-word SRAMs run

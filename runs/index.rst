@@ -101,3 +101,33 @@ DRC the detailed router's violations.
      - 0
      - 49,635 placed
      - :doc:`lane_signoff_3`
+   * - top-route-2
+     - trombone_rcu
+     - routed, GDS, own checks; queue beside the L2 banks
+     - -30.3 (flow's final report)
+     - -210
+     - +15.2 (flow's ECO, FF)
+     - 6,846
+     - 0
+     - 36,490 at synthesis
+     - :doc:`top_route_2`
+   * - top-route-3
+     - trombone_rcu
+     - routed, GDS, own checks; M8 at 25 um
+     - -20.5 (flow's final report)
+     - -116
+     - +14.1 (flow's ECO, FF)
+     - 6,928
+     - 0
+     - 36,490 at synthesis
+     - :doc:`top_route_2`
+   * - top-route-4
+     - trombone_rcu
+     - routed, GDS, own checks, whole sign-off run; M8 and M9 widened
+     - +15.3 (flow's ECO)
+     - 0
+     - +14.7 (flow's ECO, FF)
+     - 6,645
+     - 0
+     - 36,490 at synthesis
+     - :doc:`top_signoff_1`
