@@ -22,3 +22,27 @@ rcu_lane,setup_slack_ns,0.006574
 rcu_lane,synth_cells,41800
 rcu_lane,timed_endpoints,54043
 rcu_lane,wire_length_um,328290
+trombone_rcu,bench_cycles,21641
+trombone_rcu,bench_idle_end_ns,7368.1
+trombone_rcu,bench_idle_start_ns,3600.1
+trombone_rcu,bench_issue_pct,100
+trombone_rcu,bench_lane_issue_pct,83.67
+trombone_rcu,bench_one_lane_end_ns,56197.6
+trombone_rcu,bench_one_lane_start_ns,256.9
+trombone_rcu,bench_rays,600
+trombone_rcu,bench_refill_bursts,538
+trombone_rcu,bench_window_end_ns,20443
+trombone_rcu,bench_window_start_ns,68.5
+trombone_rcu,cell_area_um2,11221.9
+trombone_rcu,core_area_um2,193543
+trombone_rcu,die_area_um2,195746
+trombone_rcu,excepted_endpoints,1078
+trombone_rcu,exceptions,13
+trombone_rcu,hold_slack_ns,0.014234
+trombone_rcu,max_delays_ns,0.941176
+trombone_rcu,period_ns,0.941176
+trombone_rcu,power_mw,300.552
+trombone_rcu,setup_slack_ns,0.018972
+trombone_rcu,synth_cells,39139
+trombone_rcu,timed_endpoints,74030
+trombone_rcu,wire_length_um,1.36973e+06

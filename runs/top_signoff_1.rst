@@ -12,28 +12,56 @@ entries that ``--only`` runs had since corrected.
 Sign-off
 --------
 
-::
+The verdict lines of the run, in the order they finished::
 
-    PASS  equiv        6 of 6 items passed
-    PASS  rtl          6 of 6 items passed
-    PASS  crossings    9 of 9 items passed
-    PASS  bench        16 of 16 items passed
-    PASS  slack        54 of 54 items passed
-    PASS  power        4 of 4 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  gatesim      24 of 24 items passed
-    PASS  routing      6 of 6 items passed
-    FAIL  ir           0 of 2 items passed
-            fail drop/VDD: 5.0099 % (at most 1.6), 35.1 mV at u_lane0 (92.772, 193.137)
-            error drop/VSS: power.sources: ['M9', 13.08, 3.08] lies on no wire of VSS
-    FAIL  clocks       12 of 24 items passed
-            fail port_skew/func/SS/clk_core: 0.17013 ns (at most 0.047059), u_core_reset.u_sync.stage2_q$_SDFF_PP0_/CLK at 0.4067, mean 0.5768; 523 of 783 port registers over
-            fail port_skew/func/SS/clk_noc: 0.12868 ns (at most 0.05), u_noc_reset.u_sync.stage2_q$_SDFF_PP0_/CLK at 0.122, mean 0.2507; 2 of 181 port registers over
-    FAIL  constrained  25 of 26 items passed
-            fail port_hold: 4 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): scan_in[1], scan_in[2], scan_in[3], scan_in[4]
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 36 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  placement    4 of 4 items passed, 131 s
+    PASS  crossings    9 of 9 items passed, 164 s
+    PASS  coverage     3 of 3 items passed, 246 s
+    PASS  equiv        6 of 6 items passed, 276 s
+    PASS  rtl          6 of 6 items passed, 286 s
+    PASS  grid         7 of 7 items passed, 498 s
+    PASS  bench        16 of 16 items passed, 614 s
+    PASS  parasitics   3 of 3 items passed, 712 s
+    PASS  electrical   19 of 19 items passed, 713 s
+    PASS  slack        54 of 54 items passed, 735 s
+    PASS  corners      14 of 14 items passed, 740 s
+    PASS  power        4 of 4 items passed, 893 s
+    PASS  lvs          7 of 7 items passed, 1131 s
+    FAIL  ir           0 of 2 items passed, 1256 s
+    PASS  macros       15 of 15 items passed, 1689 s
+    PASS  exceptions   3 of 3 items passed, 2112 s
+    FAIL  constrained  25 of 26 items passed, 2112 s
+    FAIL  clocks       12 of 24 items passed, 2112 s
+    PASS  sdc          33 of 33 items passed, 2113 s
+    PASS  gatesim      24 of 24 items passed, 2180 s
+    PASS  routing      6 of 6 items passed, 2803 s
+    OPEN  mutants      1 of 2 items passed, 3679 s
+    PASS  drc          3 of 3 items passed, 5450 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL trombone_rcu (not signed off): 24 passed; failed: ir, clocks, constrained; open: mutants, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-The other checks passed or had nothing to judge; the remaining lines of the
-run are in the table of ``runs/index.rst`` and below.
+The failing and open items::
+
+    fail drop/VDD: 5.0099 % (at most 1.6), 35.1 mV at u_lane0 (92.772, 193.137)
+    error drop/VSS: power.sources: ['M9', 13.08, 3.08] lies on no wire of VSS
+    fail port_skew/func/SS/clk_core: 0.17013 ns (at most 0.047059), u_core_reset.u_sync.stage2_q$_SDFF_PP0_/CLK at 0.4067, mean 0.5768; 523 of 783 port registers over
+    fail port_skew/func/SS/clk_noc: 0.12868 ns (at most 0.05), u_noc_reset.u_sync.stage2_q$_SDFF_PP0_/CLK at 0.122, mean 0.2507; 2 of 181 port registers over
+    fail port_hold: 4 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): scan_in[1], scan_in[2], scan_in[3], scan_in[4]
+    fail all: 25 of 30 mutants caught (mutants, listed)
+    fail rcu_lane: build/signoff/rcu_lane/report.json says OPEN [open: listed at the block's level]
+
+The port skew fails the same way at TT and FF and in the bist mode. The run
+wrote the top's figures to ``runs/signoff.csv``.
 
 Causes and what followed
 ------------------------

@@ -34,3 +34,6 @@ is about 790 um of wire from the corner, not 700. The next trial must cut the
 stage count (larger drivers on M7 with fewer buffers, the gate placed at the
 lane pin with a short last arm) and take the lane's own insertion below 235 ps.
 This case stays open.
+
+The trial script later became the hook that builds the trunk ahead of the
+tree builder in the top's flow (top-route-1), and its make target is gone.
