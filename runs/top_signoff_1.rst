@@ -89,3 +89,14 @@ power are 5.67% and 41.40% of 83.0 mW, the drop from the bumps to a lane cell
 is 1.35% on VDD and 2.57% on VSS, and scan shift, BIST on the netlists and
 the four-state simulation pass. ``clk_core`` insertion is 717 ps and skew
 308 ps, both open.
+
+A later ``signoff run --only constrained,ir`` on the same layout, with the
+feed points on the straps and the shift hold exception from registers only,
+passed constrained (26 of 26 items) and measured VSS::
+
+    fail drop/VDD: 5.0099 % (at most 1.6), 35.1 mV at u_lane0 (92.772, 193.137)
+    fail drop/VSS: 5.8359 % (at most 1.6), 40.9 mV at u_lane1 (286.308, 192.753)
+    PASS  constrained  26 of 26 items passed
+
+Both drops stand in ``signoff/pending``. A whole run with these changes has
+not been made.
