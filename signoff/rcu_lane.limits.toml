@@ -37,3 +37,9 @@ uncertainty_ns = [0.008, 0.030]
 [power.macro_mw]
 fakeram7_256x32 = 1.5
 fakeram_256x128 = 3.0
+fakeregfile_64x64 = 1.5
+
+# Outline at 54% utilization, from the first synthesis with seven rays a lane
+[[goal]]
+figure = "die_area_um2"
+max = 22430.0

@@ -21,10 +21,6 @@ sdc = ["constraints/rcu_lane.sdc"]
 name = "bist"
 sdc = ["constraints/rcu_lane.sdc"]
 
-# The descent stack's estimate for the drop
-[power.macro_mw]
-fakeregfile_64x64 = 1.5
-
 # Port budgets
 # Scan and test controls reach the lane unregistered and get half the period.
 # Every functional port is registered on both sides of the boundary and gets

@@ -79,3 +79,8 @@ fakeram7_64x256 = 5.0
 [[goal]]
 figure = "bench_issue_pct"
 min = 99.0
+
+# Outline: four lane outlines in a row with 10.8 um channels, at 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 195750.0
