@@ -298,10 +298,12 @@ final-trombone_rcu: eco-trombone_rcu
 	  $(call orfs_command,trombone_rcu,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 	@$(call final_views,trombone_rcu)
 
-# Sign-off's supply feed points, from the top's die size
+# Sign-off's supply feed points, from the top's die size and the bump table,
+# which the project's drop check reads too
 TOP_DIE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' flow/trombone_rcu/outline.mk)
-$(SIGNOFF_DIR)/trombone_rcu.bumps.toml: flow/trombone_rcu/bumps.tcl flow/trombone_rcu/outline.mk
-	tclsh flow/trombone_rcu/bumps.tcl $(TOP_DIE) $@
+BUMP_TABLE := flow/trombone_rcu/bump_table.txt
+$(SIGNOFF_DIR)/trombone_rcu.bumps.toml: flow/trombone_rcu/bumps.tcl $(BUMP_TABLE) flow/trombone_rcu/outline.mk
+	tclsh flow/trombone_rcu/bumps.tcl $(BUMP_TABLE) $(TOP_DIE) $@
 
 CHECK_LEFS_trombone_rcu = $(call macro_lefs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane.lef
 CHECK_LIBS_trombone_rcu = $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_slow.lib
@@ -309,6 +311,148 @@ CHECK_LIBS_trombone_rcu = $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lan
 # Sign-off's early run on the synthesized netlist, for a top not yet placed
 early-synth-trombone_rcu: synth-trombone_rcu
 	signoff run $(SIGNOFF_DIR)/trombone_rcu.toml --early $(TOP)/synth/trombone_rcu.v --out $(SIGNOFF_OUT)/trombone_rcu.early
+
+# ---------------------------------------------------------------------------
+# Hand-off views of both levels, from each level's final routed database
+# Each level gets its GDS, abstract, netlist, Liberty and SPEF at SS, TT and
+# FF (slow, typical, fast) and an SDC for each mode under build/views/LEVEL.
+# The lane's abstract and Liberty are copies of the views that the top was
+# built with. The top's are written in the same way, one corner a session,
+# with the lanes timed by their own views.
+
+VIEWS := build/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift bist
+VIEW_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEW_CELL_LIBS_slow = $(SS_LIBS)
+VIEW_CELL_LIBS_typical = $(TT_LIBS)
+VIEW_CELL_LIBS_fast = $(FF_LIBS)
+VIEW_MACROS_rcu_lane = $(LANE_MACROS)
+VIEW_MACROS_trombone_rcu = $(TOP_MACROS)
+view_db = $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb
+view_spef = $(VIEWS)/$(1)/$(1)_$(2).spef
+view_work = $(VIEWS)/work/$(1)
+
+# Liberty of a level at a corner, with the lanes' own view at the top
+# $(1) level, $(2) corner
+view_libs = $(VIEW_CELL_LIBS_$(2)) $(call macro_libs,$(VIEW_MACROS_$(1))) \
+	$(if $(filter trombone_rcu,$(1)),$(LANE_VIEWS)/rcu_lane_$(2).lib)
+view_block_libs = $(if $(filter trombone_rcu,$(1)),$(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/rcu_lane_$(corner).lib))
+
+.PHONY: views views-handoff-rcu_lane views-handoff-trombone_rcu
+
+# The top is made once the lane's views exist, in a make of its own as for
+# the top target, since its synthesis lists the lane's views when it starts.
+views: views-rcu_lane
+	@test "$(LANE_VIEW_STAGE)" = 6_final || { echo "views: the lane's views come from $(LANE_VIEW_STAGE), not from the routed lane"; exit 1; }
+	@$(MAKE) --no-print-directory final-trombone_rcu
+	@$(MAKE) --no-print-directory views-handoff-rcu_lane views-handoff-trombone_rcu
+
+# Netlist and the SPEF of every corner
+# $(1) level
+define view_netlist
+	@mkdir -p $(VIEWS)/$(1) $(call view_work,$(1))
+	@$(stage) "netlist and parasitics of $(1)" $(call view_work,$(1))/stamps/netlist $(call view_work,$(1))/logs/netlist.log \
+	  $(call view_db,$(1)) $(VIEW_RCX_RULES) flow/write_netlist.tcl -- \
+	  env VIEW_DB=$(call view_db,$(1)) VIEW_RCX_RULES=$(VIEW_RCX_RULES) VIEW_NETLIST=$(VIEWS)/$(1)/$(1).v \
+	  VIEW_SPEFS="$(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(1),$(corner)))" \
+	  $(pnr_command) flow/write_netlist.tcl
+endef
+
+# SDC of one mode, read on the routed layout at every corner
+# $(1) level, $(2) mode
+define view_sdc
+	@$(stage) "$(2) constraints of $(1)" $(call view_work,$(1))/stamps/sdc_$(2) $(call view_work,$(1))/logs/sdc_$(2).log \
+	  $(call view_db,$(1)) $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(1),$(corner))) \
+	  constraints/$(1).sdc flow/write_mode_sdc.tcl $(call view_block_libs,$(1)) -- \
+	  env VIEW_DB=$(call view_db,$(1)) VIEW_SDC=constraints/$(1).sdc VIEW_MODE=$(2) VIEW_MODE_SDC=$(VIEWS)/$(1)/$(1)_$(2).sdc \
+	  $(foreach corner,$(VIEW_CORNERS),VIEW_SPEF_$(corner)=$(call view_spef,$(1),$(corner)) \
+	    VIEW_LIBS_$(corner)="$(call view_libs,$(1),$(corner))") \
+	  $(pnr_command) flow/write_mode_sdc.tcl
+endef
+
+# The top's abstract and Liberty at one corner, from constraints without
+# drivers
+# $(1) corner
+define top_view
+	@$(stage) "top view $(1)" $(call view_work,trombone_rcu)/stamps/view_$(1) $(call view_work,trombone_rcu)/logs/view_$(1).log \
+	  $(call view_db,trombone_rcu) $(call view_spef,trombone_rcu,$(1)) $(call view_work,trombone_rcu)/abstract.sdc \
+	  $(LANE_VIEWS)/rcu_lane_$(1).lib flow/write_abstract.tcl -- \
+	  env VIEW_DB=$(call view_db,trombone_rcu) VIEW_SDC=$(call view_work,trombone_rcu)/abstract.sdc \
+	  VIEW_PROPAGATED=1 VIEW_SPEF=$(call view_spef,trombone_rcu,$(1)) \
+	  VIEW_LIB=$(VIEWS)/trombone_rcu/trombone_rcu_$(1).lib VIEW_LEF=$(VIEWS)/trombone_rcu/trombone_rcu.lef \
+	  VIEW_LIBS="$(call view_libs,trombone_rcu,$(1))" \
+	  $(pnr_command) flow/write_abstract.tcl
+endef
+
+# GDS as the final stage streamed it, then a look at every view
+# $(1) level
+define view_finish
+	@cp $(BUILD)/$(1)/final/$(1).gds $(VIEWS)/$(1)/$(1).gds
+	@python3 flow/check_views.py --level $(1) --folder $(VIEWS)/$(1) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+endef
+
+# These two write from the routed databases as they stand, without the
+# layout stages in front: use make views to build everything.
+views-handoff-rcu_lane:
+	$(call view_netlist,rcu_lane)
+	@for corner in $(VIEW_CORNERS); do cp $(LANE_VIEWS)/rcu_lane_$$corner.lib $(VIEWS)/rcu_lane/ || exit 1; done
+	@cp $(LANE_VIEWS)/rcu_lane.lef $(VIEWS)/rcu_lane/
+	$(call view_sdc,rcu_lane,func)
+	$(call view_sdc,rcu_lane,shift)
+	$(call view_sdc,rcu_lane,bist)
+	$(call view_finish,rcu_lane)
+
+views-handoff-trombone_rcu:
+	$(call view_netlist,trombone_rcu)
+	@grep -v -E "^[[:space:]]*set_driving_cell" constraints/trombone_rcu.sdc > $(call view_work,trombone_rcu)/abstract.sdc
+	$(call top_view,slow)
+	$(call top_view,typical)
+	$(call top_view,fast)
+	$(call view_sdc,trombone_rcu,func)
+	$(call view_sdc,trombone_rcu,shift)
+	$(call view_sdc,trombone_rcu,bist)
+	$(call view_finish,trombone_rcu)
+
+# The views check fails on a set of views with a missing GDS, a missing
+# pin, a fast corner slower than the typical one, a net missing from the
+# SPEF and an unknown port in the SDC
+.PHONY: check-views-bad
+VIEWS_BAD := tests/cases/views_bad
+check-views-bad:
+	@mkdir -p $(BUILD)/tests
+	@if python3 flow/check_views.py --level tiny --folder $(VIEWS_BAD) --corners slow typical fast --modes func \
+	  > $(BUILD)/tests/views_bad.log 2>&1; then \
+	  echo "views check: passed bad views"; exit 1; fi
+	@for expected in "no tiny.gds" "tiny.lef lacks pin y" "tiny_fast.lib has a clock to output" \
+	  "tiny_slow.spef lacks net n1" "tiny_func.sdc names port b"; do \
+	  grep -q "views: FAIL, $$expected" $(BUILD)/tests/views_bad.log \
+	    || { cat $(BUILD)/tests/views_bad.log; echo "views check: missed '$$expected' on the bad views"; exit 1; }; \
+	done
+	@echo "views check: the bad views fail as expected"
+
+# ---------------------------------------------------------------------------
+# Cell count by class of each level at placement, after the clock tree and
+# routed
+
+CLASS_STAGES := 3_place 4_cts 6_final
+
+.PHONY: cell-classes
+cell-classes:
+	@for level in rcu_lane trombone_rcu; do \
+	  mkdir -p $(BUILD)/$$level/reports; \
+	  for stage in $(CLASS_STAGES); do \
+	    env CLASSES_DB=$(BUILD)/$$level/results/asap7/$$level/base/$$stage.odb \
+	      $(pnr_command) flow/cell_classes.tcl > $(BUILD)/$$level/reports/cell_classes_$$stage.txt 2>&1 \
+	      || { tail -5 $(BUILD)/$$level/reports/cell_classes_$$stage.txt; echo "cell classes: FAIL on $$level at $$stage"; exit 1; }; \
+	    grep "^cell classes: unclassified" $(BUILD)/$$level/reports/cell_classes_$$stage.txt; \
+	  done; \
+	  echo "cell classes of $$level (fill, decap, macros and blocks are not in the total)"; \
+	  printf "%-20s %10s %10s %10s\n" class $(CLASS_STAGES); \
+	  awk -F'\t' '$$1 == "class" { if (!($$2 in row)) order[++rows] = $$2; row[$$2] = row[$$2] sprintf(" %10s", $$3) } \
+	    END { for (i = 1; i <= rows; i++) printf "%-20s%s\n", order[i], row[order[i]] }' \
+	    $(foreach stage,$(CLASS_STAGES),$(BUILD)/$$level/reports/cell_classes_$(stage).txt); \
+	done
 
 # ---------------------------------------------------------------------------
 # The project's own checks of the final layout, beside sign-off's
@@ -327,7 +471,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share \
 	check-scan-shift check-bist-netlist check-four-state check-power check-ir-drop
-OWN_BAD_INPUTS := check-floorplan-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
+OWN_BAD_INPUTS := check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
 	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad
 
 .PHONY: signoff
@@ -389,6 +533,7 @@ ci: tools-check
 	@$(call ci_step,rcu_lane views for the top,$(CI_MAKE) views-rcu_lane)
 	@$(call ci_step,early sign-off of the synthesized trombone_rcu,$(CI_MAKE) early-synth-trombone_rcu)
 	@$(call ci_step,the floorplan check on a bad layout,$(CI_MAKE) check-floorplan-bad)
+	@$(call ci_step,the views check on bad views,$(CI_MAKE) check-views-bad)
 	@echo "ci: PASS"
 
 # Layout picture of the routed top, committed under doc/images

@@ -19,12 +19,10 @@ def read_def(path):
         fail(f"cannot read {path}: {error}")
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
-    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) ", text, re.M)
-    if not units or not die or not rows:
-        fail(f"{path} lacks UNITS, DIEAREA or ROW")
+    if not units or not die:
+        fail(f"{path} lacks UNITS or DIEAREA")
     scale = float(units.group(1))
     die_box = [int(value) / scale for value in die.groups()]
-    core = (min(int(x) for x, _ in rows) / scale, min(int(y) for _, y in rows) / scale)
 
     # Straps of each supply net on the bump layer
     straps = {}
@@ -38,7 +36,34 @@ def read_def(path):
                 y2 = y1 if y2 == "*" else y2
                 straps.setdefault(net, []).append(
                     [int(width) / scale] + [int(value) / scale for value in (x1, y1, x2, y2)])
-    return die_box, core, straps
+    return die_box, straps
+
+
+def read_table(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    table, rails = {}, []
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] in ("pitch", "pad", "edge_margin") and len(words) == 2:
+                table[words[0]] = float(words[1])
+            elif words[0] == "feeds" and len(words) == 2:
+                table["feeds"] = int(words[1])
+            elif words[0] == "rail" and len(words) == 4:
+                rails.append((words[1], float(words[2]), float(words[3])))
+            else:
+                fail(f"{path} has an unknown line: {line}")
+        except ValueError:
+            fail(f"{path} has a line that is not a number: {line}")
+    missing = [key for key in ("pitch", "pad", "feeds", "edge_margin") if key not in table]
+    if missing or not rails:
+        fail(f"{path} gives no {' or '.join(missing) or 'rail'}")
+    return table, rails
 
 
 def on_strap(point, straps, size):
@@ -54,53 +79,59 @@ def on_strap(point, straps, size):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--table", required=True, help="the bump table")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--pitch", type=float, default=50.0, help="each rail's bump pitch in um")
-    parser.add_argument("--offset", type=float, default=10.0, help="first VSS bump from the core origin, in um")
-    parser.add_argument("--size", type=float, default=16.0, help="bump pad in um")
     parser.add_argument("--vdd", type=float, required=True, help="supply in volts")
     parser.add_argument("--vsrc-dir", help="writes NET.vsrc for the grid analysis")
     parser.add_argument("--points", help="writes NET LAYER X Y a line, for other tools")
     args = parser.parse_args()
 
-    die, core, straps = read_def(args.def_file)
+    table, rails = read_table(args.table)
+    die, straps = read_def(args.def_file)
     left, bottom, right, top = die
+    pitch, pad, feeds, margin = table["pitch"], table["pad"], table["feeds"], table["edge_margin"]
 
-    # Each rail has its own square array at the pitch, and the VDD array is
-    # offset by half a pitch in both axes, so every bump stands on the
-    # crossing of its own net's M8 and M9 straps.
-    origins = {"VSS": (core[0] + args.offset, core[1] + args.offset),
-               "VDD": (core[0] + args.offset + args.pitch / 2.0, core[1] + args.offset + args.pitch / 2.0)}
+    # Each pad feeds its strap at points spread over the pad along the strap
+    offsets = [0.0] if feeds == 1 else [-pad / 2.0 + point * pad / (feeds - 1) for point in range(feeds)]
+
+    # Each rail has its own square grid at the pitch, from its first bump
     volts = {"VDD": args.vdd, "VSS": 0.0}
     bumps = {}
-    for net, (x0, y0) in origins.items():
+    for net, first_x, first_y in rails:
         points = []
-        y = y0
-        while y + args.size / 2.0 <= top:
-            x = x0
-            while x + args.size / 2.0 <= right:
+        x = left + first_x
+        while x <= right - margin:
+            y = bottom + first_y
+            while y <= top - margin:
                 points.append((round(x, 3), round(y, 3)))
-                x += args.pitch
-            y += args.pitch
+                y += pitch
+            x += pitch
         if not points:
             fail(f"no {net} bump fits the die of {right - left:.1f} x {top - bottom:.1f} um")
         if net not in straps:
             fail(f"{args.def_file} has no M9 strap of {net}")
-        missing = [point for point in points if not on_strap(point, straps[net], 0.0)]
+        missing = [(x, y + offset) for x, y in points for offset in offsets
+                   if not on_strap((x, y + offset), straps[net], 0.0)]
         if missing:
-            fail(f"{len(missing)} of {len(points)} {net} bumps miss the M9 straps of {net}, first at {missing[0]}")
+            fail(f"{len(missing)} of {len(points) * feeds} {net} feed points miss the M9 straps of {net}, "
+                 f"first at ({missing[0][0]:.3f}, {missing[0][1]:.3f})")
+        outside = [point for point in points if point[0] + pad / 2.0 > right or point[1] + pad / 2.0 > top
+                   or point[0] - pad / 2.0 < left or point[1] - pad / 2.0 < bottom]
+        if outside:
+            print(f"bumps: {len(outside)} {net} pads reach past the die's edge, first at {outside[0]}")
         bumps[net] = points
 
     if args.vsrc_dir:
         Path(args.vsrc_dir).mkdir(parents=True, exist_ok=True)
         for net, points in bumps.items():
-            lines = [f"{x:.3f}, {y:.3f}, {args.size:.3f}, {volts[net]:.4f}" for x, y in points]
+            lines = [f"{x:.3f}, {y:.3f}, {pad:.3f}, {volts[net]:.4f}" for x, y in points]
             (Path(args.vsrc_dir) / f"{net}.vsrc").write_text("\n".join(lines) + "\n")
     if args.points:
         lines = [f"{net} M9 {x:.3f} {y:.3f}" for net, points in bumps.items() for x, y in points]
         Path(args.points).write_text("\n".join(lines) + "\n")
-    print(f"bumps: die {right - left:.3f} x {top - bottom:.3f} um, pitch {args.pitch:g} um, "
-          + ", ".join(f"{len(points)} {net}" for net, points in bumps.items()) + ", all on their M9 straps")
+    print(f"bumps: die {right - left:.3f} x {top - bottom:.3f} um, pitch {pitch:g} um, "
+          + ", ".join(f"{len(points)} {net}" for net, points in bumps.items())
+          + f", {feeds} feed points a pad, all on their M9 straps")
 
 
 if __name__ == "__main__":

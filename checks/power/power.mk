@@ -170,8 +170,6 @@ check-power: $(foreach workload,$(POWER_WORKLOADS),$(POWER_WORK)/$(workload)/pow
 IR_WORK = $(POWER_WORK)/ir
 IR_SCALE := 1.25
 IR_VOLTS = $(eval IR_VOLTS := $(shell zcat -f $(firstword $(TT_LIBS)) | sed -n 's/.*voltage_map *( *VDD *, *\([0-9.]*\) *).*/\1/p' | head -1))$(IR_VOLTS)
-IR_BUMP_PITCH ?= 50
-IR_BUMP_SIZE ?= 16
 
 # The kit's SRAM views are abstract, so their power is the specification's
 # estimate in mW
@@ -187,9 +185,9 @@ ir_run = env SIGNOFF_MODE=func PLATFORM_DIR=$(POWER_PLATFORM) IR_LEVEL=$(1) IR_L
 	  grep -E "ERROR|Error" $(IR_WORK)/$(1).log | head -5; echo "ir: FAIL, analysis of $(1) failed"; exit 1; fi; \
 	mv $(IR_WORK)/$(1).part $(IR_WORK)/$(1).txt
 
-$(IR_WORK)/bumps/VDD.vsrc: $(POWER_TOP_DEF) checks/power/bumps.py
+$(IR_WORK)/bumps/VDD.vsrc: $(POWER_TOP_DEF) $(BUMP_TABLE) checks/power/bumps.py
 	@mkdir -p $(@D)
-	@python3 checks/power/bumps.py --def $(POWER_TOP_DEF) --pitch $(IR_BUMP_PITCH) --size $(IR_BUMP_SIZE) \
+	@python3 checks/power/bumps.py --table $(BUMP_TABLE) --def $(POWER_TOP_DEF) \
 	  --vdd $(IR_VOLTS) --vsrc-dir $(@D) --points $(IR_WORK)/bumps.txt
 
 # The lane that draws most at full load, fed over its own supply pins
@@ -246,4 +244,5 @@ check-ir-drop-bad:
 	  IR_SCALE=$(IR_SCALE) IR_VOLTS=$(IR_VOLTS) IR_OUT=$(POWER_BAD)/cut_strap.txt \
 	  $(power_pnr_command) checks/power/ir_drop.tcl,Unconnected instance u4/VDD)
 	@$(call power_expect_fail,power_no_bump_straps,python3 checks/power/bumps.py \
-	  --def tests/cases/power_cut_strap/tiny.def --pitch 5 --offset 1 --size 1 --vdd $(IR_VOLTS),bumps: FAIL)
+	  --table tests/cases/power_cut_strap/bump_table.txt --def tests/cases/power_cut_strap/tiny.def \
+	  --vdd $(IR_VOLTS),has no M9 strap of)

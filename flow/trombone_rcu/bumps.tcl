@@ -1,27 +1,65 @@
 # Supply bumps of the top
 
-# The bumps stand on a 50 um grid for each rail, VSS from (11.08, 19.08) and
-# VDD from (36.08, 36.08), each on the middle of a 4 um M9 strap of its own
-# net. The power grid centres its straps 10 um from the core edge at 1.08 um,
-# VSS first, and ends each M9 strap at the last M8 strap of its net, so the
-# VSS pads start a little higher. Each bump's 16 um pad feeds its strap at
-# three points, 8 um apart, since one point would put the whole bump current
-# through the thin M9 around it. Run as: tclsh flow/trombone_rcu/bumps.tcl WIDTH HEIGHT OUTPUT, with
-# the die size in um. The output is sign-off's list of feed points.
-lassign $argv width height output
+# The bump table gives each rail's grid, the pad size and the feed points of a
+# pad. Each pad feeds its strap at several points, since one point would put
+# the whole bump current through the thin M9 around it. Run as: tclsh
+# flow/trombone_rcu/bumps.tcl TABLE WIDTH HEIGHT OUTPUT, with the die size in
+# um. The output is sign-off's list of feed points.
+lassign $argv table width height output
 if {$output eq "" || ![string is double -strict $width] || ![string is double -strict $height]} {
-  puts stderr "usage: tclsh bumps.tcl WIDTH HEIGHT OUTPUT"
+  puts stderr "usage: tclsh bumps.tcl TABLE WIDTH HEIGHT OUTPUT"
   exit 2
 }
-set pitch 50.0
-set margin 5.0
+
+# Read the bump table
+if {![file readable $table]} {
+  puts stderr "bumps: FAIL, no bump table $table"
+  exit 1
+}
+set rails {}
+set handle [open $table]
+foreach line [split [read $handle] \n] {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] == 0 || [string match #* [lindex $words 0]]} {
+    continue
+  }
+  switch -- [lindex $words 0] {
+    pitch - pad - feeds - edge_margin {
+      set [lindex $words 0] [lindex $words 1]
+    }
+    rail {
+      lappend rails [lrange $words 1 3]
+    }
+    default {
+      puts stderr "bumps: FAIL, $table has an unknown line: $line"
+      exit 1
+    }
+  }
+}
+close $handle
+foreach key {pitch pad feeds edge_margin} {
+  if {![info exists $key]} {
+    puts stderr "bumps: FAIL, $table gives no $key"
+    exit 1
+  }
+}
+if {[llength $rails] == 0} {
+  puts stderr "bumps: FAIL, $table gives no rail"
+  exit 1
+}
+
+# Spread the feed points over the pad, along the strap
+set offsets {}
+for {set point 0} {$point < $feeds} {incr point} {
+  lappend offsets [expr {$feeds == 1 ? 0.0 : -$pad / 2.0 + $point * $pad / ($feeds - 1)}]
+}
 
 # List the feed points of one rail's bumps
-proc rail_bumps {start_x start_y pitch margin width height} {
+proc rail_bumps {start_x start_y pitch margin width height offsets} {
   set points {}
   for {set x $start_x} {$x <= $width - $margin} {set x [expr {$x + $pitch}]} {
     for {set y $start_y} {$y <= $height - $margin} {set y [expr {$y + $pitch}]} {
-      foreach offset {-8.0 0.0 8.0} {
+      foreach offset $offsets {
         lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
       }
     }
@@ -35,9 +73,10 @@ puts $file "# Supply bumps of trombone_rcu, written by flow/trombone_rcu/bumps.t
 puts $file "# for a die of $width x $height um. Do not edit."
 puts $file ""
 puts $file "\[power\]"
-foreach net {VDD VSS} start_x {36.08 11.08} start_y {36.08 19.08} {
-  set points [rail_bumps $start_x $start_y $pitch $margin $width $height]
+foreach rail $rails {
+  lassign $rail net start_x start_y
+  set points [rail_bumps $start_x $start_y $pitch $edge_margin $width $height $offsets]
   puts $file "sources.$net = \[[join $points {, }]\]"
-  puts "bumps: [expr {[llength $points] / 3}] $net bumps, [llength $points] feed points"
+  puts "bumps: [expr {[llength $points] / $feeds}] $net bumps, [llength $points] feed points"
 }
 close $file
