@@ -232,6 +232,21 @@ equivalence-rcu_lane: placed-rcu_lane
 	  $(call reference_command,rcu_lane,$(LANE_SOURCES),,$(call macro_libs,$(LANE_MACROS)),$(LANE)/equivalence/reference.v)
 	@$(call equivalence_command,$(LANE)/equivalence/job,rcu_lane,$(LANE)/placed/rcu_lane.v,$(LANE)/equivalence/reference.v,$(LANE)/synth/stages,$(call design_clocks,rcu_lane),$(call design_reset,rcu_lane),scan_en=0,$(SS_LIBS) $(call macro_libs,$(LANE_MACROS)))
 
+# The equivalence check refuses a reference whose RTL reads past an array's end
+.PHONY: check-equivalence-bad
+EQUIVALENCE_BAD := $(BUILD)/tests/equivalence_x
+check-equivalence-bad:
+	@mkdir -p $(EQUIVALENCE_BAD)
+	@$(call reference_command,rcu_slot_read,tests/cases/equivalence_x/rcu_slot_read.sv,,,$(EQUIVALENCE_BAD)/reference.v) \
+	  > $(EQUIVALENCE_BAD)/reference.log 2>&1 || { echo "equivalence check: no reference of the bad case"; exit 1; }
+	@if $(call equivalence_command,$(EQUIVALENCE_BAD)/job,rcu_slot_read,$(EQUIVALENCE_BAD)/rcu_slot_read.v,$(EQUIVALENCE_BAD)/reference.v,$(EQUIVALENCE_BAD)/stages,clk,rst_n=0,,$(SS_LIBS)) \
+	  > $(EQUIVALENCE_BAD)/equivalence.log 2>&1; then \
+	  echo "equivalence check: passed a reference with a read past an array's end"; exit 1; fi
+	@grep -q "the RTL leaves values undefined" $(EQUIVALENCE_BAD)/equivalence.log \
+	  || { cat $(EQUIVALENCE_BAD)/equivalence.log; echo "equivalence check: the bad case failed for another reason"; exit 1; }
+	@grep "FAIL" $(EQUIVALENCE_BAD)/equivalence.log
+	@echo "equivalence check: the read past an array's end fails as expected"
+
 # ---------------------------------------------------------------------------
 # Top, with the four lanes as hardened blocks
 
@@ -529,6 +544,7 @@ ci: tools-check
 	@$(call ci_step,sources of rcu_lane,signoff run $(SIGNOFF_DIR)/rcu_lane.toml --only $(CI_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/rcu_lane)
 	@$(call ci_step,rcu_lane through global placement with its checks,$(CI_MAKE) check-rcu_lane)
 	@$(call ci_step,equivalence of the placed rcu_lane with the RTL,$(CI_MAKE) equivalence-rcu_lane)
+	@$(call ci_step,the equivalence check on a read past an array's end,$(CI_MAKE) check-equivalence-bad)
 	@$(call ci_step,early sign-off of the placed rcu_lane,$(CI_MAKE) early-rcu_lane)
 	@$(call ci_step,rcu_lane views for the top,$(CI_MAKE) views-rcu_lane)
 	@$(call ci_step,early sign-off of the synthesized trombone_rcu,$(CI_MAKE) early-synth-trombone_rcu)

@@ -4,6 +4,7 @@ package rcu_pkg;
   // Lane size
   localparam int RAYS = 7;
   localparam int SLOT_W = (RAYS > 8) ? 4 : 3;
+  localparam int SLOT_ROWS = 1 << SLOT_W;
   localparam int STACK_DEPTH = (RAYS > 8) ? 128 : 64;
   localparam int STACK_AW = (RAYS > 8) ? 7 : 6;
   localparam int LANES = 4;

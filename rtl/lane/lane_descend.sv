@@ -132,6 +132,36 @@ module lane_descend
     .gated_clk   (ring_clk)
   );
 
+  // Read the slots through rows padded with zeros to a power of two. A slot index spans
+  // SLOT_ROWS rows, and a read past the RAYS rows would be undefined.
+  logic [SLOT_ROWS-1:0]                 active_padded;
+  logic [SLOT_ROWS-1:0][2:0]            level_padded;
+  logic [SLOT_ROWS-1:0][PTR_W-1:0]      ptr_padded;
+  logic [SLOT_ROWS-1:0]                 need_stack_padded;
+  logic [SLOT_ROWS-1:0][T_W-1:0]        t_padded;
+  logic [SLOT_ROWS-1:0][2:0][POS_W-1:0] pos_padded;
+  logic [SLOT_ROWS-1:0][2:0]            pd_level_padded;
+  logic [SLOT_ROWS-1:0][PTR_W-1:0]      pd_ptr_padded;
+  logic [SLOT_ROWS-1:0][23:0]           pd_key_padded;
+  logic [SLOT_ROWS-1:0][2:0][POS_W-1:0] origin_padded;
+  logic [SLOT_ROWS-1:0][2:0][DIR_W-1:0] dir_padded;
+  logic [SLOT_ROWS-1:0][2:0][RCP_W-1:0] rcp_padded;
+  logic [SLOT_ROWS-1:0][T_W-1:0]        t_end_padded;
+
+  assign active_padded = $bits(active_padded)'(slot_active);
+  assign level_padded = $bits(level_padded)'(slot_level);
+  assign ptr_padded = $bits(ptr_padded)'(slot_ptr);
+  assign need_stack_padded = $bits(need_stack_padded)'(slot_need_stack);
+  assign t_padded = $bits(t_padded)'(slot_t);
+  assign pos_padded = $bits(pos_padded)'(slot_pos);
+  assign pd_level_padded = $bits(pd_level_padded)'(slot_pd_level);
+  assign pd_ptr_padded = $bits(pd_ptr_padded)'(slot_pd_ptr);
+  assign pd_key_padded = $bits(pd_key_padded)'(slot_pd_key);
+  assign origin_padded = $bits(origin_padded)'(slot_origin);
+  assign dir_padded = $bits(dir_padded)'(slot_dir);
+  assign rcp_padded = $bits(rcp_padded)'(slot_rcp);
+  assign t_end_padded = $bits(t_end_padded)'(slot_t_end);
+
   // Stage 0: distances to the child cell's faces from the picked slot, so that the exit
   // multiply can spread over stages 1 and 2
   logic [2:0]            issue_level;
@@ -140,16 +170,16 @@ module lane_descend
   logic [2:0][POS_W-1:0] issue_diff;
   logic [2:0]            issue_dir_zero;
 
-  assign issue_level = slot_level[issue_slot];
+  assign issue_level = level_padded[issue_slot];
   assign cell_size = POS_W'(1) << (5'd19 - {2'b00, issue_level});
   assign cell_mask = cell_size - POS_W'(1);
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       logic [POS_W-1:0] offset;
-      offset = slot_pos[issue_slot][a] & cell_mask;
-      issue_diff[a] = slot_dir[issue_slot][a][DIR_W-1] ? offset : cell_size - offset;
-      issue_dir_zero[a] = slot_dir[issue_slot][a] == '0;
+      offset = pos_padded[issue_slot][a] & cell_mask;
+      issue_diff[a] = dir_padded[issue_slot][a][DIR_W-1] ? offset : cell_size - offset;
+      issue_dir_zero[a] = dir_padded[issue_slot][a] == '0;
     end
   end
 
@@ -163,7 +193,7 @@ module lane_descend
       s1_kind <= issue_kind;
       s1_diff <= issue_diff;
       s1_dir_zero <= issue_dir_zero;
-      s1_rcp <= slot_rcp[issue_slot];
+      s1_rcp <= rcp_padded[issue_slot];
     end
   end
 
@@ -175,33 +205,41 @@ module lane_descend
   logic [T_W-1:0]            s1_t;
   logic [T_W:0]              s1_t_step;
   logic [T_W-1:0]            s1_t_next;
-  logic [23:0]               s1_key;
+  logic [2:0][7:0]           s1_key;
+  logic [2:0][7:0]           s1_pos_upper;
   logic                      s1_point;
   logic                      s1_descend;
 
   assign s1_point = s1_kind == MODE_POINT;
   assign s1_descend = s1_kind == MODE_DESCEND;
-  assign s1_pos = slot_pos[s1_slot];
-  assign s1_t = slot_t[s1_slot];
-  assign s1_key = slot_pd_key[s1_slot];
+  assign s1_pos = pos_padded[s1_slot];
+  assign s1_t = t_padded[s1_slot];
+  assign s1_key = pd_key_padded[s1_slot];
+
+  // Take the child bits from the upper byte of each axis, where a 3-bit index stays in range
+  always_comb begin
+    for (int a = 0; a < 3; a++) begin
+      s1_pos_upper[a] = s1_pos[a][POS_W-1 -: 8];
+    end
+  end
 
   always_comb begin
     if (s1_point) begin
-      s1_level = slot_pd_level[s1_slot];
-      s1_node_ptr = (s1_level == 3'd0) ? cfg_root_ptr : slot_pd_ptr[s1_slot];
-      s1_child = {s1_key[5'd23 - {2'b00, s1_level}], s1_key[5'd15 - {2'b00, s1_level}],
-                  s1_key[5'd7 - {2'b00, s1_level}]};
+      s1_level = pd_level_padded[s1_slot];
+      s1_node_ptr = (s1_level == 3'd0) ? cfg_root_ptr : pd_ptr_padded[s1_slot];
+      s1_child = {s1_key[2][3'd7 - s1_level], s1_key[1][3'd7 - s1_level],
+                  s1_key[0][3'd7 - s1_level]};
     end else begin
-      s1_level = slot_level[s1_slot];
-      if (s1_descend && slot_need_stack[s1_slot]) begin
+      s1_level = level_padded[s1_slot];
+      if (s1_descend && need_stack_padded[s1_slot]) begin
         s1_node_ptr = stack_rd_ptr;
       end else if (s1_descend && s1_level == 3'd0) begin
         s1_node_ptr = cfg_root_ptr;
       end else begin
-        s1_node_ptr = slot_ptr[s1_slot];
+        s1_node_ptr = ptr_padded[s1_slot];
       end
-      s1_child = {s1_pos[2][5'd19 - {2'b00, s1_level}], s1_pos[1][5'd19 - {2'b00, s1_level}],
-                  s1_pos[0][5'd19 - {2'b00, s1_level}]};
+      s1_child = {s1_pos_upper[2][3'd7 - s1_level], s1_pos_upper[1][3'd7 - s1_level],
+                  s1_pos_upper[0][3'd7 - s1_level]};
     end
   end
 
@@ -365,7 +403,7 @@ module lane_descend
 
   // Request a missing node
   assign miss_pending = s3_valid & s3_node_op & ~s3_lost & ~s3_hit;
-  assign miss_req = miss_pending & slot_active[s3_slot];
+  assign miss_req = miss_pending & active_padded[s3_slot];
   assign miss_ptr = s3_node_ptr;
   assign miss_slot = s3_slot;
 
@@ -437,7 +475,7 @@ module lane_descend
 
   always_ff @(posedge ring_clk) begin
     if (s3_valid) begin
-      s4_dir <= slot_dir[s3_slot];
+      s4_dir <= dir_padded[s3_slot];
       s4_slot <= s3_slot;
       s4_action <= s3_action;
       s4_t_new <= s3_t_new;
@@ -487,7 +525,7 @@ module lane_descend
       s5_child_ptr <= s4_child_ptr;
       s5_part_low <= s4_part_low;
       s5_part_high <= s4_part_high;
-      s5_origin <= slot_origin[s4_slot];
+      s5_origin <= origin_padded[s4_slot];
     end
   end
 
@@ -516,11 +554,11 @@ module lane_descend
     s5_moved = '0;
     for (int a = 0; a < 3; a++) begin
       s5_outside = s5_outside | (s5_pos[a][25:POS_W] != '0);
-      s5_moved = s5_moved | (s5_pos[a][19:12] ^ slot_pos[s5_slot][a][19:12]);
+      s5_moved = s5_moved | (s5_pos[a][19:12] ^ pos_padded[s5_slot][a][19:12]);
     end
   end
 
-  assign s5_miss = s5_outside | (s5_t_new > slot_t_end[s5_slot]) | (s5_t_new == T_MAX);
+  assign s5_miss = s5_outside | (s5_t_new > t_end_padded[s5_slot]) | (s5_t_new == T_MAX);
 
   always_comb begin
     s5_common = 4'd8;

@@ -77,6 +77,35 @@ module lane_gather
 
   logic gather_clk;
 
+  // Read the slots through rows padded with zeros to a power of two. A slot index spans
+  // SLOT_ROWS rows, and a read past the RAYS rows would be undefined.
+  logic [SLOT_ROWS-1:0]                 active_padded;
+  logic [SLOT_ROWS-1:0]                 senior_padded;
+  logic [SLOT_ROWS-1:0][T_W-1:0]        t_padded;
+  logic [SLOT_ROWS-1:0][2:0][POS_W-1:0] pos_padded;
+  logic [SLOT_ROWS-1:0][PTR_W-1:0]      ptr_padded;
+  logic [SLOT_ROWS-1:0][23:0]           pd_key_padded;
+  logic [SLOT_ROWS-1:0]                 pd_done_padded;
+  logic [SLOT_ROWS-1:0]                 pd_empty_padded;
+  logic [SLOT_ROWS-1:0][PTR_W-1:0]      pd_ptr_padded;
+
+  assign active_padded = $bits(active_padded)'(slot_active);
+  assign senior_padded = $bits(senior_padded)'(slot_senior);
+  assign t_padded = $bits(t_padded)'(slot_t);
+  assign pos_padded = $bits(pos_padded)'(slot_pos);
+  assign ptr_padded = $bits(ptr_padded)'(slot_ptr);
+  assign pd_key_padded = $bits(pd_key_padded)'(slot_pd_key);
+  assign pd_done_padded = $bits(pd_done_padded)'(slot_pd_done);
+  assign pd_empty_padded = $bits(pd_empty_padded)'(slot_pd_empty);
+  assign pd_ptr_padded = $bits(pd_ptr_padded)'(slot_pd_ptr);
+
+  // Decode the slots that a write reaches
+  logic [RAYS-1:0] s1_slot_mask;
+  logic [RAYS-1:0] smp_slot_mask;
+
+  assign s1_slot_mask = RAYS'(1) << s1_slot;
+  assign smp_slot_mask = RAYS'(1) << smp_slot;
+
   // Register the base brick and spanned axes at issue, to keep the slot multiplexer out
   // of the lookup cycle
   logic            sampling;
@@ -90,8 +119,8 @@ module lane_gather
 
   always_comb begin
     for (int a = 0; a < 3; a++) begin
-      voxel[a] = slot_pos[s1_slot][a][19:10];
-      issue_voxel[a] = slot_pos[issue_slot][a][19:10];
+      voxel[a] = pos_padded[s1_slot][a][19:10];
+      issue_voxel[a] = pos_padded[issue_slot][a][19:10];
       issue_span[a] = (issue_voxel[a][1:0] == 2'b11) & (issue_voxel[a] != 10'h3FF);
     end
   end
@@ -118,8 +147,8 @@ module lane_gather
 
   assign lookup_base = base;
   assign lookup_step = brick;
-  assign lookup_valid = sampling & slot_active[s1_slot];
-  assign lookup_senior = slot_senior[s1_slot];
+  assign lookup_valid = sampling & active_padded[s1_slot];
+  assign lookup_senior = senior_padded[s1_slot];
 
   // Allocate from the descent or a finished point descent
   logic pd_match;
@@ -132,19 +161,19 @@ module lane_gather
   always_comb begin
     for (int a = 0; a < 3; a++) begin
       base_next[a] = base[a] + 8'd1;
-      pd_axis[a] = brick[a] ? (slot_pd_key[s1_slot][8*a +: 8] == base_next[a])
-                            : (slot_pd_key[s1_slot][8*a +: 8] == base[a]);
+      pd_axis[a] = brick[a] ? (pd_key_padded[s1_slot][8*a +: 8] == base_next[a])
+                            : (pd_key_padded[s1_slot][8*a +: 8] == base[a]);
     end
   end
 
   assign lookup_key = {brick[2] ? base_next[2] : base[2],
                        brick[1] ? base_next[1] : base[1],
                        brick[0] ? base_next[0] : base[0]};
-  assign pd_match = slot_pd_done[s1_slot] & (&pd_axis);
+  assign pd_match = pd_done_padded[s1_slot] & (&pd_axis);
   assign can_alloc = (brick == 3'd0) | pd_match;
   assign alloc_req = lookup_valid & ~lookup_hit & can_alloc;
-  assign alloc_empty = (brick != 3'd0) & slot_pd_empty[s1_slot];
-  assign alloc_ptr = (brick == 3'd0) ? slot_ptr[s1_slot] : slot_pd_ptr[s1_slot];
+  assign alloc_empty = (brick != 3'd0) & pd_empty_padded[s1_slot];
+  assign alloc_ptr = (brick == 3'd0) ? ptr_padded[s1_slot] : pd_ptr_padded[s1_slot];
 
   assign wait_req = lookup_valid & lookup_hit & (lookup_state == DIR_FILLING);
   assign wait_tag = lookup_tag;
@@ -221,12 +250,12 @@ module lane_gather
     set_wait_room = '0;
     set_pending = '0;
     pd_start = 1'b0;
-    if (finish && !go && slot_active[s1_slot]) begin
-      set_pending[s1_slot] = 1'b1;
+    if (finish && !go && active_padded[s1_slot]) begin
+      set_pending = s1_slot_mask;
       if (all_room) begin
-        set_wait_room[s1_slot] = 1'b1;
+        set_wait_room = s1_slot_mask;
       end else if (all_any) begin
-        set_wait_any[s1_slot] = 1'b1;
+        set_wait_any = s1_slot_mask;
       end else if (all_point) begin
         pd_start = 1'b1;
       end
@@ -263,8 +292,8 @@ module lane_gather
     if (go) begin
       g2_slot <= s1_slot;
       g2_voxel <= voxel;
-      g2_frac <= {slot_pos[s1_slot][2][9:2], slot_pos[s1_slot][1][9:2], slot_pos[s1_slot][0][9:2]};
-      g2_t <= slot_t[s1_slot];
+      g2_frac <= {pos_padded[s1_slot][2][9:2], pos_padded[s1_slot][1][9:2], pos_padded[s1_slot][0][9:2]};
+      g2_t <= t_padded[s1_slot];
       for (int b = 0; b < 8; b++) begin
         g2_entry[b] <= (3'(b) == brick) ? now_entry : acc_entry[b];
         g2_empty[b] <= (3'(b) == brick) ? now_empty : acc_empty[b];
@@ -329,26 +358,26 @@ module lane_gather
   end
 
   // Stage 4: commit to the sampler
-  assign smp_valid = g4_valid & slot_active[smp_slot];
+  assign smp_valid = g4_valid & active_padded[smp_slot];
 
   // Drop pins at a commit, and at a cancel unless the ray is senior
   always_comb begin
     unpin = '0;
     if (g4_valid) begin
-      unpin[smp_slot] = 1'b1;
+      unpin = unpin | smp_slot_mask;
     end
-    if (finish && !go && !slot_senior[s1_slot]) begin
-      unpin[s1_slot] = 1'b1;
+    if (finish && !go && !senior_padded[s1_slot]) begin
+      unpin = unpin | s1_slot_mask;
     end
   end
 
   always_comb begin
     unpin_near = '0;
     if (g4_valid) begin
-      unpin_near[smp_slot] = 1'b1;
+      unpin_near = unpin_near | smp_slot_mask;
     end
-    if (finish && !slot_senior[s1_slot]) begin
-      unpin_near[s1_slot] = 1'b1;
+    if (finish && !senior_padded[s1_slot]) begin
+      unpin_near = unpin_near | s1_slot_mask;
     end
   end
 

@@ -52,7 +52,18 @@ module lane_issue
 
   assign issue_valid = ~hold & lower_any;
   assign issue_slot = upper_any ? upper_slot : lower_slot;
-  assign issue_kind = slot_mode[issue_slot];
+
+  // Read the slot through rows padded with zeros to a power of two, so that no slot
+  // index passes the end
+  logic [SLOT_ROWS-1:0][1:0] mode_padded;
+  logic [SLOT_ROWS-1:0]      need_stack_padded;
+  logic [SLOT_ROWS-1:0][2:0] level_padded;
+
+  assign mode_padded = $bits(mode_padded)'(slot_mode);
+  assign need_stack_padded = $bits(need_stack_padded)'(slot_need_stack);
+  assign level_padded = $bits(level_padded)'(slot_level);
+
+  assign issue_kind = mode_padded[issue_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,7 +74,7 @@ module lane_issue
   end
 
   // Read the path node back after a step left a deeper cell
-  assign stack_rd_en = issue_valid & (issue_kind == MODE_DESCEND) & slot_need_stack[issue_slot];
-  assign stack_rd_addr = STACK_AW'({issue_slot, slot_level[issue_slot]});
+  assign stack_rd_en = issue_valid & (issue_kind == MODE_DESCEND) & need_stack_padded[issue_slot];
+  assign stack_rd_addr = STACK_AW'({issue_slot, level_padded[issue_slot]});
 
 endmodule

@@ -146,6 +146,15 @@ module lane_miss
   assign brick_done_entry = entry_dir[rsp_tag];
   assign brick_done_error = rsp_error;
 
+  // Decode the slots that a write reaches
+  logic [RAYS-1:0] node_slot_mask;
+  logic [RAYS-1:0] brick_slot_mask;
+  logic [RAYS-1:0] wait_slot_mask;
+
+  assign node_slot_mask = RAYS'(1) << node_slot;
+  assign brick_slot_mask = RAYS'(1) << brick_slot;
+  assign wait_slot_mask = RAYS'(1) << wait_slot;
+
   // Collect new waiters per tag
   logic [MISS_TAGS-1:0][RAYS-1:0] join_mask;
 
@@ -153,16 +162,16 @@ module lane_miss
     for (int g = 0; g < MISS_TAGS; g++) begin
       join_mask[g] = '0;
       if (node_req && node_merge && node_merge_tag == 2'(g)) begin
-        join_mask[g][node_slot] = 1'b1;
+        join_mask[g] = join_mask[g] | node_slot_mask;
       end
       if (node_alloc && free_first == 2'(g)) begin
-        join_mask[g][node_slot] = 1'b1;
+        join_mask[g] = join_mask[g] | node_slot_mask;
       end
       if (brick_req && brick_tag == 2'(g)) begin
-        join_mask[g][brick_slot] = 1'b1;
+        join_mask[g] = join_mask[g] | brick_slot_mask;
       end
       if (wait_req && wait_tag == 2'(g)) begin
-        join_mask[g][wait_slot] = 1'b1;
+        join_mask[g] = join_mask[g] | wait_slot_mask;
       end
     end
   end
@@ -199,16 +208,16 @@ module lane_miss
     set_wait_fill = '0;
     set_wait_any = '0;
     if (node_req && !node_full) begin
-      set_wait_fill[node_slot] = 1'b1;
+      set_wait_fill = set_wait_fill | node_slot_mask;
     end
     if (node_full) begin
-      set_wait_any[node_slot] = 1'b1;
+      set_wait_any = node_slot_mask;
     end
     if (brick_req) begin
-      set_wait_fill[brick_slot] = 1'b1;
+      set_wait_fill = set_wait_fill | brick_slot_mask;
     end
     if (wait_req) begin
-      set_wait_fill[wait_slot] = 1'b1;
+      set_wait_fill = set_wait_fill | wait_slot_mask;
     end
   end
 

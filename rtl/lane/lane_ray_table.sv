@@ -204,14 +204,28 @@ module lane_ray_table
   assign credit = free_ready;
   assign any_ray = |slot_valid;
 
+  // Read the record through rows padded with zeros to a power of two. A slot index
+  // spans SLOT_ROWS rows, and a read past the RAYS rows would be undefined.
+  logic [SLOT_ROWS-1:0][15:0]       id_padded;
+  logic [SLOT_ROWS-1:0][1:0]        status_padded;
+  logic [SLOT_ROWS-1:0][T_W-1:0]    depth_padded;
+  logic [SLOT_ROWS-1:0][DIST_W-1:0] dist_padded;
+  logic [SLOT_ROWS-1:0][WGT_W-1:0]  weight_padded;
+
+  assign id_padded = $bits(id_padded)'(slot_id);
+  assign status_padded = $bits(status_padded)'(rec_status);
+  assign depth_padded = $bits(depth_padded)'(rec_depth);
+  assign dist_padded = $bits(dist_padded)'(rec_dist);
+  assign weight_padded = $bits(weight_padded)'(rec_weight);
+
   always_comb begin
     rec_data = '0;
-    rec_data[HIT_ID_LSB +: 16] = slot_id[rec_slot];
-    rec_data[HIT_STATUS_LSB +: 2] = rec_status[rec_slot];
-    if (rec_status[rec_slot] == STATUS_HIT) begin
-      rec_data[HIT_DEPTH_LSB +: T_W] = rec_depth[rec_slot];
-      rec_data[HIT_DIST_LSB +: DIST_W] = rec_dist[rec_slot];
-      rec_data[HIT_WGT_LSB +: WGT_W] = rec_weight[rec_slot];
+    rec_data[HIT_ID_LSB +: 16] = id_padded[rec_slot];
+    rec_data[HIT_STATUS_LSB +: 2] = status_padded[rec_slot];
+    if (status_padded[rec_slot] == STATUS_HIT) begin
+      rec_data[HIT_DEPTH_LSB +: T_W] = depth_padded[rec_slot];
+      rec_data[HIT_DIST_LSB +: DIST_W] = dist_padded[rec_slot];
+      rec_data[HIT_WGT_LSB +: WGT_W] = weight_padded[rec_slot];
     end
   end
 

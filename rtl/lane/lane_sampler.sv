@@ -247,9 +247,27 @@ module lane_sampler
   assign arm = weight_ok & (s6_dist > 0);
 
   assign s6_slot_index = stage_slot[6];
-  assign read_armed = prev_armed[s6_slot_index];
-  assign read_t = prev_t[s6_slot_index];
-  assign read_dist = prev_dist[s6_slot_index];
+
+  // Read the previous sample through rows padded with zeros to a power of two. A slot
+  // index spans SLOT_ROWS rows, and a read past the RAYS rows would be undefined.
+  logic [SLOT_ROWS-1:0]          armed_padded;
+  logic [SLOT_ROWS-1:0][T_W-1:0] t_padded;
+  logic [SLOT_ROWS-1:0][14:0]    dist_padded;
+
+  assign armed_padded = $bits(armed_padded)'(prev_armed);
+
+  always_comb begin
+    t_padded = '0;
+    dist_padded = '0;
+    for (int r = 0; r < RAYS; r++) begin
+      t_padded[r] = prev_t[r];
+      dist_padded[r] = prev_dist[r];
+    end
+  end
+
+  assign read_armed = armed_padded[s6_slot_index];
+  assign read_t = t_padded[s6_slot_index];
+  assign read_dist = dist_padded[s6_slot_index];
 
   assign crossing = stage_valid[6] & read_armed & ~s6_no_back & (read_t == s6_t_back) & weight_ok & (s6_dist <= 0);
   assign span = {1'b0, read_dist} - s6_dist;

@@ -90,16 +90,19 @@ module rcu_hit_merge
     end
   end
 
-  // Pick a source round robin
+  // Pick a source round robin. A candidate selects its request through a mask, because a
+  // 3-bit index spans eight rows and the requests have five.
   assign request = {record_valid, fifo_valid};
 
   always_comb begin
     grant_found = 1'b0;
     grant_index = 3'd0;
     for (int k = 1; k <= SOURCES; k++) begin
-      logic [2:0] candidate;
+      logic [2:0]         candidate;
+      logic [SOURCES-1:0] candidate_mask;
       candidate = 3'((32'(last_q) + k) % SOURCES);
-      if (!grant_found && request[candidate]) begin
+      candidate_mask = SOURCES'(1) << candidate;
+      if (!grant_found && (request & candidate_mask) != '0) begin
         grant_found = 1'b1;
         grant_index = candidate;
       end
@@ -111,7 +114,7 @@ module rcu_hit_merge
   always_comb begin
     grant = '0;
     if (push) begin
-      grant[grant_index] = 1'b1;
+      grant = SOURCES'(1) << grant_index;
     end
   end
 
