@@ -23,10 +23,42 @@ yaml_map() {
   echo "$1" | tr ' ' '\n' | sed -n 's/^\([^=]*\)=\([01]\)$/\1: \2/p' | paste -sd, | sed 's/,/, /g; s/^/{/; s/$/}/'
 }
 
-# Check the arguments
-for input in "$netlist" "$reference" "$reference.boxes" "$reference.found"; do
+# Check the reference
+for input in "$reference" "$reference.boxes" "$reference.found"; do
   test -f "$input" || { echo "equivalence: $input is missing"; exit 1; }
 done
+
+# Read every findings line, and stop on a kind that this script does not know
+known="wire|memory|module|file|box|x|z|undriven|init|latch|async|full_case|parallel_case|case_equality|timing|checks|library|warning|stop"
+unknown=$(grep -vE "^($known) " "$reference.found" || true)
+if [ -n "$unknown" ]; then
+  echo "equivalence: findings of an unknown kind in $reference.found:"
+  echo "$unknown" | head -20 | sed 's/^/  /'
+  echo "equivalence: FAIL"
+  exit 1
+fi
+if grep -qE "^stop " "$reference.found" || ! grep -qE "^module " "$reference.found"; then
+  grep -E "^stop " "$reference.found" | sed 's/^/  /' || true
+  echo "equivalence: FAIL, the findings of $reference.found come from a reference run that did not finish"
+  exit 1
+fi
+
+# Refuse an x of the RTL: a read past an array's end (x Index, a named x net or the
+# read's warning), an undriven net, a z or a case pragma. Let an x constant (x Const)
+# through, because the reference writes one for a register's hold branch behind its
+# enable, and the free x of the proof makes the netlist match it for every value.
+undefined=$(grep -E "^(x|z|undriven|full_case|parallel_case) |^warning .*pass the end" "$reference.found" \
+  | grep -vE "^x Const in " || true)
+if [ -n "$undefined" ]; then
+  echo "equivalence: the RTL leaves values undefined, which the strict proof refuses:"
+  echo "$undefined" | head -40 | sed 's/^/  /'
+  echo "equivalence: FAIL, $(echo "$undefined" | wc -l) such findings in $reference.found; keep every index in range and drive every net"
+  exit 1
+fi
+grep -E "^x Const in " "$reference.found" | sed 's/^/equivalence: taken as free: /' || true
+
+# Check the netlist and the synthesis stages
+test -f "$netlist" || { echo "equivalence: $netlist is missing"; exit 1; }
 test -f "$stages/ladder.txt" || { echo "equivalence: no synthesis stages in $stages"; exit 1; }
 if [ -z "$reset" ] || [ "$(yaml_map "$reset")" = "{}" ]; then
   echo "equivalence: no reset given as PORT=LEVEL"
@@ -42,12 +74,6 @@ cp "$netlist" "$folder/in/net.v"
 cp "$reference" "$folder/in/ref.v"
 cp "$reference.boxes" "$folder/in/ref.v.boxes"
 cp -r "$stages" "$folder/in/stages"
-
-# An x of the RTL (a read past an array's end) may take any value in the netlist
-golden_x=free
-if grep -qE "^(x|undriven|full_case|parallel_case) " "$reference.found"; then
-  golden_x=dont_care
-fi
 
 # Several clocks turn the pulse guard off, since crossings are checked elsewhere
 control_rule=on
@@ -66,7 +92,7 @@ verilog_design1_top: $top
 verilog_design2_top: $top
 liberty_files: [$lib_list]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: [$clock_list]
 reset: $(yaml_map "$reset")
@@ -80,7 +106,7 @@ report_json: report.json
 EOF
 
 # Run; only a proof passes
-echo "equivalence: $top in $folder, reset $reset, held $held, x of the RTL $golden_x"
+echo "equivalence: $top in $folder, reset $reset, held $held, every x of the reference free"
 cd "$folder"
 start=$(date +%s)
 set +e

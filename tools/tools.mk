@@ -33,6 +33,9 @@ orfs_command = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) $(2)
 
+# Settings of laypnr's own for the routed timing ECO
+ECO_TOOL_TCL := tools/eco_settings.tcl
+
 # A script of OpenROAD commands, run in laypnr
 pnr_command = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 
