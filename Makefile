@@ -117,11 +117,18 @@ final-rcu_lane: eco-rcu_lane
 # $(1) level, $(2) slow macro Liberty, $(3) fast macro Liberty
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
+
+# The top's clock gate regions are brought to the lanes' earliest registers,
+# at about 525 ps, in steps of one buffer
+BALANCE_EARLIEST ?= 520
+BALANCE_STEP ?= 17
+BALANCE_BUFFER ?= BUFx6f_ASAP7_75t_L
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 define eco_stage
 	@$(stage) "timing ECO $(1)" $(BUILD)/$(1)/stamps/eco $(BUILD)/$(1)/logs/eco.log \
-	  $(call eco_results,$(1))/5_3_fillcell.odb $(call eco_results,$(1))/5_1_grt.sdc flow/eco.tcl -- \
-	  env ECO_DB_IN=$(call eco_results,$(1))/5_3_fillcell.odb ECO_SDC=$(call eco_results,$(1))/5_1_grt.sdc \
+	  $(call eco_results,$(1))/5_3_fillcell.odb $(call eco_results,$(1))/5_1_grt.sdc flow/eco.tcl $(wildcard flow/$(1)/clock_balance.tcl) $(ECO_TOOL_TCL) -- \
+	  env ECO_TOOL_TCL=$(ECO_TOOL_TCL) ECO_CLOCK_TCL=$(wildcard flow/$(1)/clock_balance.tcl) BALANCE_EARLIEST=$(BALANCE_EARLIEST) \
+	  BALANCE_STEP=$(BALANCE_STEP) BALANCE_BUFFER=$(BALANCE_BUFFER) BALANCE_CLOCK=clk_core ECO_DB_IN=$(call eco_results,$(1))/5_3_fillcell.odb ECO_SDC=$(call eco_results,$(1))/5_1_grt.sdc \
 	  ECO_DB_OUT=$(call eco_results,$(1))/5_route.odb ECO_SDC_OUT=$(call eco_results,$(1))/5_route.sdc \
 	  ECO_DRC_REPORT=$(BUILD)/$(1)/reports/eco_drc.rpt ECO_SPEF=$(BUILD)/$(1)/reports/eco.spef \
 	  ECO_SLOW_LIBS="$(SS_LIBS) $(2)" ECO_FAST_LIBS="$(FF_LIBS) $(3)" \

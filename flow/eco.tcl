@@ -39,8 +39,16 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Repair with room for the new cells
+if {[info exists ::env(ECO_TOOL_TCL)] && $::env(ECO_TOOL_TCL) ne ""} {
+  source $::env(ECO_TOOL_TCL)
+}
 remove_fillers
 global_route -start_incremental
+
+# Balance the clock first, where the level has a step for it
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
 # Keep the repair to the failing paths: no cell is sized down, no buffer is
 # removed, no pin swapped and no gate cloned, since the rest met and is routed
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \

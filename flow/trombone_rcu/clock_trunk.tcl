@@ -75,14 +75,21 @@ foreach entry $gates x $pin_x {
   $gate setPlacementStatus PLACED
 }
 
-# Take every other sink off the root, to be fed from the middle tap
+# Take every other sink off the root: the top's own clock gates go on the gate
+# tap, everything else on the register tap
 set gate_pins [lmap entry $gates {[lindex $entry 1] findITerm CLK}]
+set top_gates {}
 set top_sinks {}
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && $iterm ni $gate_pins} {
-    lappend top_sinks $iterm
-    $iterm disconnect
+  if {![$iterm isInputSignal] || $iterm in $gate_pins} {
+    continue
   }
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend top_gates [$iterm getInst]
+  } else {
+    lappend top_sinks $iterm
+  }
+  $iterm disconnect
 }
 
 # Build the trunk from a buffer at the pin, north to the street, then east
@@ -101,6 +108,7 @@ for {set x $root_x} {$x < $middle_x - $step / 2} {set x [expr {$x + $step}]} {
   set net [trunk_buffer $block $trunk_master clock_trunk_[incr count] $x $street_y $net]
   lappend trunk_nets $net
 }
+set middle_input $net
 set middle [trunk_buffer $block $trunk_master clock_trunk_middle $middle_x $street_y $net]
 lappend trunk_nets $middle
 
@@ -120,25 +128,128 @@ foreach side {west east} arm_x [list $west_x $east_x] pair {{0 1} {2 3}} {
   }
 }
 
-# Tap the top's own registers off the middle
-# Most of the top's registers sit behind its own clock gates, whose trees
-# start below the tap's tree, so TRUNK_TAP_DEPTH buffers are enough to
-# balance them to the lanes' sinks behind the H arms and lane gates.
-set tap $middle
-for {set depth 1} {$depth <= $::env(TRUNK_TAP_DEPTH)} {incr depth} {
-  set tap [trunk_buffer $block $trunk_master clock_tap_$depth $middle_x [expr {$street_y - 5.0 * $depth}] $tap]
-  lappend trunk_nets $tap
+# Tap the top's ungated registers off the middle
+# They stand nearer the middle than the lanes' sinks do, so the tap is a
+# chain of TRUNK_TAP_DEPTH buffers that brings them to the lanes' sinks.
+proc tap_chain {block master prefix x y input depth} {
+  set nets {}
+  set net $input
+  for {set stage 1} {$stage <= $depth} {incr stage} {
+    set net [trunk_buffer $block $master ${prefix}_$stage $x [expr {$y - 5.0 * $stage}] $net]
+    lappend nets $net
+  }
+  return $nets
 }
+set register_chain [tap_chain $block $trunk_master clock_tap $middle_x $street_y $middle $::env(TRUNK_TAP_DEPTH)]
+set tap [lindex $register_chain end]
+lappend trunk_nets {*}$register_chain
 foreach iterm $top_sinks {
   $iterm connect $tap
 }
-puts "trunk: $count trunk buffers to the middle, [llength $top_sinks] top sinks on the middle tap"
+puts "trunk: $count trunk buffers to the middle, [llength $top_sinks] top sinks on the register tap"
+
+# Split each of the top's clock gates by region
+# One gate for a group spread over the die drives a tree of its own across
+# it, which starts late and ends later still. Each gate is cloned so that a
+# copy drives at most GATE_SINKS registers within GATE_SPAN um, and each copy
+# stands at the middle of its registers. The copies share the enables. A
+# region keeps at least GATE_LEAST_SINKS registers, since a small tree is
+# early against the rest.
+proc sink_xy {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc compare_axis {axis a b} {
+  return [expr {[lindex [sink_xy $a] $axis] - [lindex [sink_xy $b] $axis]}]
+}
+proc split_region {sinks max_count max_span min_count} {
+  if {[llength $sinks] < 2 * $min_count} {
+    return [list $sinks]
+  }
+  set xs [lmap iterm $sinks {lindex [sink_xy $iterm] 0}]
+  set ys [lmap iterm $sinks {lindex [sink_xy $iterm] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_count && max($width, $height) <= $max_span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list compare_axis $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_region [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span $min_count] \
+    [split_region [lrange $sorted $half end] $max_count $max_span $min_count]]
+}
+set gate_sinks [expr {int($::env(GATE_SINKS))}]
+set gate_span [expr {round($::env(GATE_SPAN) * $dbu)}]
+set gate_least_sinks [expr {int($::env(GATE_LEAST_SINKS))}]
+set region_gates {}
+foreach gate $top_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set regions [split_region $sinks $gate_sinks $gate_span $gate_least_sinks]
+  set copy 0
+  foreach region $regions {
+    if {$copy == 0} {
+      set region_gate $gate
+    } else {
+      set region_gate [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$copy"]
+      foreach pin {ENA SE} {
+        [$region_gate findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set region_net [odb::dbNet_create $block "[$gated getName]_region$copy"]
+      $region_net setSigType CLOCK
+      [$region_gate findITerm GCLK] connect $region_net
+      foreach iterm $region {
+        $iterm disconnect
+        $iterm connect $region_net
+      }
+    }
+    set xs [lmap iterm $region {lindex [sink_xy $iterm] 0}]
+    set ys [lmap iterm $region {lindex [sink_xy $iterm] 1}]
+    $region_gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $region_gate setPlacementStatus PLACED
+    lappend region_gates $region_gate
+    incr copy
+  }
+  puts "trunk: [$gate getName] drives [llength $sinks] sinks in [llength $regions] regions"
+}
+
+# Tap the top's clock gates beside the middle
+# A gate and its region's tree take about as long as the lanes' gates and
+# trees, so the gates hang on a tap of their own that starts beside the
+# middle buffer, from its input, and is GATE_TAP_DEPTH buffers deep. The tree
+# builder balances the tap's tree to the gates.
+set gate_chain [tap_chain $block $trunk_master clock_gate_tap [expr {$middle_x + 5.0}] [expr {$street_y + 5.0}] $middle_input $::env(GATE_TAP_DEPTH)]
+set gate_tap [lindex $gate_chain end]
+lappend trunk_nets {*}$gate_chain
+foreach gate $region_gates {
+  [$gate findITerm CLK] connect $gate_tap
+}
+puts "trunk: [llength $region_gates] clock gates on the gate tap"
+
+# Delay clk_noc's ungated registers to the refill port registers
+# The reset synchronizers and the FIFOs' far sides hang on clk_noc's root,
+# while the port registers sit behind the refill gate and its tree.
+set noc_root [[$block findBTerm clk_noc] getNet]
+set noc_sinks [lmap iterm [$noc_root getITerms] {expr {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}}]
+set noc_xs [lmap iterm $noc_sinks {lindex [sink_xy $iterm] 0}]
+set noc_ys [lmap iterm $noc_sinks {lindex [sink_xy $iterm] 1}]
+set noc_x [expr {[tcl::mathop::+ {*}$noc_xs] / double([llength $noc_xs]) / $dbu}]
+set noc_y [expr {[tcl::mathop::+ {*}$noc_ys] / double([llength $noc_ys]) / $dbu + 5.0 * $::env(NOC_TAP_DEPTH)}]
+set noc_chain [tap_chain $block [$db findMaster $::env(NOC_TAP_BUFFER)] clock_noc_tap $noc_x $noc_y $noc_root $::env(NOC_TAP_DEPTH)]
+set noc_tap [lindex $noc_chain end]
+lappend trunk_nets {*}$noc_chain
+foreach iterm $noc_sinks {
+  $iterm disconnect
+  $iterm connect $noc_tap
+}
+puts "trunk: [llength $noc_sinks] ungated clk_noc sinks on a tap [llength $noc_chain] buffers deep"
 
 # Route the trunk nets by the rule, and keep repair off them
 # Repair would otherwise buffer the trunk for slew as if it were data.
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
-  if {$net ne $tap} {
+  if {$net ni [list $tap $gate_tap $noc_tap]} {
     $net setDoNotTouch 1
   }
 }
@@ -146,15 +257,16 @@ foreach entry $gates {
   [[[lindex $entry 1] findITerm GCLK] getNet] setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
-  if {[string match clock_trunk_* [$inst getName]] || [string match clock_tap_* [$inst getName]]} {
+  if {[string match clock_trunk_* [$inst getName]] || [string match clock_*tap_* [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
+global_connect
 detailed_placement
 
-# List the trees that the tree builder makes: below the tap, behind the top's
-# own clock gates, and on clk_noc
-set tree_nets [list [$tap getName] [[[$block findBTerm clk_noc] getNet] getName]]
+# List the trees that the tree builder makes: below both taps, behind the
+# top's own clock gates, and on clk_noc
+set tree_nets [list [$tap getName] [$gate_tap getName] [$noc_root getName] [$noc_tap getName]]
 set lane_gates [lmap entry $gates {lindex $entry 1}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $lane_gates} {

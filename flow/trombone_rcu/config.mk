@@ -74,7 +74,23 @@ export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export TRUNK_GATE = ICGx4_ASAP7_75t_SL
 export TRUNK_STEP = 150.0
-export TRUNK_TAP_DEPTH = 1
+
+# The top's registers meet the lanes' sinks, which the lane pins reach about
+# 160 ps after the middle of the H and the lane trees 160 ps after that. The
+# ungated registers' tap is five buffers deep (about 23 ps each). The clock
+# gates' tap is one buffer beside the middle one, since its tree, a gate and
+# a region's tree take about 300 ps. A region of at most 200 registers within
+# 60 um gets a tree of 60 to 80 ps, and the routed ECO delays early regions
+# (BALANCE_* in the Makefile).
+export TRUNK_TAP_DEPTH = 5
+export GATE_TAP_DEPTH = 1
+export GATE_SINKS = 200
+export GATE_SPAN = 60.0
+export GATE_LEAST_SINKS = 30
+
+# clk_noc's ungated registers wait about 100 ps for the refill gate's tree
+export NOC_TAP_BUFFER = BUFx6f_ASAP7_75t_L
+export NOC_TAP_DEPTH = 6
 export TRUNK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export TRUNK_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \

@@ -31,14 +31,24 @@ if {$channel > 12.0} {
   utl::error FLW 931 "top macros: channels between lanes would be [format %.2f $channel] um"
 }
 set lane_bottom [expr {$core_top - [macro_height [lindex $lanes 0]]}]
+
+# Keep one lane pitch on a 1.728 um step, a multiple of both the 0.432 um
+# placement grid and the M7 track pitch, so that the top's M7 straps can
+# stand on every lane's centre line alike
+set lane_pitch [expr {floor(($lane_width + $channel) / 1.728) * 1.728}]
 set x $core_left
 foreach lane $lanes {
   place_at $lane $x $lane_bottom R0 0.432
-  set x [expr {$x + $lane_width + $channel}]
+  set x [expr {double([[$lane getBBox] xMin]) / $dbu + $lane_pitch}]
 }
 
 # Port street under the lanes, then the SRAMs' top edge
-set street 20.0
+# The lanes' ports, the crossbar's responses and the dispatch registers all
+# run east and west along the street, on M2, M4 and M6 alone above the SRAMs.
+# At 20 um the street overflowed by 6,300 tracks at global route, at 30 um by
+# 2,400, and at 40 um by 5,200, where the refill logic crowds the SRAMs'
+# south side (runs top-route-4, top-clock-1).
+set street 30.0
 set sram_top [expr {$lane_bottom - $street}]
 
 # L2 banks facing across the crossbar channel at the middle
