@@ -72,6 +72,7 @@ package rcu_scene_pkg;
     int low_weight_per_mille;
     int pointer_gap_pct;
     int bound_noise_pct;
+    int distance_noise;
 
     // Tree
     int brick_keys[$];
@@ -99,6 +100,7 @@ package rcu_scene_pkg;
       low_weight_per_mille = 10;
       pointer_gap_pct = 10;
       bound_noise_pct = 0;
+      distance_noise = 0;
       node_count = 0;
     endfunction
 
@@ -179,6 +181,8 @@ package rcu_scene_pkg;
       if (s < -band)
         s = -band;
       distance = int'(s * distance_scale);
+      if (distance_noise > 0)
+        distance += random.range(-distance_noise, distance_noise);
       if (distance > 32767)
         distance = 32767;
       if (distance < -32768)

@@ -372,4 +372,20 @@ package rcu_tb_pkg;
 
   rcu_bench bench;
 
+  // Counts of the lane monitor, in builds that bind it into the lanes
+  int monitor_lanes = 0;
+  longint monitor_samples[4];
+  longint monitor_point_steps[4];
+  longint monitor_point_descents[4];
+  longint monitor_room_waits[4];
+
+  function automatic void monitor_clear();
+    for (int lane = 0; lane < 4; lane++) begin
+      monitor_samples[lane] = 0;
+      monitor_point_steps[lane] = 0;
+      monitor_point_descents[lane] = 0;
+      monitor_room_waits[lane] = 0;
+    end
+  endfunction
+
 endpackage

@@ -473,8 +473,44 @@ module trombone_rcu_tb;
 
   // Tests
 
+  // Point descents a sample and lane cycles waiting for directory room, from the lane monitor
+  task automatic directory_figures(longint window, longint samples[4], longint descents[4], longint steps[4],
+                                   longint waits[4]);
+    longint all_samples;
+    longint all_descents;
+    longint all_steps;
+    longint all_waits;
+    if (monitor_lanes != 4) begin
+      progress("point descents and room waits not measured: this build has no lane monitor");
+      return;
+    end
+    all_samples = 0;
+    all_descents = 0;
+    all_steps = 0;
+    all_waits = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("FIGURE lane%0d_point_descents_per_sample %0.3f", lane,
+               samples[lane] > 0 ? real'(descents[lane]) / real'(samples[lane]) : 0.0);
+      $display("FIGURE lane%0d_room_wait_pct %0.2f", lane, window > 0 ? 100.0 * real'(waits[lane]) / real'(window) : 0.0);
+      progress($sformatf("lane %0d monitor: %0d samples, %0d point descents in %0d steps, %0d cycles waiting for room",
+                         lane, samples[lane], descents[lane], steps[lane], waits[lane]));
+      all_samples += samples[lane];
+      all_descents += descents[lane];
+      all_steps += steps[lane];
+      all_waits += waits[lane];
+    end
+    $display("FIGURE point_descents_per_sample %0.3f", all_samples > 0 ? real'(all_descents) / real'(all_samples) : 0.0);
+    $display("FIGURE room_wait_pct %0.2f", window > 0 ? 100.0 * real'(all_waits) / real'(4 * window) : 0.0);
+    progress($sformatf("monitor: %0d samples, %0d point descents in %0d steps, %0d lane cycles waiting for room in %0d",
+                       all_samples, all_descents, all_steps, all_waits, 4 * window));
+  endtask
+
   task automatic run_workload();
     rcu_scene scene;
+    longint samples[4];
+    longint descents[4];
+    longint steps[4];
+    longint waits[4];
     longint active[4];
     longint issue[4];
     longint ready[4];
@@ -503,6 +539,7 @@ module trombone_rcu_tb;
     rays = 0;
     start_time = $realtime;
     start_cycle = bench.core_cycle;
+    monitor_clear();
     $display("FIGURE window_start_ns %0.1f", start_time);
     for (int frame = 0; frame < 2; frame++) begin
       real eye[3];
@@ -522,6 +559,12 @@ module trombone_rcu_tb;
         end
     end
     drain("workload", 400 * rays + 20000);
+    for (int lane = 0; lane < 4; lane++) begin
+      samples[lane] = monitor_samples[lane];
+      descents[lane] = monitor_point_descents[lane];
+      steps[lane] = monitor_point_steps[lane];
+      waits[lane] = monitor_room_waits[lane];
+    end
     $display("FIGURE window_end_ns %0.1f", $realtime);
     counter_report("counters after", active, issue, ready);
     worked = 0;
@@ -541,6 +584,7 @@ module trombone_rcu_tb;
     $display("FIGURE lane_issue_pct %0.2f", 100.0 * real'(worked) / real'(4 * window));
     $display("FIGURE rays %0d", rays);
     $display("FIGURE refill_bursts %0d", bench.ar_count);
+    directory_figures(window, samples, descents, steps, waits);
     progress($sformatf("model: %0d samples, %0d descents, %0d gathers across bricks for %0d rays", bench.model_samples,
                        bench.model_descents, bench.model_across, bench.accepted_rays));
     if (bench.ar_count * 256 <= 16384)
@@ -807,6 +851,143 @@ module trombone_rcu_tb;
     send_rays(scene, 8, 80, 0);
     drain("after the failed BIST", 40000);
   endtask
+
+`ifdef RCU_SRAM_FAULTS
+  // SRAM faults, in the build with the fault models
+
+  // Plant a fault and check that exactly one SRAM took it
+  task automatic plant_fault(string place, int unsigned address, int unsigned index, bit value);
+    rcu_sram_fault_pkg::plant(place, address, index, value);
+    #0.001;
+    if (rcu_sram_fault_pkg::taken != 1)
+      bench.fail($sformatf("fault %s:%0d:%0d:%0d taken by %0d SRAMs, expected exactly one", place, address, index,
+                           value, rcu_sram_fault_pkg::taken));
+    else
+      progress($sformatf("fault: bit %0d of word %0d stuck at %0d in %s", index, address, value,
+                         rcu_sram_fault_pkg::taken_by));
+  endtask
+
+  // Plant the fault of +sram_fault=PLACE:ADDRESS:BIT:VALUE
+  task automatic plant_fault_plusarg(string text);
+    string fields[$];
+    string field;
+    field = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ":") begin
+        fields.push_back(field);
+        field = "";
+      end else begin
+        field = {field, text[i]};
+      end
+    end
+    if (fields.size() != 4) begin
+      bench.fail($sformatf("+sram_fault=%s is not PLACE:ADDRESS:BIT:VALUE", text));
+      return;
+    end
+    plant_fault(fields[0], fields[1].substr(0, 1) == "0x" ? fields[1].substr(2, fields[1].len() - 1).atohex()
+                                                           : fields[1].atoi(), fields[2].atoi(), fields[3].atoi() != 0);
+  endtask
+
+  // One BIST run, by pin or by packet, that must fail exactly when a fault is planted
+  task automatic bist_expect(string what, bit by_packet, bit faulty);
+    bit [127:0] taken[4];
+    longint start_cycle;
+    longint done_cycle;
+    bit result;
+    start_cycle = bench.core_cycle;
+    if (by_packet) begin
+      bench.queue_config(256'h02);
+    end else begin
+      @(posedge clk_core);
+      bist_start <= 1'b1;
+      core_cycles(4);
+      bist_start <= 1'b0;
+    end
+
+    // Wait for the last result to clear, then for the new one
+    for (int i = 0; i < BIST_CYCLES && bist_done !== 1'b0; i++)
+      @(posedge clk_core);
+    if (bist_done !== 1'b0) begin
+      bench.fail($sformatf("%s: bist_done stayed high, so BIST did not start", what));
+      return;
+    end
+    done_cycle = -1;
+    for (int i = 0; i < BIST_CYCLES && done_cycle < 0; i++) begin
+      @(posedge clk_core);
+      if (bist_done === 1'b1)
+        done_cycle = bench.core_cycle;
+    end
+    if (done_cycle < 0) begin
+      bench.fail($sformatf("%s: bist_done did not rise within %0d cycles", what, BIST_CYCLES));
+      return;
+    end
+    result = bist_fail;
+    if (by_packet) begin
+      take_reports(1, 4000, taken);
+      if (taken[0][61:60] != STATUS_REPORT || taken[0][67:64] != 4'd1)
+        bench.fail($sformatf("%s: not a BIST report: 0x%032h", what, taken[0]));
+      else if (taken[0][68] !== result)
+        bench.fail($sformatf("%s: the report says %0d and bist_fail is %b", what, taken[0][68], result));
+    end
+    if (result !== faulty)
+      bench.fail($sformatf("%s: bist_fail is %b %s", what, result, faulty ? "with a stuck bit" : "with no fault"));
+    else
+      progress($sformatf("%s: bist_fail %b after %0d cycles", what, result, done_cycle - start_cycle));
+  endtask
+
+  // A stuck bit in every SRAM in turn, each lane's ten and then the top's three, with a clean
+  // run before, between the groups and after
+  task automatic run_bist_faults();
+    rcu_scene scene;
+    string places[$];
+    int unsigned widths[$];
+    int unsigned depths[$];
+    int runs;
+    scene = make_scene(1, 40, 6, 0, 255, 0);
+    send_volume(scene);
+    send_rays(scene, 12, 80, 0);
+    drain("before BIST", 40000);
+
+    // List the SRAMs with their words and bits, ten a lane, then the top's
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int c = 0; c < 8; c++) begin
+        places.push_back($sformatf("u_lane%0d*u_brick_store*g_bank[%0d]*u_macro", lane, c));
+        widths.push_back(32);
+        depths.push_back(256);
+      end
+      places.push_back($sformatf("u_lane%0d*u_node_cache*u_macro", lane));
+      widths.push_back(128);
+      depths.push_back(256);
+      places.push_back($sformatf("u_lane%0d*u_stack*u_macro", lane));
+      widths.push_back(64);
+      depths.push_back(64);
+    end
+    places.push_back("u_l2*u_bank0*u_macro");
+    places.push_back("u_l2*u_bank1*u_macro");
+    places.push_back("u_queue*u_macro");
+    for (int i = 0; i < 3; i++) begin
+      widths.push_back(256);
+      depths.push_back(i < 2 ? 256 : 64);
+    end
+
+    runs = 0;
+    bist_expect("clean BIST", 1'b0, 1'b0);
+    for (int i = 0; i < places.size(); i++) begin
+      plant_fault(places[i], scene.random.below(depths[i]), scene.random.below(widths[i]), scene.random.chance(50));
+      bist_expect($sformatf("BIST with a fault in %s", places[i]), i % 2 == 1, 1'b1);
+      rcu_sram_fault_pkg::clear();
+      runs++;
+      if (i % 10 == 9 || i == places.size() - 1)
+        bist_expect($sformatf("clean BIST after %0d faults", runs), 1'b0, 1'b0);
+    end
+    progress($sformatf("%0d SRAMs with a stuck bit, each run alone", runs));
+
+    // Check that the cluster works again
+    send_volume(scene);
+    send_rays(scene, 12, 80, 0);
+    drain("after BIST", 40000);
+  endtask
+`endif
 
   // BIST by pin from idle, to its end
   task automatic bist_by_pin(string what);
@@ -1441,6 +1622,7 @@ module trombone_rcu_tb;
     bench.latency_high = 24;
 
     slow_brick_churn();
+    directory_full();
   endtask
 
   // Bricks whose refill is slow while every lane keeps replacing directory entries around them
@@ -1513,10 +1695,85 @@ module trombone_rcu_tb;
       bench.fail("no brick was fetched while its burst was slow");
   endtask
 
+  // A ray down through voxel 3 of brick layer k, at a brick corner in x and y (eight bricks a sample) or
+  // inside the brick (two bricks a sample)
+  function automatic rcu_ray lattice_ray(rcu_scene scene, int i, int j, int k, bit corner);
+    rcu_ray ray;
+    real o[3];
+    real d[3];
+    ray = new();
+    ray.id = bench.take_id();
+    o[0] = real'(scene.region_low[0] + 4 * i + (corner ? 3 : 1)) + scene.random.between(0.1, 0.9);
+    o[1] = real'(scene.region_low[1] + 4 * j + (corner ? 3 : 1)) + scene.random.between(0.1, 0.9);
+    o[2] = real'(scene.region_low[2] + 4 * k + 3) + 0.98;
+    d[0] = 0.0;
+    d[1] = 0.0;
+    d[2] = -1.0;
+    scene.set_direction(ray, d);
+    scene.set_origin(ray, o);
+    ray.t_start = 0;
+    ray.t_end = 240;
+    return ray;
+  endfunction
+
+  // Directory held nearly full. Each ray takes about 60 samples in one voxel, most of them at brick
+  // corners deep inside the surface with eight bricks a sample, the rest inside bricks just outside it.
+  // The pins of the samples in flight and of the senior ray then leave eight free entries or fewer
+  // while younger rays still look up new bricks, so allocations are denied.
+  task automatic directory_full();
+    longint unsigned start;
+    rcu_scene scene;
+    start = scene_seed(40);
+    scene = new(start);
+    scene.region_size = 32;
+    for (int a = 0; a < 3; a++)
+      scene.region_low[a] = 4 * (90 + scene.random.below(20));
+
+    // Put the surface 0.1 voxel under the rays of layer 4 and 11 voxels over those of layer 1, so that
+    // a sample of layer 4 that reads an entry of layer 1 crosses
+    scene.set_plane(0.0, 0.0, 1.0, real'(scene.region_low[0]), real'(scene.region_low[1]),
+                    real'(scene.region_low[2] + 18) + 0.9);
+    scene.band = 16.0;
+    scene.distance_scale = 1024.0;
+    scene.distance_noise = 20;
+    scene.zero_weight_per_mille = 0;
+    scene.low_weight_per_mille = 0;
+    scene.place(64'h21_0000_0000 + (longint'(scene.random.below(4096)) << 20),
+                64'h43_0000_0000 + (longint'(scene.random.below(4096)) << 20), scene.random.below(4096), 2, 0, 255);
+    scene.build();
+    progress($sformatf("lattice scene: %0d bricks", scene.brick_count()));
+    send_volume(scene);
+    bench.latency_low = 20;
+    bench.latency_high = 40;
+    bench.reorder = 1'b1;
+    monitor_clear();
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 16 * rcu_pkg::RAYS; i++) begin
+        bit deep;
+        deep = scene.random.chance(70);
+        bench.queue_ray(lattice_ray(scene, scene.random.below(5), scene.random.below(5), deep ? 1 : 4, deep));
+      end
+      drain($sformatf("full directory, round %0d", round), 400000);
+    end
+    if (monitor_lanes == 4)
+      progress($sformatf("full directory: %0d %0d %0d %0d lane cycles waiting for room", monitor_room_waits[0],
+                         monitor_room_waits[1], monitor_room_waits[2], monitor_room_waits[3]));
+    bench.latency_low = 8;
+    bench.latency_high = 24;
+  endtask
+
   // Main
   initial begin
+    string text;
     #0.01;
     power_up();
+    if ($value$plusargs("sram_fault=%s", text)) begin
+`ifdef RCU_SRAM_FAULTS
+      plant_fault_plusarg(text);
+`else
+      bench.fail("+sram_fault needs the SRAM fault models, which this build leaves out");
+`endif
+    end
     case (test)
       "workload": run_workload();
       "idle": run_idle();
@@ -1530,6 +1787,9 @@ module trombone_rcu_tb;
       "review_a": run_review_a();
       "review_b": run_review_b();
       "directory": run_directory();
+`ifdef RCU_SRAM_FAULTS
+      "bist_faults": run_bist_faults();
+`endif
       default: bench.fail($sformatf("unknown test %s", test));
     endcase
 

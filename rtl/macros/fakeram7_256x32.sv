@@ -10,10 +10,35 @@ module fakeram7_256x32 (
 
   logic [31:0] mem [256];
 
+`ifdef RCU_SRAM_FAULTS
+  // Stuck bit from the testbench, read back wherever its place names this instance
+  string           fault_path;
+  logic            fault_on = 1'b0;
+  logic [7:0]      fault_address;
+  int unsigned     fault_bit;
+  logic            fault_value;
+
+  initial fault_path = $sformatf("%m");
+
+  always @(rcu_sram_fault_pkg::change) begin
+    fault_on = rcu_sram_fault_pkg::names(fault_path) && rcu_sram_fault_pkg::bit_index < 32
+               && rcu_sram_fault_pkg::address < 256;
+    fault_address = 8'(rcu_sram_fault_pkg::address);
+    fault_bit = rcu_sram_fault_pkg::bit_index;
+    fault_value = rcu_sram_fault_pkg::value;
+    if (fault_on)
+      rcu_sram_fault_pkg::take(fault_path);
+  end
+`endif
+
   // Read the old word on a write, and hold the output between accesses
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
+`ifdef RCU_SRAM_FAULTS
+      if (fault_on && addr_in == fault_address)
+        rd_out[fault_bit] <= fault_value;
+`endif
     end
   end
 

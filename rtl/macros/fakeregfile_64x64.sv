@@ -13,11 +13,36 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
 
+`ifdef RCU_SRAM_FAULTS
+  // Stuck bit from the testbench, read back wherever its place names this instance
+  string           fault_path;
+  logic            fault_on = 1'b0;
+  logic [5:0]      fault_address;
+  int unsigned     fault_bit;
+  logic            fault_value;
+
+  initial fault_path = $sformatf("%m");
+
+  always @(rcu_sram_fault_pkg::change) begin
+    fault_on = rcu_sram_fault_pkg::names(fault_path) && rcu_sram_fault_pkg::bit_index < 64
+               && rcu_sram_fault_pkg::address < 64;
+    fault_address = 6'(rcu_sram_fault_pkg::address);
+    fault_bit = rcu_sram_fault_pkg::bit_index;
+    fault_value = rcu_sram_fault_pkg::value;
+    if (fault_on)
+      rcu_sram_fault_pkg::take(fault_path);
+  end
+`endif
+
   // Read port. A read of the word being written returns the old word, and
   // the output holds between reads.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+`ifdef RCU_SRAM_FAULTS
+      if (fault_on && raddr_in == fault_address)
+        rdata_out[fault_bit] <= fault_value;
+`endif
     end
   end
 
