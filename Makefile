@@ -118,9 +118,10 @@ final-rcu_lane: eco-rcu_lane
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 
-# The top's clock gate regions are brought to the lanes' earliest registers,
-# at about 525 ps, in steps of one buffer
-BALANCE_EARLIEST ?= 520
+# The top's clock gate regions are brought up to 505 ps, about 20 ps before
+# the lanes' earliest registers, in steps of one buffer. At 520 ps the delayed
+# regions launched too late into the lane gates' enables (run top-clock-1).
+BALANCE_EARLIEST ?= 505
 BALANCE_STEP ?= 17
 BALANCE_BUFFER ?= BUFx6f_ASAP7_75t_L
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/base
@@ -128,7 +129,7 @@ define eco_stage
 	@$(stage) "timing ECO $(1)" $(BUILD)/$(1)/stamps/eco $(BUILD)/$(1)/logs/eco.log \
 	  $(call eco_results,$(1))/5_3_fillcell.odb $(call eco_results,$(1))/5_1_grt.sdc flow/eco.tcl $(wildcard flow/$(1)/clock_balance.tcl) $(ECO_TOOL_TCL) -- \
 	  env ECO_TOOL_TCL=$(ECO_TOOL_TCL) ECO_CLOCK_TCL=$(wildcard flow/$(1)/clock_balance.tcl) BALANCE_EARLIEST=$(BALANCE_EARLIEST) \
-	  BALANCE_STEP=$(BALANCE_STEP) BALANCE_BUFFER=$(BALANCE_BUFFER) BALANCE_CLOCK=clk_core ECO_DB_IN=$(call eco_results,$(1))/5_3_fillcell.odb ECO_SDC=$(call eco_results,$(1))/5_1_grt.sdc \
+	  BALANCE_STEP=$(BALANCE_STEP) BALANCE_BUFFER=$(BALANCE_BUFFER) BALANCE_CLOCK=clk_core ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_DB_IN=$(call eco_results,$(1))/5_3_fillcell.odb ECO_SDC=$(call eco_results,$(1))/5_1_grt.sdc \
 	  ECO_DB_OUT=$(call eco_results,$(1))/5_route.odb ECO_SDC_OUT=$(call eco_results,$(1))/5_route.sdc \
 	  ECO_DRC_REPORT=$(BUILD)/$(1)/reports/eco_drc.rpt ECO_SPEF=$(BUILD)/$(1)/reports/eco.spef \
 	  ECO_SLOW_LIBS="$(SS_LIBS) $(2)" ECO_FAST_LIBS="$(FF_LIBS) $(3)" \
@@ -483,17 +484,23 @@ include checks/netlist/netlist.mk
 include checks/timing/timing.mk
 
 # ---------------------------------------------------------------------------
+# Testbench runs beside sign-off's: SRAM faults, the full directory on a bad
+# gather and the lane monitor
+
+include tb/bench.mk
+
+# ---------------------------------------------------------------------------
 # Sign-off of every level, lane first, then the project's own checks
 # Each level is rebuilt to GDS from the committed sources, and sign-off runs
-# whole on it. The own checks then run on the final netlists, each beside its
-# bad input. Every step runs even after a failure, and the target fails if
+# whole on it, and the hand-off views are written. The own checks then run on
+# the final netlists, each beside its bad input. Every step runs even after a failure, and the target fails if
 # any did; SIGNOFF_RECORD=--record renews runs/signoff.csv.
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
-OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share \
+OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share check-bist-faults \
 	check-scan-shift check-bist-netlist check-four-state check-power check-ir-drop
-OWN_BAD_INPUTS := check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
+OWN_BAD_INPUTS := check-bist-faults-bad check-directory-bad check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
 	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad
 
 .PHONY: signoff
@@ -503,6 +510,7 @@ signoff: $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
 	signoff run $(SIGNOFF_DIR)/rcu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed rcu_lane-signoff"; \
 	$(MAKE) --no-print-directory final-trombone_rcu || failed="$$failed trombone_rcu-layout"; \
 	signoff run $(SIGNOFF_DIR)/trombone_rcu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed trombone_rcu-signoff"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	for check in $(OWN_CHECKS) $(OWN_BAD_INPUTS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -556,6 +564,9 @@ ci: tools-check
 	@$(call ci_step,rcu_lane views for the top,$(CI_MAKE) views-rcu_lane)
 	@$(call ci_step,early sign-off of the synthesized trombone_rcu,$(CI_MAKE) early-synth-trombone_rcu)
 	@$(call ci_step,the floorplan check on a bad layout,$(CI_MAKE) check-floorplan-bad)
+	@$(call ci_step,memory BIST with a stuck bit in each SRAM,$(CI_MAKE) check-bist-faults)
+	@$(call ci_step,the BIST fault check on its bad inputs,$(CI_MAKE) check-bist-faults-bad)
+	@$(call ci_step,the full directory on a bad gather,$(CI_MAKE) check-directory-bad)
 	@$(call ci_step,the views check on bad views,$(CI_MAKE) check-views-bad)
 	@echo "ci: PASS"
 

@@ -45,6 +45,33 @@ if {[info exists ::env(ECO_TOOL_TCL)] && $::env(ECO_TOOL_TCL) ne ""} {
 remove_fillers
 global_route -start_incremental
 
+# Give every switching port a buffer of its own
+# Placement repair takes a port buffer out where it costs time, which leaves
+# a port on a register's pin.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$net getSigType] eq "CLOCK"} {
+      set bare 0
+      break
+    }
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare && [$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_nets [$net getName]]
+    incr port_buffers
+  }
+}
+puts "eco: $port_buffers input ports buffered"
+
 # Balance the clock first, where the level has a step for it
 if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   source $::env(ECO_CLOCK_TCL)
