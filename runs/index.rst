@@ -131,3 +131,53 @@ DRC the detailed router's violations.
      - 0
      - 36,490 at synthesis
      - :doc:`top_signoff_1`
+   * - lane-route-2
+     - rcu_lane
+     - routed, GDS; slot indices kept in range
+     - +9.7 (flow's ECO)
+     - 0
+     - +14.1 (flow's ECO)
+     - 2
+     - 0
+     - 41,074 at synthesis
+     - :doc:`lane_route_2`
+   * - top-clock-1
+     - trombone_rcu
+     - eight routed trials of the register tree by region
+     - -15.7 to +31.9 (flow's ECO)
+     -
+     -
+     - 2,400 to 6,300
+     - 0
+     -
+     - :doc:`top_clock_1`
+   * - top-ir-1
+     - trombone_rcu
+     - drop by segment, sign-off's analysis repeated by hand
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`top_ir_1`
+   * - top-route-5
+     - trombone_rcu
+     - routed, GDS, ``--only clocks,slack``; regions, street 30 um
+     - +10.0 (flow's ECO)
+     - 0
+     - +7.1 (flow's ECO)
+     - 4,213
+     - 0
+     -
+     - :doc:`top_clock_1`
+   * - top-route-6
+     - trombone_rcu
+     - routed, GDS; on lane-route-2, balance to 505 ps
+     - +7.6 (flow's ECO)
+     - 0
+     - +15.3 (flow's ECO)
+     - 2,455
+     - 0
+     -
+     - :doc:`top_clock_1`
