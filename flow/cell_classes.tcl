@@ -38,7 +38,15 @@ proc cell_class {name master is_block} {
   }
 
   # Cells that the tree builder, the top's trunk and repair add
-  if {[regexp {^(clkbuf_|clkload|clock_trunk_|clock_tap_)} $name]} {
+  if {[regexp {^(clkbuf_|clkload|clock_trunk_|clock_tap_|clock_gate_tap_|clock_noc_tap_)} $name]} {
+    return "clock tree"
+  }
+
+  # Region copies of the top's clock gates and the ECO's balance buffers
+  if {[regexp {(^|\.)u_icg_region[0-9]+$} $name] && [string match ICG* $master]} {
+    return "clock tree"
+  }
+  if {[regexp {(^|\.)u_icg(_region[0-9]+)?_balance[0-9]+$} $name]} {
     return "clock tree"
   }
   if {[regexp {^hold[0-9]+$} $name]} {
@@ -46,7 +54,7 @@ proc cell_class {name master is_block} {
   }
 
   # Port buffers count with the repair buffers
-  if {[regexp {^(rebuffer|split|wire|input|output|load_slew|max_length)[0-9]+$} $name]} {
+  if {[regexp {^(rebuffer|split|wire|input|output|load_slew|max_length|buf)[0-9]+$} $name]} {
     return "repair buffers"
   }
   if {[regexp {^remap[0-9]+$} $name]} {
