@@ -570,13 +570,17 @@ ci: tools-check
 	@$(call ci_step,the views check on bad views,$(CI_MAKE) check-views-bad)
 	@echo "ci: PASS"
 
-# Layout picture of the routed top, committed under doc/images
+# Layout pictures of the routed top and lane, committed under doc/images
 .PHONY: picture
 picture:
 	@test -f $(TOP)/final/trombone_rcu.def || { echo "picture: no routed top, run make final-trombone_rcu"; exit 1; }
 	env PICTURE_MACROS="$(TOP_MACROS)" PICTURE_LEFS=$(LANE)/views/rcu_lane.lef \
 	  PICTURE_DEF=$(TOP)/final/trombone_rcu.def PICTURE_RESOLUTION=1.0 \
 	  PICTURE_PNG=doc/images/trombone_rcu_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl
+	env PICTURE_MACROS="$(LANE_MACROS)" PICTURE_LEFS= \
+	  PICTURE_DEF=$(LANE)/final/rcu_lane.def PICTURE_RESOLUTION=0.25 \
+	  PICTURE_PNG=doc/images/rcu_lane_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl
 
 clean-flow:

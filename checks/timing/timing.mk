@@ -92,12 +92,15 @@ check-flat-timing: flat-parasitics
 # Insertion delay and skew of clk_core over both levels, functional mode at
 # the slow corner
 .PHONY: check-clock-insertion
+# CLOCK_CORNER=fast reads the same figures at FF, where the limits are not
+# the specification's, for the integration notes
+CLOCK_CORNER ?= slow
 check-clock-insertion: flat-parasitics
 	@mkdir -p $(TIMING_OUT)/clock
-	@echo "clock insertion: session func at slow"
-	@$(call flat_session,$(TIMING_SCRIPTS)/clock_insertion.tcl,func,slow,$(TIMING_OUT)/clock) \
-	  > $(TIMING_OUT)/clock/insertion.log 2>&1; status=$$?; \
-	grep "^clock insertion:" $(TIMING_OUT)/clock/insertion.log || tail -20 $(TIMING_OUT)/clock/insertion.log; \
+	@echo "clock insertion: session func at $(CLOCK_CORNER)"
+	@$(call flat_session,$(TIMING_SCRIPTS)/clock_insertion.tcl,func,$(CLOCK_CORNER),$(TIMING_OUT)/clock) \
+	  > $(TIMING_OUT)/clock/insertion_$(CLOCK_CORNER).log 2>&1; status=$$?; \
+	grep "^clock insertion:" $(TIMING_OUT)/clock/insertion_$(CLOCK_CORNER).log || tail -20 $(TIMING_OUT)/clock/insertion_$(CLOCK_CORNER).log; \
 	if [ $$status -ne 0 ]; then echo "clock insertion: FAIL"; exit 1; fi
 
 # Share of SLVT cells over the top and its four lanes
