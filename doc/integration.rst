@@ -3,116 +3,239 @@ Trombone-RCU integration notes
 
 Trombone-RCU is delivered as one hard block, ``trombone_rcu``, with the ray
 lane ``rcu_lane`` hardened inside it four times. The chip carries four such
-clusters. The block's outline is 766.368 x 255.42 um, and it has a single
-supply, VDD and VSS, with no power switching. Its ports are specified in the
+clusters. The block's outline is 766.368 x 255.42 um, and it has one supply,
+VDD and VSS, with no power switching. Its ports are specified in the
 interface specification (*Trombone-RCU interface*), and its structure and
-budgets in the implementation plan.
-
-Views
------
-
-=================  ===============================  ==========================================
-View               Levels                           Contents
-=================  ===============================  ==========================================
-abstract LEF       ``rcu_lane``, ``trombone_rcu``   outline, pins, blockages, supply straps
-Liberty            ``rcu_lane``, ``trombone_rcu``   slow (SS, 0.63 V, 100 C), typical (TT,
-                                                    0.7 V, 25 C) and fast (FF, 0.77 V, 0 C)
-GDS                ``rcu_lane``, ``trombone_rcu``   the lane merged into the top
-netlist            ``rcu_lane``, ``trombone_rcu``   Verilog with stitched scan chains
-SPEF               ``rcu_lane``, ``trombone_rcu``   for each corner
-SDC                ``rcu_lane``, ``trombone_rcu``   one for each mode: ``func``, ``shift``,
-                                                    ``bist``
-power report       ``trombone_rcu``                 full load, idle and one lane, from routed
-                                                    netlists
-=================  ===============================  ==========================================
-
-The views are to be built by ``make`` from a clean checkout with the installed
-tools. The make flow does not build them yet (see Status).
+budgets in the implementation plan. Every figure below names the run that
+measured it (``runs/``). The SRAM views are typical only, so every figure
+that touches an SRAM is an estimate.
 
 Placement on the chip
 ---------------------
 
-Each cluster is placed in R0, so that ``clk_core`` enters at its southwest
-corner, where the chip's clock spine drops in. The ray input (``s_ray_*``) is
-on the west edge, where the front end abuts the cluster. Hit records (``m_hit_*``)
-leave on the east edge, and the refill port (``m_refill_*``) is on the south
-edge, toward the router. The resets, ``clk_noc`` and the test pins are on the
-south edge next to ``clk_core``. The cluster routes signals on M2 to M7 and
-carries its power straps on M8 and M9, so chip signals go around it.
+You place each cluster in R0, so that ``clk_core`` enters at its southwest
+corner, where the chip's clock spine drops in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Budget outside the cluster
+   * - ray and configuration input (``s_ray_*``)
+     - west, where the front end abuts
+     - ``clk_core``
+     - 380 ps in both directions
+   * - hit output (``m_hit_*``)
+     - east
+     - ``clk_core``
+     - 420 ps in both directions
+   * - refill read master (``m_refill_*``)
+     - south, toward the router
+     - ``clk_noc``
+     - 500 ps in both directions
+   * - test pins (``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+       ``bist_*``)
+     - south
+     - ``clk_core``
+     - 470.588 ps, and 5 ns in scan shift
+   * - clocks and resets
+     - south, ``clk_core`` at the southwest corner
+     -
+     - asynchronous
+
+The budgets count from the mean clock arrival at each interface's registers,
+which is the chip's balanced clock, so you time your side of each interface
+against that arrival and not against the edge at the ``clk_core`` pin. Every
+port expects a BUFx4 driver and a 5 fF load. The cluster routes signals on M2
+to M7 and carries only its supply straps on M8 and M9.
 
 Clocks
 ------
 
-``clk_core`` runs at 1.0625 GHz (941.176 ps). Its insertion delay from the pin
-to any ``clk_core`` register of either level is at most 595 ps at SS, and the
-skew over those registers is at most 100 ps. You balance the chip's clock to
-the fusion cluster with that insertion delay. The cluster's port budgets count
-from the mean clock arrival at its interface registers, which is the chip's
-balanced clock, so a neighbour must time its side of each interface against
-that arrival and not against the edge at the ``clk_core`` pin.
+``clk_core`` runs at 1.0625 GHz (941.176 ps). A trunk on M6 and M7 runs from
+the southwest corner to the middle of the lane row and splits as an H to the
+four lane clock gates. The top's own registers sit behind region copies of
+their clock gates, which are balanced to the lanes' registers on the routed
+tree. Measured through both levels with extracted parasitics (run
+top-route-6, ``make check-clock-insertion``):
 
-``clk_noc`` is the router's 1.0 GHz clock. It is asynchronous to ``clk_core``,
-drives only the refill engine, and has a small tree of its own that is not
-balanced with ``clk_core``. In scan shift the tester drives both clocks at
-100 MHz through their own pins.
+.. list-table::
+   :header-rows: 1
 
-Resets
-------
+   * - Corner
+     - Insertion to the earliest register (ps)
+     - Insertion to the latest register (ps)
+     - Skew (ps)
+   * - SS, 0.63 V, 100 C
+     - 501.2
+     - 577.1
+     - 76.0
+   * - FF
+     - 337.3
+     - 422.1
+     - 84.8
 
-``rst_core_n`` and ``rst_noc_n`` are active low and sampled by synchronizers
-inside the cluster, so they need no synchronization on the chip side. Each
-takes effect at the first edge of its domain's clock after the pin falls. Hold each one low for at least 32 ``clk_noc`` cycles (32 ns) with
-both clocks running. Either reset may be applied alone, and the interface
-specification (section Resets) gives what each one does. After
-``rst_core_n`` the volume registers are clear, so the volume must be set up
-again before rays are sent.
+The figures are late arrivals with the 5% derates (``make
+check-clock-insertion``, and ``CLOCK_CORNER=fast``). At SS the lanes'
+registers are clocked at 532 to 566 ps and the top's at 501 to 577 ps, and at
+FF at 379 to 405 ps and 337 to 422 ps. You balance the chip's ``clk_core`` to
+the fusion cluster with these insertion delays. The typical corner was not
+measured.
 
-Test access
------------
-
-========================  ========================================================
-Pin                       Use
-========================  ========================================================
-``test_mode``             static, high for scan shift and capture, which forces
-                          every clock gate on and every SRAM chip enable off
-``scan_en``               scan shift enable
-``scan_in[7:0]``          eight scan chains, each a top segment followed by one
-``scan_out[7:0]``         lane chain
-``bist_start``            a rising edge with ``test_mode`` low starts memory BIST
-``bist_done``             high from the end of a BIST run until the next start
-``bist_fail``             valid with ``bist_done``, high if any SRAM failed
-========================  ========================================================
-
-Scan shift runs at 100 MHz. Scan capture is timed as the functional mode. BIST
-runs March C- over all 43 SRAMs at speed on ``clk_core`` and takes about 2,600
-cycles. It can also be started by a configuration packet on the ray stream.
-Either way it ends with every cache invalid, so the volume must be set up
-again.
+``clk_noc`` is the router's 1.0 GHz clock. It is asynchronous to
+``clk_core``, drives only the refill engine, and has a small tree of its own
+near the south edge. In scan shift the tester drives both clocks at 100 MHz
+through their own pins.
 
 Power
 -----
 
-VDD and VSS arrive from bumps at 50 um pitch on the cluster's M9 straps,
-which are 1.6 um wide with each rail every 50 um, VSS from 11.08 um and VDD
-halfway between, measured from the cluster's origin. M8 runs at half that
-pitch. The strap positions are set in the top's power grid script
-(``flow/trombone_rcu/pdn.tcl``), the bump positions that sign-off feeds are
-written by ``flow/trombone_rcu/bumps.tcl``, and the chip's bump grid must be
-aligned with them where the cluster is placed. The cluster's static drop budget is 3% per
-rail at 1.25 times full-load power. It covers the cluster's own grid from the
-M8 and M9 straps down, and the drop in the bumps and package is not part of
-it. The SRAMs account for about 81 mW by the specification's estimates.
+VDD and VSS come from bumps at a 50 um pitch, each a 16 um pad on an M9
+strap. The M9 straps are 4 um wide, each rail every 50 um, VSS at x = 11.08 +
+50 k um and VDD at x = 36.08 + 50 k um from the cluster's origin. The bump
+centres are at y = 19.08 + 50 k um on VSS and y = 36.08 + 50 k um on VDD.
+M8 straps are 2 um wide at a 25 um pitch, and a VSS and a VDD M7 strap flank each
+lane's centre line. The bump table (``flow/trombone_rcu/bump_table.txt``) is
+the source of sign-off's feed points and of the project's own drop check,
+and the chip's bump grid must be aligned with it where the cluster is placed.
+The pads on the easternmost VSS strap reach 2.7 um past the east edge.
 
-Status
+Standard-cell power of the routed netlists at TT (run top-route-6,
+``make check-power``), with the SRAMs' estimates of the specification on top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Top (mW)
+     - Four lanes (mW)
+     - Standard cells (mW)
+     - SRAM estimate (mW)
+   * - full load (the testbench's sustained workload)
+     - 26.5
+     - 60.2
+     - 86.7
+     - 138.9
+   * - idle (clocks running, no rays)
+     - 6.1
+     - 0.4
+     - 6.5 (7.48% of full load)
+     - 5.6
+   * - one lane busy
+     - 23.4
+     - 14.2
+     - 37.6 (43.37% of full load)
+     - 42.8
+
+The static drop budget is 3% per rail at 1.25 times full-load power, 1.6%
+of it at the top and 0.8% in each lane. The project's own check reads
+1.41% on VDD and 1.50% on VSS from the bumps to a lane cell with both levels
+flat (``make check-ir-drop``). Sign-off,
+which loads each lane at one column of each of its supply straps, reads
+more at the top (``signoff/pending``), and that item is open.
+
+Resets
 ------
 
-Both levels are routed to GDS, and each has had a whole sign-off run. The lane
-is SIGNOFF OPEN with only the mutant score open. The top's state, the figures
-and the open items are in the README's table of targets and in
-``signoff/pending``, each with the run that measured it. The lane's abstract
-(``build/flow/rcu_lane/views/rcu_lane.lef``) and its Liberty views at each
-corner are written from the routed lane, each corner in a session of its own,
-from constraints without the port drivers. ``make signoff`` rebuilds all of
-them. Standard-cell power under the testbench's workload is 67 to 76 mW for
-the cluster at TT, with the SRAMs' own estimates on top (run top-route-2).
-The design is not signed off, so these are not yet hand-off views.
+``rst_core_n`` and ``rst_noc_n`` are active low and sampled by
+synchronizers inside the cluster, so you need no synchronization on the chip
+side. Each takes effect at the first edge of its domain's clock after the
+pin falls. Hold each one low for at least 32 ``clk_noc`` cycles (32 ns) with
+both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the cluster does
+   * - ``rst_core_n`` alone
+     - Drops every ray queued or in flight without a record, clears the
+       volume registers, invalidates every cache and clears BIST results. The
+       refill FIFOs reset on both sides, and bursts already outstanding are
+       taken to ``rlast`` and discarded before a new AR.
+   * - ``rst_noc_n`` alone
+     - Resets the refill engine. The router is taken to have dropped every
+       burst in flight, and the L2 issues every waiting miss again, so every
+       ray in flight still gets exactly one record.
+   * - both
+     - As for ``rst_core_n``, with nothing outstanding.
+
+After ``rst_core_n`` the volume must be set up again before rays are sent.
+No AR is issued until both domains are out of reset and the FIFO handshake
+has completed, 9 to 13 ``clk_noc`` cycles after the later release.
+
+Test access
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+   * - ``test_mode``
+     - static, high for scan shift and capture; forces every clock gate on
+       and every SRAM chip enable off
+   * - ``scan_en``
+     - scan shift enable
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - eight chains, each a top segment followed by one lane chain
+   * - ``bist_start``
+     - a rising edge with ``test_mode`` low starts memory BIST
+   * - ``bist_done``
+     - high from the end of a BIST run until the next start
+   * - ``bist_fail``
+     - valid while ``bist_done`` is high, high if any SRAM failed
+
+Each chain holds 5,644 or 5,645 flops, 1,324 in the top's segment and 4,320
+or 4,321 in the lane's, with a lockup latch where it passes from ``clk_noc``
+to ``clk_core`` flops (run top-route-6, ``make check-scan-shift``). The
+kit's scan flop has only an inverted output, so chains 0, 2, 4 and 6 invert
+the data that they shift and the others do not. Scan shift runs at 100 MHz and capture is
+timed as the functional mode. BIST runs March C- over all 43 SRAMs at speed
+on ``clk_core`` in about 2,600 cycles. It can also be started by a
+configuration packet, which then also sends a status record on the hit
+stream. Either way it ends with every cache invalid, so the volume must be
+set up again.
+
+Views
+-----
+
+``make views`` builds every view from a clean checkout into
+``build/views/LEVEL``, after both levels are routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Use
+   * - GDS
+     - both (the lanes merged into the top)
+     - the layout
+   * - LEF abstract
+     - both
+     - placement; the lane's is the one the top is built with. The top's
+       supply pins carry its whole grid, M1 to M9
+   * - Liberty, SS, TT and FF
+     - both, each corner written in a session of its own without port
+       drivers
+     - chip timing; the top's carries its own registers' clock latency, and
+       times the lanes by their own views
+   * - netlist
+     - both
+     - the final Verilog with stitched scan chains
+   * - SPEF, SS, TT and FF
+     - both
+     - the kit has one set of extraction rules, so the three are the same
+       extraction
+   * - SDC, ``func``, ``shift`` and ``bist``
+     - both
+     - the constraints with the mode fixed
+
+Every timing view that touches an SRAM is an estimate, since the SRAMs have
+a typical view only. The top's Liberty leaves out the exceptions that its
+writer cannot carry (the ten-cycle paths to ``scan_out``), so its scan
+outputs read about 1.6 ns late at SS. The design is not signed off
+(README), so these views are not hand-off views yet.

@@ -1,0 +1,84 @@
+Trombone-RCU power report
+=========================
+
+This is the power report for hand-off. It was written from the output of
+``make check-power`` on the routed netlists and extracted parasitics of both
+levels (runs lane-route-2 and top-route-6), at the TT corner in the
+functional mode. Each workload is a run of the testbench on the RTL, whose
+activity is replayed on the final netlists over the window given. Activity
+was known on every pin.
+
+The SRAM column is the SRAMs' power from their Liberty views under the same
+activity. Those views are typical only, so it is an estimate. The drop check
+uses the specification's estimates for the SRAMs instead (1.5 mW for a
+256x32 or a stack, 3 mW for a 256x128, 5 mW for a 256x256 or 64x256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Window (ns)
+     - Top (mW)
+     - Four lanes (mW)
+     - Standard cells (mW)
+     - SRAMs (mW, estimate)
+   * - full load
+     - 68.5 to 24,146.0
+     - 26.486
+     - 60.219
+     - 86.705
+     - 138.879
+   * - idle
+     - 2,122.1 to 5,890.1
+     - 6.058
+     - 0.424
+     - 6.482
+     - 5.564
+   * - one lane busy
+     - 256.9 to 54,414.4
+     - 23.414
+     - 14.194
+     - 37.608
+     - 42.843
+
+Standard-cell power at idle is 7.48% of full load (limit 15%), and with one
+lane busy 43.37% (limit 45%).
+
+Standard-cell power by level and group at full load (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Sequential
+     - Combinational
+   * - ``trombone_rcu``
+     - 9.997
+     - 12.660
+     - 3.829
+   * - ``u_lane0``
+     - 3.744
+     - 7.662
+     - 3.393
+   * - ``u_lane1``
+     - 3.731
+     - 7.662
+     - 3.520
+   * - ``u_lane2``
+     - 3.804
+     - 7.802
+     - 3.497
+   * - ``u_lane3``
+     - 3.832
+     - 7.893
+     - 3.678
+
+Sign-off's own power check runs its workload on each level's netlist alone
+and counts the SRAM models' own power as well. It read 63.8 mW for the lane
+(lane-route-2 before the port buffers) and passes at both levels. The
+project's drop check at 1.25 times full load uses the standard-cell power
+above and the specification's SRAM estimates, spread over each level's cells,
+and reads 1.41% on VDD and 1.50% on VSS. Sign-off's
+drop check uses its own power for each level and loads each lane at one
+column of its supply straps (``runs/top_ir_1.rst``).
