@@ -179,5 +179,35 @@ DRC the detailed router's violations.
      - +15.3 (flow's ECO)
      - 2,455
      - 0
+     - 97,565 routed, fill aside
+     - :doc:`top_route_6`, :doc:`top_cells_1`
+   * - lane-signoff-4
+     - rcu_lane
+     - whole sign-off run, then ``--only`` runs on the final layout
+     - +12.8 (sign-off)
+     - 0
+     - +12.3 (sign-off, FF)
+     - 2
+     - 0
+     - 41,064 at synthesis
+     - :doc:`lane_signoff_4`
+   * - top-signoff-2
+     - trombone_rcu
+     - whole sign-off run on top-route-6
+     - +0.016 (sign-off)
+     - 0
+     - +14.4 (sign-off)
+     - 2,455
+     - 0
+     - 97,565 routed
+     - :doc:`top_signoff_2`
+   * - workload-2
+     - trombone_rcu
+     - testbench workload with the lane monitor
      -
-     - :doc:`top_clock_1`
+     -
+     -
+     -
+     -
+     -
+     - :doc:`workload_2`
