@@ -10,18 +10,18 @@ rcu_lane,bench_rays,600
 rcu_lane,bench_refill_bursts,538
 rcu_lane,bench_window_end_ns,20443
 rcu_lane,bench_window_start_ns,68.5
-rcu_lane,cell_area_um2,7335.78
+rcu_lane,cell_area_um2,7354.24
 rcu_lane,core_area_um2,21771
 rcu_lane,die_area_um2,22426.3
 rcu_lane,excepted_endpoints,0
 rcu_lane,exceptions,4
-rcu_lane,hold_slack_ns,0.014051
+rcu_lane,hold_slack_ns,0.01227
 rcu_lane,period_ns,0.941176
-rcu_lane,power_mw,63.7613
-rcu_lane,setup_slack_ns,0.006574
-rcu_lane,synth_cells,41800
+rcu_lane,power_mw,63.8161
+rcu_lane,setup_slack_ns,0.01275
+rcu_lane,synth_cells,41064
 rcu_lane,timed_endpoints,54043
-rcu_lane,wire_length_um,328290
+rcu_lane,wire_length_um,335570
 trombone_rcu,bench_cycles,21641
 trombone_rcu,bench_idle_end_ns,7368.1
 trombone_rcu,bench_idle_start_ns,3600.1
