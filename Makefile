@@ -114,7 +114,6 @@ final-rcu_lane: eco-rcu_lane
 # Timing ECO on the routed database: the last misses are repaired with
 # extracted parasitics at both corners, and the touched nets routed again.
 # The result is the flow's 5_route.odb, from which the final stage goes on.
-# $(1) level, $(2) slow macro Liberty, $(3) fast macro Liberty
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 10
 
@@ -125,9 +124,21 @@ BALANCE_EARLIEST ?= 505
 BALANCE_STEP ?= 17
 BALANCE_BUFFER ?= BUFx6f_ASAP7_75t_L
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/base
+
+# The top's ECO also clocks the reset synchronizer's output stage one tree
+# level up, beside that level's buffer, and after hold repair it takes back
+# hold buffers on the input ports' paths where 25 ps of hold slack stays
+# (run top-route-7).
+TOP_ECO_SETTINGS := BALANCE_EARLY_SINKS='u_core_reset.u_sync.stage2_q*' \
+  TRIM_PORTS='s_ray_* m_hit_tready bist_start m_refill_arready m_refill_r*' \
+  ECO_TRIM_TCL=flow/trombone_rcu/port_hold_trim.tcl TRIM_REGISTERS='u_ingress.* u_config.pin_q*' TRIM_HOLD_MARGIN=25
+TOP_ECO_INPUTS := flow/trombone_rcu/port_hold_trim.tcl
+
+# $(1) level, $(2) slow macro Liberty, $(3) fast macro Liberty, $(4) the
+# level's own settings, $(5) the level's own scripts
 define eco_stage
 	@$(stage) "timing ECO $(1)" $(BUILD)/$(1)/stamps/eco $(BUILD)/$(1)/logs/eco.log \
-	  $(call eco_results,$(1))/5_3_fillcell.odb $(call eco_results,$(1))/5_1_grt.sdc flow/eco.tcl $(wildcard flow/$(1)/clock_balance.tcl) $(ECO_TOOL_TCL) -- \
+	  $(call eco_results,$(1))/5_3_fillcell.odb $(call eco_results,$(1))/5_1_grt.sdc flow/eco.tcl $(wildcard flow/$(1)/clock_balance.tcl) $(5) $(ECO_TOOL_TCL) -- \
 	  env ECO_TOOL_TCL=$(ECO_TOOL_TCL) ECO_CLOCK_TCL=$(wildcard flow/$(1)/clock_balance.tcl) BALANCE_EARLIEST=$(BALANCE_EARLIEST) \
 	  BALANCE_STEP=$(BALANCE_STEP) BALANCE_BUFFER=$(BALANCE_BUFFER) BALANCE_CLOCK=clk_core ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_DB_IN=$(call eco_results,$(1))/5_3_fillcell.odb ECO_SDC=$(call eco_results,$(1))/5_1_grt.sdc \
 	  ECO_DB_OUT=$(call eco_results,$(1))/5_route.odb ECO_SDC_OUT=$(call eco_results,$(1))/5_route.sdc \
@@ -135,7 +146,7 @@ define eco_stage
 	  ECO_SLOW_LIBS="$(SS_LIBS) $(2)" ECO_FAST_LIBS="$(FF_LIBS) $(3)" \
 	  ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	  ECO_FILL_CELLS="$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) $(4) \
 	  $(pnr_command) flow/eco.tcl
 	@grep -E "^eco:|worst slack|^tns" $(BUILD)/$(1)/logs/eco.log
 endef
@@ -313,7 +324,7 @@ route-trombone_rcu: cts-trombone_rcu
 	  $(call orfs_command,trombone_rcu,do-5_1_grt do-5_2_route do-5_3_fillcell)
 
 eco-trombone_rcu: route-trombone_rcu
-	$(call eco_stage,trombone_rcu,$(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_slow.lib,$(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_fast.lib)
+	$(call eco_stage,trombone_rcu,$(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_slow.lib,$(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_fast.lib,$(TOP_ECO_SETTINGS),$(TOP_ECO_INPUTS))
 
 final-trombone_rcu: eco-trombone_rcu
 	@$(stage) "final trombone_rcu" $(TOP)/stamps/final $(TOP)/logs/final.log \

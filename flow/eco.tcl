@@ -81,6 +81,11 @@ if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -skip_size_down -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+# Take back surplus hold delay, where the level has a step for it
+if {[info exists ::env(ECO_TRIM_TCL)] && $::env(ECO_TRIM_TCL) ne ""} {
+  source $::env(ECO_TRIM_TCL)
+}
 detailed_placement
 check_placement
 

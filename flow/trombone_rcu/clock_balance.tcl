@@ -85,3 +85,40 @@ foreach entry $gates {
   puts [format "balance: %s earliest %.1f ps, %d buffers" [$gate getName] $early $count]
 }
 puts "balance: $added buffers in front of [llength $gates] clock gates"
+
+# Clock the named port registers one tree level up
+# The reset synchronizer's output stage hangs on the ungated registers' tap,
+# which is delayed to the lanes' sinks, and came out 50 ps after the port
+# registers' mean at TT and 56 ps at FF (run top-signoff-2). It moves beside
+# the driver of the net in front of its leaf buffer and joins that net, where
+# the net's slew is still sharp.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set wanted 0
+  foreach pattern $::env(BALANCE_EARLY_SINKS) {
+    if {[string match $pattern $name]} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf_driver [[$clock_pin getNet] getFirstOutput]
+  if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+    utl::error FLW 961 "balance: $name is not clocked by a tree buffer"
+  }
+  set leaf_inst [$leaf_driver getInst]
+  set upper_net [[$leaf_inst findITerm A] getNet]
+  set upper_inst [[$upper_net getFirstOutput] getInst]
+  $clock_pin disconnect
+  $clock_pin connect $upper_net
+  lassign [$upper_inst getLocation] x y
+  $inst setLocation $x $y
+  incr moved
+  puts "balance: $name moved from [$leaf_inst getName] to [$upper_net getName] beside [$upper_inst getName]"
+}
+if {$moved == 0} {
+  utl::error FLW 962 "balance: no register matches $::env(BALANCE_EARLY_SINKS)"
+}
