@@ -503,29 +503,40 @@ include tb/bench.mk
 # ---------------------------------------------------------------------------
 # Sign-off of every level, lane first, then the project's own checks
 # Each level is rebuilt to GDS from the committed sources, and sign-off runs
-# whole on it, and the hand-off views are written. The own checks then run on
-# the final netlists, each beside its bad input. Every step runs even after a failure, and the target fails if
-# any did; SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# whole on it. The top's layout is built while the lane's sign-off runs, and
+# the hand-off views and the own checks run beside the top's sign-off, each
+# check beside its bad input. Every step runs even after a failure, and the
+# target fails if any did. SIGNOFF_RECORD=--record renews runs/signoff.csv,
+# and SIGNOFF_RELEASE=--release applies the release bars.
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share check-bist-faults \
 	check-scan-shift check-bist-netlist check-four-state check-power check-ir-drop
 OWN_BAD_INPUTS := check-bist-faults-bad check-directory-bad check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
 	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad
+signoff_level = signoff run $(SIGNOFF_DIR)/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
 .PHONY: signoff
 signoff: $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
-	@failed=""; \
+	@mkdir -p $(SIGNOFF_LOGS); failed=""; \
 	$(MAKE) --no-print-directory views-rcu_lane || failed="$$failed rcu_lane-layout"; \
-	signoff run $(SIGNOFF_DIR)/rcu_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed rcu_lane-signoff"; \
+	echo "signoff: rcu_lane, log in $(SIGNOFF_LOGS)/rcu_lane.log"; \
+	( $(call signoff_level,rcu_lane) ) & lane_run=$$!; \
 	$(MAKE) --no-print-directory final-trombone_rcu || failed="$$failed trombone_rcu-layout"; \
-	signoff run $(SIGNOFF_DIR)/trombone_rcu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || failed="$$failed trombone_rcu-signoff"; \
+	wait $$lane_run || failed="$$failed rcu_lane-signoff"; \
+	cat $(SIGNOFF_LOGS)/rcu_lane.log; \
+	echo "signoff: trombone_rcu, log in $(SIGNOFF_LOGS)/trombone_rcu.log"; \
+	( $(call signoff_level,trombone_rcu) ) & top_run=$$!; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	for check in $(OWN_CHECKS) $(OWN_BAD_INPUTS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$top_run || failed="$$failed trombone_rcu-signoff"; \
+	cat $(SIGNOFF_LOGS)/trombone_rcu.log; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 
