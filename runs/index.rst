@@ -211,3 +211,24 @@ DRC the detailed router's violations.
      -
      -
      - :doc:`workload_2`
+   * - lane-signoff-5
+     - rcu_lane
+     - whole sign-off run on lane-route-2
+     - +12.75 (sign-off)
+     - 0
+     - +12.27 (sign-off)
+     - 2
+     - 0
+     - 41,064 at synthesis
+     - :doc:`lane_signoff_5`
+   * - top-route-7
+     - trombone_rcu
+     - routed, GDS; hold trim on the input ports, synchronizer clocked one
+       tree level up
+     - +6.75 (sign-off ``--only``), +7.2 (own flat timing)
+     - 0
+     - +3.16 (sign-off ``--only``, FF)
+     - 2,455
+     - 0
+     - 96,273 routed, fill aside
+     - :doc:`top_route_7`
