@@ -152,9 +152,11 @@ define eco_stage
 endef
 
 # Final views of a level: DEF, netlist, SDC, SPEF and GDS under final/
-# $(1) level
+# A file is copied only when it differs, since sign-off may be reading the
+# level's final views while the hand-off views are made. $(1) level
 final_views = mkdir -p $(BUILD)/$(1)/final && \
 	for ext in def v sdc spef gds; do \
+	  cmp -s $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.$$ext $(BUILD)/$(1)/final/$(1).$$ext || \
 	  cp $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.$$ext $(BUILD)/$(1)/final/$(1).$$ext || exit 1; \
 	done && echo "final $(1): views in $(BUILD)/$(1)/final"
 
