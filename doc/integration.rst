@@ -59,7 +59,7 @@ the southwest corner to the middle of the lane row and splits as an H to the
 four lane clock gates. The top's own registers sit behind region copies of
 their clock gates, which are balanced to the lanes' registers on the routed
 tree. Measured through both levels with extracted parasitics (run
-top-route-6, ``make check-clock-insertion``):
+top-route-7, ``make check-clock-insertion``):
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,8 @@ top-route-6, ``make check-clock-insertion``):
      - 76.0
    * - FF
      - 337.3
-     - 422.1
-     - 84.8
+     - 422.4
+     - 85.2
 
 The figures are late arrivals with the 5% derates (``make
 check-clock-insertion``, and ``CLOCK_CORNER=fast``). At SS the lanes'
@@ -102,7 +102,7 @@ the source of sign-off's feed points and of the project's own drop check,
 and the chip's bump grid must be aligned with it where the cluster is placed.
 The pads on the easternmost VSS strap reach 2.7 um past the east edge.
 
-Standard-cell power of the routed netlists at TT (run top-route-6,
+Standard-cell power of the routed netlists at TT (run top-route-7,
 ``make check-power``), with the SRAMs' estimates of the specification on top:
 
 .. list-table::
@@ -121,7 +121,7 @@ Standard-cell power of the routed netlists at TT (run top-route-6,
    * - idle (clocks running, no rays)
      - 6.1
      - 0.4
-     - 6.5 (7.48% of full load)
+     - 6.5 (7.47% of full load)
      - 5.6
    * - one lane busy
      - 23.4
@@ -190,7 +190,7 @@ Test access
 
 Each chain holds 5,644 or 5,645 flops, 1,324 in the top's segment and 4,320
 or 4,321 in the lane's, with a lockup latch where it passes from ``clk_noc``
-to ``clk_core`` flops (run top-route-6, ``make check-scan-shift``). The
+to ``clk_core`` flops (run top-route-7, ``make check-scan-shift``). The
 kit's scan flop has only an inverted output, so chains 0, 2, 4 and 6 invert
 the data that they shift and the others do not. Scan shift runs at 100 MHz and capture is
 timed as the functional mode. BIST runs March C- over all 43 SRAMs at speed

@@ -3,7 +3,8 @@ Trombone-RCU power report
 
 This is the power report for hand-off. It was written from the output of
 ``make check-power`` on the routed netlists and extracted parasitics of both
-levels (runs lane-route-2 and top-route-6), at the TT corner in the
+levels (runs lane-route-2 and top-route-7, in the release-1.0 run of ``make
+signoff``), at the TT corner in the
 functional mode. Each workload is a run of the testbench on the RTL, whose
 activity is replayed on the final netlists over the window given. Activity
 was known on every pin.
@@ -24,24 +25,24 @@ uses the specification's estimates for the SRAMs instead (1.5 mW for a
      - SRAMs (mW, estimate)
    * - full load
      - 68.5 to 24,146.0
-     - 26.486
+     - 26.475
      - 60.219
-     - 86.705
+     - 86.694
      - 138.879
    * - idle
      - 2,122.1 to 5,890.1
-     - 6.058
+     - 6.048
      - 0.424
-     - 6.482
+     - 6.472
      - 5.564
    * - one lane busy
      - 256.9 to 54,414.4
-     - 23.414
+     - 23.405
      - 14.194
-     - 37.608
+     - 37.598
      - 42.843
 
-Standard-cell power at idle is 7.48% of full load (limit 15%), and with one
+Standard-cell power at idle is 7.47% of full load (limit 15%), and with one
 lane busy 43.37% (limit 45%).
 
 Standard-cell power by level and group at full load (mW):
@@ -54,9 +55,9 @@ Standard-cell power by level and group at full load (mW):
      - Sequential
      - Combinational
    * - ``trombone_rcu``
-     - 9.997
+     - 9.995
      - 12.660
-     - 3.829
+     - 3.820
    * - ``u_lane0``
      - 3.744
      - 7.662
