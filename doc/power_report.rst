@@ -77,7 +77,7 @@ Standard-cell power by level and group at full load (mW):
 
 Sign-off's own power check runs its workload on each level's netlist alone
 and counts the SRAM models' own power as well. It read 63.8 mW for the lane
-(lane-route-2 before the port buffers) and passes at both levels. The
+and 304.6 mW for the top in run release-1.0, and passes at both levels. The
 project's drop check at 1.25 times full load uses the standard-cell power
 above and the specification's SRAM estimates, spread over each level's cells,
 and reads 1.41% on VDD and 1.50% on VSS. Sign-off's

@@ -232,3 +232,23 @@ DRC the detailed router's violations.
      - 0
      - 96,273 routed, fill aside
      - :doc:`top_route_7`
+   * - release-1.0
+     - rcu_lane
+     - ``make signoff`` with the release bars, clean checkout of 1e015ef
+     - +12.75 (sign-off)
+     - 0
+     - +12.27 (sign-off)
+     - 2
+     - 0
+     - 41,064 at synthesis
+     - :doc:`release_1_0`
+   * - release-1.0
+     - trombone_rcu
+     - ``make signoff`` with the release bars, clean checkout of 1e015ef
+     - +6.75 (sign-off)
+     - 0
+     - +3.16 (sign-off, FF)
+     - 2,455
+     - 0
+     - 96,273 routed, fill aside
+     - :doc:`release_1_0`
