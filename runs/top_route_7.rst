@@ -1,5 +1,5 @@
 top-route-7: surplus hold delay on the ray inputs and the reset synchronizer
-==========================================================================
+============================================================================
 
 top-route-6 left two misses that follow from the top's clock and hold
 repair. The flat timing of both levels failed setup by 15.9 ps at the slow
