@@ -276,7 +276,8 @@ TOP_RESULTS := $(TOP)/results/asap7/trombone_rcu/base
 TOP_SOURCES = $(call design_files,trombone_rcu)
 LANE_VIEW_FILES = $(wildcard $(LANE_VIEWS)/rcu_lane.lef $(LANE_VIEWS)/rcu_lane_*.lib)
 TOP_FLOORPLAN_INPUTS := flow/trombone_rcu/config.mk flow/trombone_rcu/outline.mk flow/repair_settings.tcl \
-	flow/scan_swap.tcl flow/macros.tcl flow/trombone_rcu/macro_place.tcl flow/trombone_rcu/pdn.tcl constraints/trombone_rcu.sdc
+	flow/scan_swap.tcl flow/macros.tcl flow/trombone_rcu/macro_place.tcl flow/trombone_rcu/pdn.tcl flow/trombone_rcu/bump_table.txt \
+	constraints/trombone_rcu.sdc
 TOP_PLACE_INPUTS := flow/trombone_rcu/pin_place.tcl flow/scan_stitch.tcl
 
 .PHONY: synth-trombone_rcu floorplan-trombone_rcu global-place-trombone_rcu place-trombone_rcu

@@ -52,15 +52,17 @@ def read_table(path):
         try:
             if words[0] in ("pitch", "pad", "edge_margin") and len(words) == 2:
                 table[words[0]] = float(words[1])
-            elif words[0] == "feeds" and len(words) == 2:
-                table["feeds"] = int(words[1])
+            elif words[0] in ("feeds", "straps") and len(words) == 2:
+                table[words[0]] = int(words[1])
+            elif words[0] == "strap_pitch" and len(words) == 2:
+                table["strap_pitch"] = float(words[1])
             elif words[0] == "rail" and len(words) == 4:
                 rails.append((words[1], float(words[2]), float(words[3])))
             else:
                 fail(f"{path} has an unknown line: {line}")
         except ValueError:
             fail(f"{path} has a line that is not a number: {line}")
-    missing = [key for key in ("pitch", "pad", "feeds", "edge_margin") if key not in table]
+    missing = [key for key in ("pitch", "pad", "feeds", "straps", "strap_pitch", "edge_margin") if key not in table]
     if missing or not rails:
         fail(f"{path} gives no {' or '.join(missing) or 'rail'}")
     return table, rails
@@ -91,8 +93,9 @@ def main():
     left, bottom, right, top = die
     pitch, pad, feeds, margin = table["pitch"], table["pad"], table["feeds"], table["edge_margin"]
 
-    # Each pad feeds its strap at points spread over the pad along the strap
+    # Each pad feeds each strap under it at points spread over the pad along the strap
     offsets = [0.0] if feeds == 1 else [-pad / 2.0 + point * pad / (feeds - 1) for point in range(feeds)]
+    columns = [(strap - (table["straps"] - 1) / 2.0) * table["strap_pitch"] for strap in range(table["straps"])]
 
     # Each rail has its own square grid at the pitch, from its first bump
     volts = {"VDD": args.vdd, "VSS": 0.0}
@@ -110,10 +113,10 @@ def main():
             fail(f"no {net} bump fits the die of {right - left:.1f} x {top - bottom:.1f} um")
         if net not in straps:
             fail(f"{args.def_file} has no M9 strap of {net}")
-        missing = [(x, y + offset) for x, y in points for offset in offsets
-                   if not on_strap((x, y + offset), straps[net], 0.0)]
+        missing = [(x + column, y + offset) for x, y in points for column in columns for offset in offsets
+                   if not on_strap((x + column, y + offset), straps[net], 0.0)]
         if missing:
-            fail(f"{len(missing)} of {len(points) * feeds} {net} feed points miss the M9 straps of {net}, "
+            fail(f"{len(missing)} of {len(points) * feeds * len(columns)} {net} feed points miss the M9 straps of {net}, "
                  f"first at ({missing[0][0]:.3f}, {missing[0][1]:.3f})")
         outside = [point for point in points if point[0] + pad / 2.0 > right or point[1] + pad / 2.0 > top
                    or point[0] - pad / 2.0 < left or point[1] - pad / 2.0 < bottom]
@@ -131,7 +134,7 @@ def main():
         Path(args.points).write_text("\n".join(lines) + "\n")
     print(f"bumps: die {right - left:.3f} x {top - bottom:.3f} um, pitch {pitch:g} um, "
           + ", ".join(f"{len(points)} {net}" for net, points in bumps.items())
-          + f", {feeds} feed points a pad, all on their M9 straps")
+          + f", {feeds} feed points on each of {len(columns)} straps a pad, all on their M9 straps")
 
 
 if __name__ == "__main__":

@@ -24,7 +24,7 @@ foreach line [split [read $handle] \n] {
     continue
   }
   switch -- [lindex $words 0] {
-    pitch - pad - feeds - edge_margin {
+    pitch - pad - feeds - straps - strap_pitch - edge_margin {
       set [lindex $words 0] [lindex $words 1]
     }
     rail {
@@ -37,7 +37,7 @@ foreach line [split [read $handle] \n] {
   }
 }
 close $handle
-foreach key {pitch pad feeds edge_margin} {
+foreach key {pitch pad feeds straps strap_pitch edge_margin} {
   if {![info exists $key]} {
     puts stderr "bumps: FAIL, $table gives no $key"
     exit 1
@@ -48,19 +48,25 @@ if {[llength $rails] == 0} {
   exit 1
 }
 
-# Spread the feed points over the pad, along the strap
+# Spread the feed points over the pad, along each strap under it
 set offsets {}
 for {set point 0} {$point < $feeds} {incr point} {
   lappend offsets [expr {$feeds == 1 ? 0.0 : -$pad / 2.0 + $point * $pad / ($feeds - 1)}]
 }
+set columns {}
+for {set strap 0} {$strap < $straps} {incr strap} {
+  lappend columns [expr {($strap - ($straps - 1) / 2.0) * $strap_pitch}]
+}
 
 # List the feed points of one rail's bumps
-proc rail_bumps {start_x start_y pitch margin width height offsets} {
+proc rail_bumps {start_x start_y pitch margin width height offsets columns} {
   set points {}
   for {set x $start_x} {$x <= $width - $margin} {set x [expr {$x + $pitch}]} {
     for {set y $start_y} {$y <= $height - $margin} {set y [expr {$y + $pitch}]} {
-      foreach offset $offsets {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+      foreach column $columns {
+        foreach offset $offsets {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $column}] [expr {$y + $offset}]]
+        }
       }
     }
   }
@@ -75,8 +81,8 @@ puts $file ""
 puts $file "\[power\]"
 foreach rail $rails {
   lassign $rail net start_x start_y
-  set points [rail_bumps $start_x $start_y $pitch $edge_margin $width $height $offsets]
+  set points [rail_bumps $start_x $start_y $pitch $edge_margin $width $height $offsets $columns]
   puts $file "sources.$net = \[[join $points {, }]\]"
-  puts "bumps: [expr {[llength $points] / $feeds}] $net bumps, [llength $points] feed points"
+  puts "bumps: [expr {[llength $points] / ($feeds * $straps)}] $net bumps, [llength $points] feed points"
 }
 close $file

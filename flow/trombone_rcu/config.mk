@@ -38,6 +38,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export BUMP_TABLE = $(TOP_DIR)/bump_table.txt
 
 # Scan: eight chains, each a top segment that runs on into one lane chain
 export SCAN_CHAINS = 8
