@@ -179,6 +179,54 @@ proc split_region {sinks max_count max_span min_count} {
   return [concat [split_region [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span $min_count] \
     [split_region [lrange $sorted $half end] $max_count $max_span $min_count]]
 }
+# Move each register that lies over half a span from its region's middle to
+# the region of the same gate whose middle is nearest. A region that is too
+# small to split can still hold a few registers far off: on top-route-8 one
+# of 45 registers spanned 87 um, and its tree took 142 ps, 60 ps over the
+# other regions'.
+proc region_middle {region} {
+  set xs [lsort -integer [lmap iterm $region {lindex [sink_xy $iterm] 0}]]
+  set ys [lsort -integer [lmap iterm $region {lindex [sink_xy $iterm] 1}]]
+  set half [expr {[llength $region] / 2}]
+  return [list [lindex $xs $half] [lindex $ys $half]]
+}
+proc gather_outliers {regions max_span} {
+  set middles [lmap region $regions {region_middle $region}]
+  set moved [lrepeat [llength $regions] {}]
+  set kept {}
+  foreach region $regions middle $middles {
+    set stay {}
+    foreach iterm $region {
+      lassign [sink_xy $iterm] x y
+      set best -1
+      set best_distance 0
+      set index 0
+      foreach other $middles {
+        set distance [expr {max(abs($x - [lindex $other 0]), abs($y - [lindex $other 1]))}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set own [expr {max(abs($x - [lindex $middle 0]), abs($y - [lindex $middle 1]))}]
+      if {$own > $max_span / 2 && $best_distance < $own} {
+        lset moved $best [concat [lindex $moved $best] [list $iterm]]
+      } else {
+        lappend stay $iterm
+      }
+    }
+    lappend kept $stay
+  }
+  set result {}
+  foreach stay $kept extra $moved {
+    set region [concat $stay $extra]
+    if {[llength $region]} {
+      lappend result $region
+    }
+  }
+  return $result
+}
 set gate_sinks [expr {int($::env(GATE_SINKS))}]
 set gate_span [expr {round($::env(GATE_SPAN) * $dbu)}]
 set gate_least_sinks [expr {int($::env(GATE_LEAST_SINKS))}]
@@ -186,7 +234,7 @@ set region_gates {}
 foreach gate $top_gates {
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set regions [split_region $sinks $gate_sinks $gate_span $gate_least_sinks]
+  set regions [gather_outliers [split_region $sinks $gate_sinks $gate_span $gate_least_sinks] $gate_span]
   set copy 0
   foreach region $regions {
     if {$copy == 0} {
