@@ -252,3 +252,33 @@ DRC the detailed router's violations.
      - 0
      - 96,273 routed, fill aside
      - :doc:`release_1_0`
+   * - top-ir-2
+     - trombone_rcu
+     - grid trials by sign-off's drop script on top-route-7, then ``--only ir`` on top-route-8
+     - drop 1.41% on each rail (sign-off)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`top_ir_2`
+   * - top-route-8
+     - trombone_rcu
+     - routed, GDS; the grid of top-ir-2
+     - +10.9 (own flat timing); clk_core insertion 612.3, skew 107.8
+     - 0
+     - +14.5 (own flat timing, FF)
+     - 2,120
+     - 0
+     - not counted
+     - :doc:`top_route_8`
+   * - top-route-9
+     - trombone_rcu
+     - routed, GDS; far registers of a clock-gate region regrouped
+     - +13.6 (own flat timing); clk_core insertion 581.3, skew 77.4
+     - 0
+     - +14.5 (own flat timing, FF)
+     - 2,319
+     - 0
+     - 81,250 routed, fill aside
+     - :doc:`top_route_8`
