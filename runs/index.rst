@@ -275,9 +275,9 @@ DRC the detailed router's violations.
    * - top-route-9
      - trombone_rcu
      - routed, GDS; far registers of a clock-gate region regrouped
-     - +13.6 (own flat timing); clk_core insertion 581.3, skew 77.4
+     - +31.7 (sign-off ``--only``), +13.6 (own flat timing); clk_core insertion 581.3, skew 77.4
      - 0
-     - +14.5 (own flat timing, FF)
+     - +15.3 (sign-off ``--only``, FF), +14.5 (own flat timing, FF)
      - 2,319
      - 0
      - 81,250 routed, fill aside

@@ -105,4 +105,18 @@ two on 366 (``reports/.../congestion.rpt``). The router's report ends with
 ``0 edges short of tracks``, the overflow being within what the layer
 adjustments hold back, and detailed routing finishes with no violation.
 
-Not checked here: sign-off's whole run on top-route-9 is release-1.1.
+Sign-off on top-route-9
+-----------------------
+
+``signoff run signoff/trombone_rcu.toml --only slack,clocks,electrical,sdc
+--out build/signoff/top9_timing``::
+
+    PASS  electrical   19 of 19 items passed, 430 s
+    PASS  slack        54 of 54 items passed, 431 s
+    PASS  clocks       24 of 24 items passed, 1012 s
+    PASS  sdc          33 of 33 items passed, 1013 s
+    figures: period_ns=0.94118 setup_slack_ns=0.031712 hold_slack_ns=0.015254
+
+Setup is +31.7 ps and hold +15.3 ps, against +6.75 and +3.16 ps in
+release-1.0, and port skew passes at every corner. The whole run on
+top-route-9 is release-1.1.
