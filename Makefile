@@ -508,16 +508,18 @@ include tb/bench.mk
 # Each level is rebuilt to GDS from the committed sources, and sign-off runs
 # whole on it. The top's layout is built while the lane's sign-off runs, and
 # the hand-off views and the own checks run beside the top's sign-off, each
-# check beside its bad input. Every step runs even after a failure, and the
-# target fails if any did. SIGNOFF_RECORD=--record renews runs/signoff.csv,
-# and SIGNOFF_RELEASE=--release applies the release bars.
+# check beside its bad input. The drop check loads each instance with the
+# power that sign-off writes, so it runs after both levels' sign-off. Every
+# step runs even after a failure, and the target fails if any did.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, and SIGNOFF_RELEASE=--release
+# applies the release bars.
 
 SIGNOFF_JOBS ?= 7
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share check-bist-faults \
-	check-scan-shift check-bist-netlist check-four-state check-power check-ir-drop
+	check-scan-shift check-bist-netlist check-four-state check-power
 OWN_BAD_INPUTS := check-bist-faults-bad check-directory-bad check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
 	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad
 signoff_level = signoff run $(SIGNOFF_DIR)/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(SIGNOFF_LOGS)/$(1).log 2>&1
@@ -540,6 +542,8 @@ signoff: $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
 	done; \
 	wait $$top_run || failed="$$failed trombone_rcu-signoff"; \
 	cat $(SIGNOFF_LOGS)/trombone_rcu.log; \
+	echo "signoff: check-ir-drop"; \
+	$(MAKE) --no-print-directory check-ir-drop || failed="$$failed check-ir-drop"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "signoff: every level and every own check passed"
 

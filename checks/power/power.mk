@@ -54,7 +54,7 @@ POWER_WORKLOADS := workload idle one_lane
 # Longest window to record in ns, 0 for the testbench's whole window
 POWER_WINDOW_NS ?= 0
 
-.PHONY: check-power check-power-bad check-ir-drop check-ir-drop-bad power-windows
+.PHONY: check-power check-power-bad check-ir-drop check-ir-drop-bad ir-drop-lumped power-windows
 .PHONY: $(foreach workload,$(POWER_WORKLOADS),power-$(workload))
 .PRECIOUS: $(POWER_BUILD)/rtl/%.log $(POWER_BUILD)/rtl/%.window $(POWER_WORK)/%/activity.saif $(POWER_WORK)/%/power.txt
 
@@ -165,49 +165,77 @@ check-power: $(foreach workload,$(POWER_WORKLOADS),$(POWER_WORK)/$(workload)/pow
 	  --windows $(foreach workload,$(POWER_WORKLOADS),$(workload)=$$(tr ' ' ':' < $(POWER_BUILD)/rtl/$(workload).window))
 
 # ---------------------------------------------------------------------------
-# Static IR drop at 1.25 times the full-load power, at the typical corner
+# Static drop of both levels flat, at the typical corner and the powers that
+# sign-off loads: each lane's cells and supply wiring stand in its place, and
+# zero-power probes on its supply straps give the top's share at its pins.
 
 IR_WORK = $(POWER_WORK)/ir
-IR_SCALE := 1.25
 IR_VOLTS = $(eval IR_VOLTS := $(shell zcat -f $(firstword $(TT_LIBS)) | sed -n 's/.*voltage_map *( *VDD *, *\([0-9.]*\) *).*/\1/p' | head -1))$(IR_VOLTS)
+IR_TOP_POWER ?= $(SIGNOFF_OUT)/trombone_rcu/power/instances.tsv
+IR_LANE_POWER ?= $(SIGNOFF_OUT)/rcu_lane/power/instances.tsv
+IR_BUMPS := $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
+IR_CONFIGS := $(SIGNOFF_DIR)/trombone_rcu.toml $(SIGNOFF_DIR)/trombone_rcu.limits.toml \
+	$(SIGNOFF_DIR)/rcu_lane.toml $(SIGNOFF_DIR)/rcu_lane.limits.toml
+IR_LEFS = $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS) $(TOP_MACROS))
 
-# The kit's SRAM views are abstract, so their power is the specification's
-# estimate in mW
-IR_SRAM_MW := fakeram7_256x32=1.5 fakeregfile_64x64=1.5 fakeram_256x128=3 fakeram7_64x256=5 fakeram7_256x256=5
+# The specification's 3% at 1.25 times full load is 2.4% at full load, 1.6%
+# of it at the top and 0.8% in a lane. Sign-off feeds a 4 um box at each
+# feed point.
+IR_TOP_SHARE_PCT := 1.6
+IR_CELL_PCT := 2.4
+IR_FEED_UM := 4
 
-# $(1) level, $(2) LEFs, $(3) Liberty, $(4) DEF, $(5) SDC, $(6) SPEF or empty, $(7) scope, $(8) more settings
-ir_run = env SIGNOFF_MODE=func PLATFORM_DIR=$(POWER_PLATFORM) IR_LEVEL=$(1) IR_LEFS="$(2)" IR_LIBS="$(3)" \
-	IR_DEF=$(4) IR_SDC=$(5) IR_SPEF=$(6) IR_ACTIVITY=$(POWER_WORK)/workload/activity.saif IR_SCOPE=$(7) \
-	IR_SCALE=$(IR_SCALE) IR_VOLTS=$(IR_VOLTS) IR_MACRO_MW="$(IR_SRAM_MW)" IR_OUT=$(IR_WORK)/$(1).part $(8) \
-	$(power_pnr_command) checks/power/ir_drop.tcl > $(IR_WORK)/$(1).log 2>&1; \
-	status=$$?; grep "^ir:" $(IR_WORK)/$(1).log; \
-	if [ $$status -ne 0 ] || [ ! -s $(IR_WORK)/$(1).part ]; then \
-	  grep -E "ERROR|Error" $(IR_WORK)/$(1).log | head -5; echo "ir: FAIL, analysis of $(1) failed"; exit 1; fi; \
-	mv $(IR_WORK)/$(1).part $(IR_WORK)/$(1).txt
+# The grid is analysed in OpenROAD, as sign-off does. The router's own grid
+# analysis loads a block at another point of its pins, and read 1.51% on VDD
+# where sign-off reads 4.84% on the same lumped top (run top-ir-2). The
+# analysis runs on one thread.
+IR_COMMAND ?= openroad -no_init -threads 1 -exit
 
-$(IR_WORK)/bumps/VDD.vsrc: $(POWER_TOP_DEF) $(BUMP_TABLE) checks/power/bumps.py
-	@mkdir -p $(@D)
-	@python3 checks/power/bumps.py --table $(BUMP_TABLE) --def $(POWER_TOP_DEF) \
-	  --vdd $(IR_VOLTS) --vsrc-dir $(@D) --points $(IR_WORK)/bumps.txt
+# $(1) model folder, $(2) top DEF, $(3) top power, $(4) top configuration,
+# $(5) lane DEF, $(6) lane power, $(7) lane configuration, $(8) feed points,
+# $(9) more options
+drop_model = python3 checks/power/drop_model.py --top-def $(2) --top-power $(3) --top-config $(4) \
+	--lane-def $(5) --lane-power $(6) --lane-config $(7) --bumps $(8) --volts $(IR_VOLTS) \
+	--feed-um $(IR_FEED_UM) --out $(1) $(9)
 
-# The lane that draws most at full load, fed over its own supply pins
-$(IR_WORK)/rcu_lane.txt: $(POWER_WORK)/workload/power.txt $(POWER_LANE_DEF) $(POWER_LANE_PARASITICS) checks/power/ir_drop.tcl
-	@mkdir -p $(@D)
-	@lane=$$(python3 checks/power/ir_report.py busiest --power $< --lanes $(POWER_LANES)) || exit 1; \
-	  echo "ir: rcu_lane with the activity of $$lane, the busiest lane at full load"; \
-	  $(call ir_run,rcu_lane,$(POWER_LANE_LEFS),$(POWER_LANE_LIBS),$(POWER_LANE_DEF),$(POWER_LANE_SDC),$(POWER_LANE_PARASITICS),$(POWER_SCOPE)/$$lane,)
+# $(1) model folder, $(2) more LEFs
+drop_run = begin=$$(date +%s); \
+	env DROP_LEFS="$(IR_LEFS) $(1)/probe.lef $(2)" DROP_MODEL=$(1) DROP_RC=$(POWER_PLATFORM)/setRC.tcl \
+	  DROP_VOLTS=$(IR_VOLTS) DROP_NETS="VDD VSS" $(IR_COMMAND) checks/power/drop.tcl > $(1)/drop.log 2>&1; \
+	status=$$?; grep "^drop:" $(1)/drop.log; \
+	if [ $$status -ne 0 ] || [ ! -s $(1)/drop.txt ]; then \
+	  grep -E "ERROR|Error" $(1)/drop.log | head -5; echo "drop: FAIL, the analysis of $(1) failed"; exit 1; fi; \
+	echo "drop: analysis of $(1) took $$(( $$(date +%s) - begin )) s"
 
-# The top fed from its bumps, each lane drawing its own full-load power
-$(IR_WORK)/trombone_rcu.txt: $(IR_WORK)/rcu_lane.txt $(IR_WORK)/bumps/VDD.vsrc $(POWER_TOP_DEF) $(POWER_TOP_PARASITICS) \
-  checks/power/ir_drop.tcl
-	@blocks=$$(python3 checks/power/ir_report.py blocks --power $(POWER_WORK)/workload/power.txt \
-	  --lanes $(POWER_LANES) --lane-ir $<) || exit 1; \
-	  echo "ir: trombone_rcu with lanes at $$blocks mW"; \
-	  $(call ir_run,trombone_rcu,$(POWER_TOP_LEFS),$(POWER_TOP_LIBS) $(BUILD)/rcu_lane/views/rcu_lane_typical.lib,$(POWER_TOP_DEF),$(POWER_TOP_SDC),$(POWER_TOP_PARASITICS),$(POWER_SCOPE),IR_BLOCK_MW="$$blocks" IR_BLOCKS="$(POWER_LANES)" IR_SOURCES=$(IR_WORK)/bumps)
+# $(1) model folder, $(2) top power, $(3) lane power
+drop_report = python3 checks/power/drop_report.py --model $(1) --volts $(IR_VOLTS) \
+	--top-share-pct $(IR_TOP_SHARE_PCT) --cell-pct $(IR_CELL_PCT) \
+	--signoff-report trombone_rcu=$(dir $(2))../report.json rcu_lane=$(dir $(3))../report.json
 
-check-ir-drop: $(IR_WORK)/rcu_lane.txt $(IR_WORK)/trombone_rcu.txt
-	@python3 checks/power/ir_report.py report --lane-ir $(IR_WORK)/rcu_lane.txt --top-ir $(IR_WORK)/trombone_rcu.txt \
-	  --volts $(IR_VOLTS) --scale $(IR_SCALE)
+$(IR_WORK)/flat/model.def: $(POWER_TOP_DEF) $(POWER_LANE_DEF) $(IR_TOP_POWER) $(IR_LANE_POWER) $(IR_BUMPS) \
+  $(IR_CONFIGS) checks/power/drop_model.py
+	@rm -f $(@D)/drop.txt
+	@$(call drop_model,$(@D),$(POWER_TOP_DEF),$(IR_TOP_POWER),$(SIGNOFF_DIR)/trombone_rcu.toml,$(POWER_LANE_DEF),$(IR_LANE_POWER),$(SIGNOFF_DIR)/rcu_lane.toml,$(IR_BUMPS),)
+
+$(IR_WORK)/flat/drop.txt: $(IR_WORK)/flat/model.def checks/power/drop.tcl
+	@$(call drop_run,$(@D),)
+
+check-ir-drop: $(IR_WORK)/flat/drop.txt
+	@$(call drop_report,$(<D),$(IR_TOP_POWER),$(IR_LANE_POWER))
+
+# The same analysis with each lane kept as its abstract, which is how sign-off
+# sees the top
+$(IR_WORK)/lumped/model.def: $(POWER_TOP_DEF) $(POWER_LANE_DEF) $(IR_TOP_POWER) $(IR_LANE_POWER) $(IR_BUMPS) \
+  $(IR_CONFIGS) checks/power/drop_model.py
+	@rm -f $(@D)/drop.txt
+	@$(call drop_model,$(@D),$(POWER_TOP_DEF),$(IR_TOP_POWER),$(SIGNOFF_DIR)/trombone_rcu.toml,$(POWER_LANE_DEF),$(IR_LANE_POWER),$(SIGNOFF_DIR)/rcu_lane.toml,$(IR_BUMPS),--lumped)
+
+IR_LANE_LEF ?= $(BUILD)/rcu_lane/views/rcu_lane.lef
+$(IR_WORK)/lumped/drop.txt: $(IR_WORK)/lumped/model.def $(IR_LANE_LEF) checks/power/drop.tcl
+	@$(call drop_run,$(@D),$(IR_LANE_LEF))
+
+ir-drop-lumped: $(IR_WORK)/lumped/drop.txt
+	-@$(call drop_report,$(<D),$(IR_TOP_POWER),$(IR_LANE_POWER))
 
 # ---------------------------------------------------------------------------
 # The checks fail on bad inputs
@@ -236,13 +264,15 @@ check-power-bad:
 	  one_lane=tests/cases/power_busy_idle/one_lane.txt \
 	  --windows $(foreach workload,$(POWER_WORKLOADS),$(workload)=0:1000000),has no clock power of u_lane2)
 
-# A grid whose VDD rail is cut in one row, and a die without bump straps
+# A power row that names no instance, a feed point off its strap, a lane cell
+# off its rails and a grid too weak for its load, on a top of two small lanes
+DROP_CASE := tests/cases/drop_two_lanes
+drop_case = $(call drop_model,$(1),$(DROP_CASE)/top.def,$(DROP_CASE)/top_instances.tsv,$(DROP_CASE)/top.toml,$(2),$(3),$(DROP_CASE)/lane.toml,$(4),)
+
 check-ir-drop-bad:
-	@$(call power_expect_fail,power_cut_strap,env PLATFORM_DIR=$(POWER_PLATFORM) IR_LEVEL=tiny \
-	  IR_LEFS="$(CELL_LEFS)" IR_LIBS="$(TT_LIBS)" IR_DEF=tests/cases/power_cut_strap/tiny.def \
-	  IR_SDC=tests/cases/power_cut_strap/tiny.sdc IR_ACTIVITY=tests/cases/power_cut_strap/tiny.saif IR_SCOPE=tb/dut \
-	  IR_SCALE=$(IR_SCALE) IR_VOLTS=$(IR_VOLTS) IR_OUT=$(POWER_BAD)/cut_strap.txt \
-	  $(power_pnr_command) checks/power/ir_drop.tcl,Unconnected instance u4/VDD)
-	@$(call power_expect_fail,power_no_bump_straps,python3 checks/power/bumps.py \
-	  --table tests/cases/power_cut_strap/bump_table.txt --def tests/cases/power_cut_strap/tiny.def \
-	  --vdd $(IR_VOLTS),has no M9 strap of)
+	@$(call power_expect_fail,drop_extra_row,$(call drop_case,$(POWER_BAD)/drop_extra_row,$(DROP_CASE)/lane.def,$(DROP_CASE)/lane_extra_row.tsv,$(DROP_CASE)/bumps.toml),power rows of rcu_lane name no instance)
+	@$(call power_expect_fail,drop_off_strap,$(call drop_case,$(POWER_BAD)/drop_off_strap,$(DROP_CASE)/lane.def,$(DROP_CASE)/lane_instances.tsv,$(DROP_CASE)/bumps_off_strap.toml),misses every M9 strap of VSS)
+	@mkdir -p $(POWER_BAD)/drop_off_rail
+	@sed 's/^\(    - c1 .*( [0-9]* \)2430\( ).*\)/\12565\2/' $(DROP_CASE)/lane.def > $(POWER_BAD)/drop_off_rail/lane.def
+	@$(call power_expect_fail,drop_off_rail,( $(call drop_case,$(POWER_BAD)/drop_off_rail,$(POWER_BAD)/drop_off_rail/lane.def,$(DROP_CASE)/lane_instances.tsv,$(DROP_CASE)/bumps.toml) && $(call drop_run,$(POWER_BAD)/drop_off_rail,) ),the VDD grid is not connected)
+	@$(call power_expect_fail,drop_heavy,( $(call drop_case,$(POWER_BAD)/drop_heavy,$(DROP_CASE)/lane.def,$(DROP_CASE)/lane_instances.tsv,$(DROP_CASE)/bumps.toml) && $(call drop_run,$(POWER_BAD)/drop_heavy,) && $(call drop_report,$(POWER_BAD)/drop_heavy,$(DROP_CASE)/top_instances.tsv,$(DROP_CASE)/lane_instances.tsv) ),VDD the top.s share at the lanes. pins .* FAIL)
