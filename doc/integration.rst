@@ -130,11 +130,15 @@ Standard-cell power of the routed netlists at TT (run top-route-7,
      - 42.8
 
 The static drop budget is 3% per rail at 1.25 times full-load power, 1.6%
-of it at the top and 0.8% in each lane. The project's own check reads
-1.41% on VDD and 1.50% on VSS from the bumps to a lane cell with both levels
-flat (``make check-ir-drop``). Sign-off,
-which loads each lane at one column of each of its supply straps, reads
-more at the top (``signoff/pending``), and that item is open.
+of it at the top and 0.8% in each lane, which is 2.4% in all at full load.
+The project's own check (``make check-ir-drop``) analyses both levels flat at
+full load with sign-off's power of every instance, and reads the top's share
+at the lanes' supply pins on probes along their M6 straps. In run
+release-1.0, when it still lumped each lane at its pins and used the
+specification's SRAM estimates, it read 1.41% on VDD and 1.50% on VSS at 1.25
+times full load. Sign-off, which loads each lane at one column of each of its
+supply straps, reads more at the top (``signoff/pending``), and that item is
+open.
 
 Resets
 ------

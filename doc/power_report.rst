@@ -11,8 +11,9 @@ was known on every pin.
 
 The SRAM column is the SRAMs' power from their Liberty views under the same
 activity. Those views are typical only, so it is an estimate. The drop check
-uses the specification's estimates for the SRAMs instead (1.5 mW for a
-256x32 or a stack, 3 mW for a 256x128, 5 mW for a 256x256 or 64x256).
+takes sign-off's power of each instance, which adds the specification's
+estimate to each SRAM's Liberty power (1.5 mW for a 256x32 or a stack, 3 mW
+for a 256x128, 5 mW for a 256x256 or 64x256).
 
 .. list-table::
    :header-rows: 1
@@ -76,10 +77,16 @@ Standard-cell power by level and group at full load (mW):
      - 3.678
 
 Sign-off's own power check runs its workload on each level's netlist alone
-and counts the SRAM models' own power as well. It read 63.8 mW for the lane
-and 304.6 mW for the top in run release-1.0, and passes at both levels. The
-project's drop check at 1.25 times full load uses the standard-cell power
-above and the specification's SRAM estimates, spread over each level's cells,
-and reads 1.41% on VDD and 1.50% on VSS. Sign-off's
-drop check uses its own power for each level and loads each lane at one
-column of its supply straps (``runs/top_ir_1.rst``).
+and counts the SRAM models' own power as well, with the specification's
+estimate added to each SRAM. It read 63.8 mW for the lane and 304.6 mW for
+the top in run release-1.0, and passes at both levels.
+
+The project's drop check (``make check-ir-drop``) loads every instance with
+sign-off's power, each lane's cells with the lane run's, and analyses both
+levels flat at full load with sign-off's feed points and layer resistances.
+It reads the top's share of the drop at the lanes' supply pins on zero-power
+probes along each lane's M6 straps, against 1.6%, and the drop at every cell,
+against 2.4%. Sign-off's drop check loads each lane at one column of its
+supply straps instead (run top-ir-1). In run release-1.0 the check still
+lumped each lane at its pins and used the specification's SRAM estimates
+alone, and read 1.41% on VDD and 1.50% on VSS at 1.25 times full load.

@@ -282,3 +282,13 @@ DRC the detailed router's violations.
      - 0
      - 81,250 routed, fill aside
      - :doc:`top_route_8`
+   * - top-ir-3
+     - trombone_rcu
+     - drop with both levels flat at sign-off's powers, release-1.0 layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`top_ir_3`
