@@ -30,9 +30,12 @@ CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 SYNTH_DONT_USE := $(LAYOUT_DONT_USE)
 
-# Sources, from each level's design description, without the SRAM models
+# Sources, from each level's design description
+# The SRAM models are not among them: each level's sign-off configuration names
+# them as macro models, and a simulation of the RTL adds them.
 DESIGN_DIR ?= designs
-design_files = $(shell test -f $(DESIGN_DIR)/$(1).json && python3 -c 'import json,sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.startswith("rtl/macros/")))' $(DESIGN_DIR)/$(1).json)
+design_files = $(shell test -f $(DESIGN_DIR)/$(1).json && python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_DIR)/$(1).json)
+macro_models = $(shell python3 -c 'import sys,tomllib; print(" ".join(f for m in tomllib.load(open(sys.argv[1], "rb")).get("macro", []) for f in m.get("model", [])))' $(SIGNOFF_DIR)/$(1).toml)
 design_clocks = $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_DIR)/$(1).json)
 design_reset = $(shell python3 -c 'import json,sys; r=json.load(open(sys.argv[1]))["reset"]; print("%s=%d" % (r["port"], r["active"] == "high"))' $(DESIGN_DIR)/$(1).json)
 need_sources = @test -n "$(strip $(2))" || { echo "$(1): no sources in $(DESIGN_DIR)/$(1).json"; exit 1; }

@@ -11,12 +11,6 @@
     "rtl/common/rcu_sram_64x256.sv",
     "rtl/common/rcu_sram_64x64.sv",
     "rtl/common/rcu_sync.sv",
-    "rtl/macros/fakeram7_256x256.sv",
-    "rtl/macros/fakeram7_256x32.sv",
-    "rtl/macros/fakeram7_64x256.sv",
-    "rtl/macros/fakeram_256x128.sv",
-    "rtl/macros/fakeregfile_128x64.sv",
-    "rtl/macros/fakeregfile_64x64.sv",
     "rtl/lane/lane_bist.sv",
     "rtl/lane/lane_brick_map.sv",
     "rtl/lane/lane_brick_store.sv",
@@ -75,6 +69,7 @@
       "model/rcu_model_pkg.sv",
       "tb/rcu_scene_pkg.sv",
       "tb/rcu_tb_pkg.sv",
+      "tb/rcu_sram_fault_pkg.sv",
       "tb/rcu_ray_source.sv",
       "tb/rcu_hit_sink.sv",
       "tb/rcu_refill_memory.sv",

@@ -59,6 +59,20 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The deep stack's register file, which a lane uses only with more than eight rays
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# The top's SRAMs, which the bench simulates around the lane
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
 # Ports that the hit record and ray descriptor formats leave constant or unused
 [[allow]]
 what = "constant_output"

@@ -104,6 +104,11 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The deep stack's register file, which a lane uses only with more than eight rays
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
 # Ports that the stream and burst formats hold constant or leave unread
 [[allow]]
 what = "constant_output"

@@ -852,8 +852,7 @@ module trombone_rcu_tb;
     drain("after the failed BIST", 40000);
   endtask
 
-`ifdef RCU_SRAM_FAULTS
-  // SRAM faults, in the build with the fault models
+  // SRAM faults
 
   // Plant a fault and check that exactly one SRAM took it
   task automatic plant_fault(string place, int unsigned address, int unsigned index, bit value);
@@ -987,7 +986,6 @@ module trombone_rcu_tb;
     send_rays(scene, 12, 80, 0);
     drain("after BIST", 40000);
   endtask
-`endif
 
   // BIST by pin from idle, to its end
   task automatic bist_by_pin(string what);
@@ -1768,11 +1766,7 @@ module trombone_rcu_tb;
     #0.01;
     power_up();
     if ($value$plusargs("sram_fault=%s", text)) begin
-`ifdef RCU_SRAM_FAULTS
       plant_fault_plusarg(text);
-`else
-      bench.fail("+sram_fault needs the SRAM fault models, which this build leaves out");
-`endif
     end
     case (test)
       "workload": run_workload();
@@ -1787,9 +1781,7 @@ module trombone_rcu_tb;
       "review_a": run_review_a();
       "review_b": run_review_b();
       "directory": run_directory();
-`ifdef RCU_SRAM_FAULTS
       "bist_faults": run_bist_faults();
-`endif
       default: bench.fail($sformatf("unknown test %s", test));
     endcase
 

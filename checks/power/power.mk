@@ -75,7 +75,7 @@ $(POWER_WORK)/netlists/trombone_rcu.v: $(POWER_TOP_NETLIST) $(POWER_TOP_DEF) che
 
 $(POWER_BUILD)/rtl.f: $(POWER_DESIGN)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(POWER_BUILD)/sim/cells.v $(POWER_RTL_FILES) $(POWER_BENCH_FILES) > $@
+	@printf '%s\n' $(POWER_BUILD)/sim/cells.v $(POWER_SRAM_MODELS) $(POWER_RTL_FILES) $(POWER_BENCH_FILES) > $@
 
 $(POWER_WORK)/netlist.f: $(POWER_DESIGN)
 	@mkdir -p $(@D)
@@ -85,7 +85,8 @@ $(POWER_WORK)/netlist.f: $(POWER_DESIGN)
 # ---------------------------------------------------------------------------
 # Windows from the RTL, which runs the same cycles in seconds
 
-$(POWER_BUILD)/rtl/%.log: $(POWER_BUILD)/rtl.f $(POWER_BUILD)/sim/cells.v $(POWER_DESIGN) $(POWER_RTL_FILES) $(POWER_BENCH_FILES)
+$(POWER_BUILD)/rtl/%.log: $(POWER_BUILD)/rtl.f $(POWER_BUILD)/sim/cells.v $(POWER_DESIGN) $(POWER_SRAM_MODELS) $(POWER_RTL_FILES) \
+  $(POWER_BENCH_FILES)
 	@mkdir -p $(@D)
 	@echo "power: RTL run of $* ($(call power_plusargs,$*))"
 	@$(call power_sim_command,$(POWER_BUILD)/rtl.f,$(POWER_BENCH_TOP),$(call power_plusargs,$*),$(call power_seed,$*),$(POWER_BUILD)/rtl/$*.status,$@.part,) \
