@@ -804,6 +804,10 @@ module trombone_rcu_tb;
     // Every SRAM's chip enable is off while test_mode is high, so a March run with test_mode
     // raised after its start reads back a constant word and must fail
     bist_with_dead_srams(scene);
+
+    // Fail each SRAM alone in turn. A compare stuck at pass shows only when its own SRAM fails,
+    // because bist_fail and the report give one bit for all 43.
+    bist_fault_sweep(scene);
   endtask
 
   // BIST by packet with every SRAM held inert, then a clean run by pin
@@ -936,16 +940,11 @@ module trombone_rcu_tb;
 
   // A stuck bit in every SRAM in turn, each lane's ten and then the top's three, with a clean
   // run before, between the groups and after
-  task automatic run_bist_faults();
-    rcu_scene scene;
+  task automatic bist_fault_sweep(rcu_scene scene);
     string places[$];
     int unsigned widths[$];
     int unsigned depths[$];
     int runs;
-    scene = make_scene(1, 40, 6, 0, 255, 0);
-    send_volume(scene);
-    send_rays(scene, 12, 80, 0);
-    drain("before BIST", 40000);
 
     // List the SRAMs with their words and bits, ten a lane, then the top's
     for (int lane = 0; lane < 4; lane++) begin
@@ -985,6 +984,15 @@ module trombone_rcu_tb;
     send_volume(scene);
     send_rays(scene, 12, 80, 0);
     drain("after BIST", 40000);
+  endtask
+
+  task automatic run_bist_faults();
+    rcu_scene scene;
+    scene = make_scene(1, 40, 6, 0, 255, 0);
+    send_volume(scene);
+    send_rays(scene, 12, 80, 0);
+    drain("before BIST", 40000);
+    bist_fault_sweep(scene);
   endtask
 
   // BIST by pin from idle, to its end
