@@ -433,6 +433,22 @@ Ordering and shared resources
   changes the data of that read.
 * Back-pressure on ``m_hit_tready`` stops records without losing any.
 
+Lanes
+-----
+
+Four lanes walk the rays, each holding up to seven at a time. The cluster packs
+rays onto as few lanes as it can and lets the others sleep, so you can tell from
+the counter reports which lane took which rays:
+
+* Rays are dispatched in the order in which they were accepted. Each goes to
+  the lowest-numbered awake lane that has a free slot.
+* A sleeping lane is woken only when no awake lane has a free slot, and the
+  lowest-numbered sleeping lane is woken first.
+* A lane holds a ray from its dispatch until its record has left on
+  ``m_hit_tdata``. A lane that holds no ray falls asleep within 100 ``clk_core``
+  cycles after the later of its last record leaving and the end of the last
+  volume setup, counter report or BIST run, each of which wakes every lane.
+
 Resets
 ------
 

@@ -8,6 +8,7 @@ module trombone_rcu_tb;
   localparam real RESET_NS = 32.0;
   localparam int READY_AFTER_RESET = 64;
   localparam int BIST_CYCLES = 60000;
+  localparam int LANE_SLEEP_CYCLES = 100;
 
   real         period_ns;
   string       test;
@@ -644,6 +645,154 @@ module trombone_rcu_tb;
       if (active[lane] != 0 || issue[lane] != 0 || ready[lane] != 0)
         bench.fail($sformatf("lane %0d counted %0d issue and %0d ready cycles at one lane's load", lane, active[lane],
                              ready[lane]));
+
+    packing_across_lanes();
+  endtask
+
+  // Samples of a ray's walk in the scene
+  function automatic int ray_samples(rcu_scene scene, rcu_ray ray);
+    rcu_volume_t saved;
+    saved = bench.model.volume;
+    bench.model.volume = scene.volume;
+    void'(bench.model.walk(ray.pack()));
+    bench.model.volume = saved;
+    return bench.model.samples;
+  endfunction
+
+  // Lanes 0 and 1 full of rays that wait for a slow brick, lane 2 given short rays, lane 3 one slow ray. Once
+  // lane 2 has finished and fallen asleep, long rays must all go to lane 3, the lowest awake lane with a free slot.
+  task automatic packing_across_lanes();
+    rcu_scene scene;
+    rcu_ray slow;
+    rcu_ray short_ray;
+    rcu_ray long_ray;
+    longint slow_block;
+    bit warm[longint];
+    int slow_samples;
+    int short_samples;
+    int long_samples;
+    int short_ids[$];
+    longint wanted[4];
+    longint active[4];
+    longint issue[4];
+    longint ready[4];
+    int open_short;
+    scene = make_scene(2, 40, 3, 0, 255, 0);
+    bench.use_memory(scene.memory);
+
+    // Pick the shortest and the longest of some rays, and a ray with a block that neither of them reads
+    short_ray = null;
+    long_ray = null;
+    short_samples = 0;
+    long_samples = 0;
+    for (int i = 0; i < 100; i++) begin
+      rcu_ray ray;
+      int samples;
+      ray = i % 2 == 0 ? scene.aimed_ray(0, 2.0, 30.0, 1.0, 20.0) : scene.wander_ray(0, 10.0, 40.0);
+      samples = ray_samples(scene, ray);
+      if (samples > 0 && (short_ray == null || samples < short_samples)) begin
+        short_ray = ray;
+        short_samples = samples;
+      end
+      if (samples > long_samples) begin
+        long_ray = ray;
+        long_samples = samples;
+      end
+    end
+    warm.delete();
+    void'(ray_samples(scene, short_ray));
+    foreach (bench.model.blocks[b])
+      warm[bench.model.blocks[b]] = 1'b1;
+    void'(ray_samples(scene, long_ray));
+    foreach (bench.model.blocks[b])
+      warm[bench.model.blocks[b]] = 1'b1;
+    slow = null;
+    for (int i = 0; i < 400 && slow == null && long_samples >= 8 * short_samples; i++) begin
+      rcu_ray ray;
+      ray = scene.aimed_ray(0, 2.0, 20.0, 1.0, 10.0);
+      if (ray_samples(scene, ray) > 0) begin
+        foreach (bench.model.blocks[b])
+          if (slow == null && !warm.exists(bench.model.blocks[b])) begin
+            slow = ray;
+            slow_block = bench.model.blocks[b];
+          end
+      end
+    end
+    if (slow == null) begin
+      bench.fail($sformatf("packing: no slow ray beside a short ray of %0d samples and a long one of %0d",
+                           short_samples, long_samples));
+      return;
+    end
+    slow_samples = ray_samples(scene, slow);
+    progress($sformatf("packing: slow ray %0d samples on block 0x%08h, short ray %0d, long ray %0d", slow_samples,
+                       slow_block, short_samples, long_samples));
+
+    // Warm the L2 with the short and the long ray, clear the counters and let every lane fall asleep
+    send_volume(scene);
+    short_ray.id = bench.take_id();
+    bench.queue_ray(short_ray);
+    long_ray.id = bench.take_id();
+    bench.queue_ray(long_ray);
+    drain("packing warm-up", 40000);
+    counter_report("packing counters before", active, issue, ready);
+    core_cycles(LANE_SLEEP_CYCLES);
+
+    // Fill lanes 0 and 1 with slow rays, lane 2 with short ones, and wake lane 3 with one more slow ray
+    bench.slow_blocks[slow_block] = 1'b1;
+    bench.slow_low = 5000;
+    bench.slow_high = 5500;
+    bench.reorder = 1'b1;
+    for (int lane = 0; lane < 3; lane++)
+      for (int i = 0; i < rcu_pkg::RAYS; i++) begin
+        rcu_ray ray;
+        ray = lane == 2 ? short_ray : slow;
+        ray.id = bench.take_id();
+        if (lane == 2)
+          short_ids.push_back(ray.id);
+        bench.queue_ray(ray);
+      end
+    slow.id = bench.take_id();
+    bench.queue_ray(slow);
+
+    // Wait for the short rays' records, then for lane 2 to fall asleep
+    open_short = rcu_pkg::RAYS;
+    for (int i = 0; i < 20000 && open_short > 0; i++) begin
+      @(posedge clk_core);
+      open_short = 0;
+      foreach (short_ids[k])
+        if (!bench.finished.exists(short_ids[k]))
+          open_short++;
+    end
+    if (open_short > 0)
+      bench.fail($sformatf("packing: %0d short rays without record after 20000 cycles", open_short));
+    else if (bench.slow_bursts == 0 || bench.bursts.size() == 0)
+      bench.fail("packing: the slow brick was no longer pending when the short rays had finished");
+    core_cycles(LANE_SLEEP_CYCLES);
+
+    // Offer the long rays a few cycles apart, while lanes 0 and 1 are still full
+    for (int i = 0; i < rcu_pkg::RAYS - 1; i++) begin
+      longint accepted;
+      accepted = bench.accept_sequence;
+      long_ray.id = bench.take_id();
+      bench.queue_ray(long_ray);
+      while (bench.accept_sequence == accepted)
+        @(posedge clk_core);
+      core_cycles(3);
+    end
+    drain("packing", 40000);
+    bench.slow_blocks.delete();
+    bench.reorder = 1'b0;
+
+    // Check that each lane issued at least the samples of the rays that the packing gives it
+    wanted[0] = rcu_pkg::RAYS * slow_samples;
+    wanted[1] = rcu_pkg::RAYS * slow_samples;
+    wanted[2] = rcu_pkg::RAYS * short_samples;
+    wanted[3] = slow_samples + (rcu_pkg::RAYS - 1) * long_samples;
+    counter_report("packing counters after", active, issue, ready);
+    for (int lane = 0; lane < 4; lane++)
+      if (active[lane] < wanted[lane])
+        bench.fail($sformatf("packing: lane %0d issued %0d cycles, fewer than the %0d samples of the rays it should hold",
+                             lane, active[lane], wanted[lane]));
   endtask
 
   // Resets in mid-traffic, from idle, and with an AR held
