@@ -13,8 +13,8 @@ the lane-to-bank crossbar and the hit merge.
    * - Document
      - Contents
    * - Trombone-RCU interface
-     - ports, packet and record formats, the ray walk, ordering, resets and
-       BIST as seen at the ports
+     - ports, packet and record formats, the ray walk, ordering, lane
+       packing, resets and BIST as seen at the ports
    * - Trombone-RCU implementation plan
      - levels, clocks, resets and clock gating, the units of both levels,
        sizes, floorplan, clocking, timing budgets, power and test

@@ -292,3 +292,13 @@ DRC the detailed router's violations.
      -
      -
      - :doc:`top_ir_3`
+   * - mutants-2
+     - both
+     - mutants of the RTL with the SRAMs as macro models
+     - trombone_rcu 27 of 30, rcu_lane 26 of 30 caught (bar 26)
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_2`
