@@ -162,6 +162,11 @@ inputs fail as before, and ``bench-monitor`` reads ``lane_issue_pct`` 83.58 and
 models and passed. Their netlist parts were not run, because this build has
 no layout.
 
+``make ci CI_CORES=4 THREADS=4 NETLIST_THREADS=4`` passed at commit 16d4c17 in
+1,636 s, with four cores in place of CI's eight. Its sign-off steps took
+760 s for the top and 572 s for the lane, and gave the same mutant figures as
+the runs above.
+
 Not checked
 -----------
 
