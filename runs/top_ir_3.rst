@@ -149,3 +149,40 @@ the lumped run 7 minutes at 4.7 GB. The four bad inputs of
 Not checked: the run used release-1.0's files rather than a fresh ``make
 signoff``, and the probes read the M6 straps only, not the lanes' lower
 layers.
+
+On top-route-9
+--------------
+
+The same check on top-route-9, whose grid is top-ir-2's, with the top's
+power from ``signoff run ... --only power --out build/signoff/top9_power``
+(303.94 mW in all, 63.816 mW a lane) and the lane's from its last whole
+run::
+
+    drop: VDD the top's share at the lanes' pins 8.24 mV, 1.177% (limit 1.6%) PASS
+    drop: VDD the drop at any cell 10.89 mV, 1.556% (limit 2.4%) PASS
+    drop: VSS the top's share at the lanes' pins 7.73 mV, 1.104% (limit 1.6%) PASS
+    drop: VSS the drop at any cell 12.90 mV, 1.842% (limit 2.4%) PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top's share at the pins, release-1.0 (%)
+     - top-route-9 (%)
+     - Worst cell, release-1.0 (%)
+     - top-route-9 (%)
+   * - VDD
+     - 2.53
+     - 1.18
+     - 3.12
+     - 1.56
+   * - VSS
+     - 2.87
+     - 1.10
+     - 3.39
+     - 1.84
+
+The worst cell is still each lane's stack SRAM. The dense M8 over the
+lanes' supply rows carries the spread current too, so the grid that was
+designed for sign-off's lumped load also halves the drop of the flat model.
+Each rail took 291 s and 482 s, at a peak of 9.2 GB.
