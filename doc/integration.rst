@@ -92,15 +92,19 @@ through their own pins.
 Power
 -----
 
-VDD and VSS come from bumps at a 50 um pitch, each a 16 um pad on an M9
-strap. The M9 straps are 4 um wide, each rail every 50 um, VSS at x = 11.08 +
-50 k um and VDD at x = 36.08 + 50 k um from the cluster's origin. The bump
-centres are at y = 19.08 + 50 k um on VSS and y = 36.08 + 50 k um on VDD.
-M8 straps are 2 um wide at a 25 um pitch, and a VSS and a VDD M7 strap flank each
-lane's centre line. The bump table (``flow/trombone_rcu/bump_table.txt``) is
-the source of sign-off's feed points and of the project's own drop check,
-and the chip's bump grid must be aligned with it where the cluster is placed.
-The pads on the easternmost VSS strap reach 2.7 um past the east edge.
+VDD and VSS come from bumps at a 50 um pitch, each rail on a square grid of
+its own, with a 16 um pad on three 4 um M9 straps (5 um apart) that the pad
+feeds. The VDD columns stand at x = 24.58 + 50 k um and the VSS columns at
+x = 41.58 + 50 k um from the cluster's origin, and the bump centres at
+y = 36.08 + 50 k um on VDD and y = 19.08 + 50 k um on VSS. These columns put
+each lane's centre line within 18.2 um of a column of each rail. M8 runs
+1.7 um straps 1 um apart, each rail every 5.4 um, over every pair of the
+lanes' M6 supply straps. M7 keeps a VSS and VDD pair every 10.752 um, and a
+band of six pairs covers each lane's centre line. The bump table
+(``flow/trombone_rcu/bump_table.txt``) is the source of the grid's M9
+columns, of sign-off's feed points and of the project's own drop check, and
+the chip's bump grid must be aligned with it where the cluster is placed.
+Every pad lies inside the die.
 
 Standard-cell power of the routed netlists at TT (run top-route-7,
 ``make check-power``), with the SRAMs' estimates of the specification on top:

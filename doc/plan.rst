@@ -477,13 +477,21 @@ M1, M2  rails on every row, both levels
 M5      0.12 um straps at 2.7 um pitch in a lane and 5.4 um at the top,
         dropping onto the SRAMs' M4 supply bars
 M6      0.288 um straps at 5.4 um pitch, which are a lane's supply pins
-M7      0.544 um straps at 10.8 um pitch, top only, dropping onto the lanes'
-        M6
-M8      2 um straps, each rail every 25 um, so that both rails cross the
-        lane row five times
-M9      4 um straps on the bump grid, each rail every 50 um with VDD
-        halfway between VSS, each bump feeding its strap over a 16 um pad
+M7      0.544 um straps at 10.752 um pitch, top only, dropping onto the
+        lanes' M6, and a band of six VSS and VDD pairs 0.072 um apart on
+        each lane's centre line
+M8      1.7 um straps 1 um apart, each rail every 5.4 um, a VSS and a VDD
+        strap 1.35 um either side of each pair of a lane's M6 straps
+M9      three 4 um straps 5 um apart under each bump column, each rail
+        every 50 um, VDD at 24.58 um and VSS at 41.58 um past a multiple of
+        50 um, each 16 um pad feeding its three straps
 ======  ====================================================================
+
+Sign-off's drop check joins each lane's supply pins at one node and feeds a
+lane's whole current, about 91 mA a rail, at the middle of each M6 strap. The
+M7 band, the M8 rows over the lanes' M6 rows and the bump columns near the
+centre lines serve that load (run top-ir-2), and the M7 pairs across the
+whole lane serve the lane's real current, which is spread over its cells.
 
 Test
 ----
