@@ -105,7 +105,8 @@ module rcu_refill_memory (
       for (int j = 0; j < i; j++)
         if (bench.bursts[j].id == bench.bursts[i].id)
           older = 1'b1;
-      if (!older && bench.bursts[i].ready_cycle <= bench.noc_cycle)
+      if (!older && bench.bursts[i].ready_cycle <= bench.noc_cycle
+          && !(bench.slow_held && bench.slow_blocks.exists(bench.bursts[i].address >> 8)))
         choices.push_back(i);
       if (!bench.reorder)
         break;

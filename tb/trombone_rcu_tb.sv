@@ -668,10 +668,12 @@ module trombone_rcu_tb;
     rcu_ray long_ray;
     longint slow_block;
     bit warm[longint];
+    bit warm_sets[int];
     int slow_samples;
     int short_samples;
     int long_samples;
     int short_ids[$];
+    int slow_ids[$];
     longint wanted[4];
     longint active[4];
     longint issue[4];
@@ -706,13 +708,16 @@ module trombone_rcu_tb;
     void'(ray_samples(scene, long_ray));
     foreach (bench.model.blocks[b])
       warm[bench.model.blocks[b]] = 1'b1;
+    // The slow block must also lie in an L2 set of its own, since a miss locks its set against other misses
+    foreach (warm[block])
+      warm_sets[int'(block % 64)] = 1'b1;
     slow = null;
     for (int i = 0; i < 400 && slow == null && long_samples >= 8 * short_samples; i++) begin
       rcu_ray ray;
       ray = scene.aimed_ray(0, 2.0, 20.0, 1.0, 10.0);
       if (ray_samples(scene, ray) > 0) begin
         foreach (bench.model.blocks[b])
-          if (slow == null && !warm.exists(bench.model.blocks[b])) begin
+          if (slow == null && !warm.exists(bench.model.blocks[b]) && !warm_sets.exists(int'(bench.model.blocks[b] % 64))) begin
             slow = ray;
             slow_block = bench.model.blocks[b];
           end
@@ -738,9 +743,12 @@ module trombone_rcu_tb;
     core_cycles(LANE_SLEEP_CYCLES);
 
     // Fill lanes 0 and 1 with slow rays, lane 2 with short ones, and wake lane 3 with one more slow ray
+    // The slow brick is held until the long rays are in, since how long the short rays take depends on the scene
+    // that the seed draws.
     bench.slow_blocks[slow_block] = 1'b1;
     bench.slow_low = 5000;
     bench.slow_high = 5500;
+    bench.slow_held = 1'b1;
     bench.reorder = 1'b1;
     for (int lane = 0; lane < 3; lane++)
       for (int i = 0; i < rcu_pkg::RAYS; i++) begin
@@ -749,9 +757,12 @@ module trombone_rcu_tb;
         ray.id = bench.take_id();
         if (lane == 2)
           short_ids.push_back(ray.id);
+        else
+          slow_ids.push_back(ray.id);
         bench.queue_ray(ray);
       end
     slow.id = bench.take_id();
+    slow_ids.push_back(slow.id);
     bench.queue_ray(slow);
 
     // Wait for the short rays' records, then for lane 2 to fall asleep
@@ -765,8 +776,10 @@ module trombone_rcu_tb;
     end
     if (open_short > 0)
       bench.fail($sformatf("packing: %0d short rays without record after 20000 cycles", open_short));
-    else if (bench.slow_bursts == 0 || bench.bursts.size() == 0)
-      bench.fail("packing: the slow brick was no longer pending when the short rays had finished");
+    else
+      foreach (slow_ids[k])
+        if (bench.finished.exists(slow_ids[k]))
+          bench.fail($sformatf("packing: slow ray %0d finished before the short rays", slow_ids[k]));
     core_cycles(LANE_SLEEP_CYCLES);
 
     // Offer the long rays a few cycles apart, while lanes 0 and 1 are still full
@@ -779,6 +792,7 @@ module trombone_rcu_tb;
         @(posedge clk_core);
       core_cycles(3);
     end
+    bench.slow_held = 1'b0;
     drain("packing", 40000);
     bench.slow_blocks.delete();
     bench.reorder = 1'b0;
