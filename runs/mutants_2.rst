@@ -175,3 +175,18 @@ compile the fault package too, and the BIST sweep then plants faults in the
 SRAM models around the netlists. The instance names of the final netlists
 (``\u_brick_store.g_bank[4].u_sram.u_macro``) hold the parts that the
 sweep looks for, but no run has shown it.
+
+Later change to the one_lane run
+--------------------------------
+
+The packing phase's set-up assumed that the slow brick, refilled 5,000
+cycles late, was still pending when lane 2's short rays had finished. The
+project's own simulator, in the RTL run of the power check, draws another
+scene from the same seed, whose short rays waited for the slow brick's L2
+set, and that run failed (``packing: the slow brick was no longer pending
+when the short rays had finished``). The slow brick is now held until the
+long rays have been offered, its block lies in an L2 set that no warm block
+uses, and the phase checks that no slow ray has finished when the short
+rays have (commit 440b16b). Both simulators then pass the run. The
+mutant figures above come from before that change; release-1.1 gives those
+after it.
