@@ -59,7 +59,7 @@ the southwest corner to the middle of the lane row and splits as an H to the
 four lane clock gates. The top's own registers sit behind region copies of
 their clock gates, which are balanced to the lanes' registers on the routed
 tree. Measured through both levels with extracted parasitics (run
-top-route-7, ``make check-clock-insertion``):
+top-route-9, the layout of release-1.1, ``make check-clock-insertion``):
 
 .. list-table::
    :header-rows: 1
@@ -69,18 +69,18 @@ top-route-7, ``make check-clock-insertion``):
      - Insertion to the latest register (ps)
      - Skew (ps)
    * - SS, 0.63 V, 100 C
-     - 501.2
-     - 577.1
-     - 76.0
+     - 503.8
+     - 581.3
+     - 77.4
    * - FF
-     - 337.3
-     - 422.4
-     - 85.2
+     - 338.3
+     - 418.7
+     - 80.4
 
 The figures are late arrivals with the 5% derates (``make
 check-clock-insertion``, and ``CLOCK_CORNER=fast``). At SS the lanes'
-registers are clocked at 532 to 566 ps and the top's at 501 to 577 ps, and at
-FF at 379 to 405 ps and 337 to 422 ps. You balance the chip's ``clk_core`` to
+registers are clocked at 540 to 581 ps and the top's at 504 to 571 ps, and at
+FF at 386 to 419 ps and 338 to 400 ps. You balance the chip's ``clk_core`` to
 the fusion cluster with these insertion delays. The typical corner was not
 measured.
 
@@ -106,7 +106,7 @@ columns, of sign-off's feed points and of the project's own drop check, and
 the chip's bump grid must be aligned with it where the cluster is placed.
 Every pad lies inside the die.
 
-Standard-cell power of the routed netlists at TT (run top-route-7,
+Standard-cell power of the routed netlists at TT (run top-route-9, in release-1.1,
 ``make check-power``), with the SRAMs' estimates of the specification on top:
 
 .. list-table::
@@ -118,31 +118,32 @@ Standard-cell power of the routed netlists at TT (run top-route-7,
      - Standard cells (mW)
      - SRAM estimate (mW)
    * - full load (the testbench's sustained workload)
-     - 26.5
+     - 25.9
      - 60.2
-     - 86.7
+     - 86.1
      - 138.9
    * - idle (clocks running, no rays)
-     - 6.1
+     - 5.5
      - 0.4
-     - 6.5 (7.47% of full load)
+     - 5.9 (6.87% of full load)
      - 5.6
    * - one lane busy
-     - 23.4
+     - 22.9
      - 14.2
-     - 37.6 (43.37% of full load)
+     - 37.1 (43.01% of full load)
      - 42.8
 
 The static drop budget is 3% per rail at 1.25 times full-load power, 1.6%
 of it at the top and 0.8% in each lane, which is 2.4% in all at full load.
 The project's own check (``make check-ir-drop``) analyses both levels flat at
 full load with sign-off's power of every instance, and reads the top's share
-at the lanes' supply pins on probes along their M6 straps. In run
-release-1.0, when it still lumped each lane at its pins and used the
-specification's SRAM estimates, it read 1.41% on VDD and 1.50% on VSS at 1.25
-times full load. Sign-off, which loads each lane at one column of each of its
-supply straps, reads more at the top (``signoff/pending``), and that item is
-open.
+at the lanes' supply pins on probes along their M6 straps. In release-1.1 it
+read the top's share at the lanes' pins as 1.18% on VDD and 1.10% on VSS
+against 1.6%, and the worst cell at 1.56% and 1.84% against 2.4%, at full
+load. Sign-off, which feeds each lane at the middle of each of
+its M6 supply straps, reads 0.69% in the lane and 1.41% at the top on each
+rail. Both sets of figures rest on the SRAMs' typical views and the
+specification's SRAM estimates.
 
 Resets
 ------
