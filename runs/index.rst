@@ -302,3 +302,23 @@ DRC the detailed router's violations.
      -
      -
      - :doc:`mutants_2`
+   * - release-1.1
+     - rcu_lane
+     - ``make signoff`` with the release bars, clean checkout of 440b16b
+     - +12.75 (sign-off)
+     - 0
+     - +12.27 (sign-off)
+     - 2
+     - 0
+     - 41,064 at synthesis
+     - :doc:`release_1_1`
+   * - release-1.1
+     - trombone_rcu
+     - ``make signoff`` with the release bars (failed on ``record`` alone), then a second whole top run at a8476ce
+     - +31.71 (sign-off)
+     - 0
+     - +15.25 (sign-off, FF)
+     - 2,319
+     - 0
+     - 81,250 routed, fill aside
+     - :doc:`release_1_1`
