@@ -1,5 +1,5 @@
 top-route-8 and top-route-9: the new grid routed, a clock region mended, the hold trim judged as sign-off judges
-==============================================================================================================
+================================================================================================================
 
 Both runs rebuilt the top from its floorplan with the grid of top-ir-2, on
 the lane of lane-route-2. Synthesis was unchanged.
