@@ -246,5 +246,5 @@ Views
 Every timing view that touches an SRAM is an estimate, since the SRAMs have
 a typical view only. The top's Liberty leaves out the exceptions that its
 writer cannot carry (the ten-cycle paths to ``scan_out``), so its scan
-outputs read about 1.6 ns late at SS. The design is not signed off
-(README), so these views are not hand-off views yet.
+outputs read about 1.6 ns late at SS. These are the hand-off views of
+release 1.1, which is signed off (run release-1.1).

@@ -304,7 +304,7 @@ DRC the detailed router's violations.
      - :doc:`mutants_2`
    * - release-1.1
      - rcu_lane
-     - ``make signoff`` with the release bars, clean checkout of 440b16b
+     - ``make signoff`` with the release bars, fresh clone of 79ee442, from synthesis
      - +12.75 (sign-off)
      - 0
      - +12.27 (sign-off)
@@ -314,7 +314,7 @@ DRC the detailed router's violations.
      - :doc:`release_1_1`
    * - release-1.1
      - trombone_rcu
-     - ``make signoff`` with the release bars (failed on ``record`` alone), then a second whole top run at a8476ce
+     - ``make signoff`` with the release bars, fresh clone of 79ee442, from synthesis; SIGNOFF PASS at both levels
      - +31.71 (sign-off)
      - 0
      - +15.25 (sign-off, FF)
