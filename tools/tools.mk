@@ -26,10 +26,13 @@ reference_command = $(SYNTH_EXE) ref --top $(1) $(foreach lib,$(SS_LIBS) $(4),--
 	$(foreach box,$(3),--blackbox $(box)) --remove-port scan_out \
 	--findings $(5).found -o $(5) $(2)
 
+# Router settings of the top's own, read by its floorplan settings
+LAYOUT_TOOL_TCL_trombone_rcu := $(CURDIR)/tools/layout_settings.tcl
+
 # Layout: the OpenROAD flow scripts with laypnr in place of openroad
 # $(1) level, $(2) the flow's targets
 orfs_command = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) $(if $(LAYOUT_TOOL_TCL_$(1)),LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL_$(1))) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) $(2)
 
