@@ -5,6 +5,7 @@ set sram_derates_judged 0
 source [file join [file dirname [info script]] flat_load.tcl]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT_PS]
 set skew_limit [setting CLOCK_SKEW_LIMIT_PS]
+set limits_judged [expr {$corner eq [setting CLOCK_LIMIT_CORNER]}]
 
 # Stop where there is no tree to measure
 if {!$tree} {
@@ -107,11 +108,13 @@ foreach entry [lreverse [lrange $all end-4 end]] {
 }
 puts [format "%s: spread from the earliest early arrival to the latest late one %.1f ps, not judged" \
   $check_name [expr {$insertion - $early_min}]]
-if {$insertion > $insertion_limit} {
-  fail [format "insertion %.1f ps at %s, over %s ps" $insertion [lindex $latest 0] $insertion_limit]
-}
-if {$skew > $skew_limit} {
-  fail [format "skew %.1f ps from %s to %s, over %s ps" $skew [lindex $earliest 0] [lindex $latest 0] $skew_limit]
+if {$limits_judged} {
+  if {$insertion > $insertion_limit} {
+    fail [format "insertion %.1f ps at %s, over %s ps" $insertion [lindex $latest 0] $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    fail [format "skew %.1f ps from %s to %s, over %s ps" $skew [lindex $earliest 0] [lindex $latest 0] $skew_limit]
+  }
 }
 
 # Report the slew at every clock-tree pin
@@ -134,8 +137,13 @@ foreach level $levels {
 }
 
 # Close the session
-puts [format "%s: clk_core insertion %.1f ps (limit %s), skew %.1f ps (limit %s)" \
-  $check_name $insertion $insertion_limit $skew $skew_limit]
+if {$limits_judged} {
+  set limits [format "limits %s and %s ps judged" $insertion_limit $skew_limit]
+} else {
+  set limits "limits not judged at this corner"
+}
+puts [format "%s: corner %-7s clk_core earliest %6.1f ps, latest %6.1f ps, skew %5.1f ps, %s" \
+  $check_name $corner [lindex $earliest 1] $insertion $skew $limits]
 if {[llength $failures]} {
   puts "$check_name: FAIL with [llength $failures] failures in [expr {[clock seconds] - $started}] s"
   exit 1

@@ -56,10 +56,17 @@ ifeq ($(flat_estimated),1)
 	$(call estimate_level,trombone_rcu,$(FLAT_TOP_DEF),$(call macro_lefs,$(TOP_MACROS)) $(FLAT_LANE_LEF))
 endif
 
+# Cell Liberty of each corner
+# The SRAMs have a typical view only, which every corner reads.
+FLAT_CELL_LIBS_slow = $(SS_LIBS)
+FLAT_CELL_LIBS_typical = $(TT_LIBS)
+FLAT_CELL_LIBS_fast = $(FF_LIBS)
+flat_cell_libs = $(or $(strip $(FLAT_CELL_LIBS_$(1))),$(error flat timing: no cell Liberty for the corner '$(1)'))
+
 # One session of the flat view in a mode at a corner
 # $(1) script, $(2) mode, $(3) corner, $(4) reports folder
 flat_session = env SIGNOFF_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(4) \
-	FLAT_LIBS="$(if $(filter fast,$(3)),$(FF_LIBS),$(SS_LIBS)) $(FLAT_SRAM_LIBS)" \
+	FLAT_LIBS="$(call flat_cell_libs,$(3)) $(FLAT_SRAM_LIBS)" \
 	FLAT_TOP_NAME=$(FLAT_TOP_NAME) FLAT_LANE_INSTANCES="$(FLAT_LANE_INSTANCES)" \
 	FLAT_TOP_NETLIST=$(call flat_netlist,trombone_rcu,$(FLAT_TOP_NETLIST)) \
 	FLAT_LANE_NETLIST=$(call flat_netlist,rcu_lane,$(FLAT_LANE_NETLIST)) \
@@ -67,6 +74,7 @@ flat_session = env SIGNOFF_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(4) \
 	FLAT_LANE_SPEF=$(call flat_spef,rcu_lane,$(FLAT_LANE_SPEF)) \
 	FLAT_ESTIMATED=$(flat_estimated) FLAT_SDC=$(FLAT_SDC) \
 	CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+	CLOCK_LIMIT_CORNER=$(CLOCK_LIMIT_CORNER) \
 	$(pnr_command) $(1)
 
 # $(1) mode, $(2) corner
@@ -89,18 +97,33 @@ check-flat-timing: flat-parasitics
 	echo "flat timing: $(words $(FLAT_LOGS)) sessions in $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi
 
-# Insertion delay and skew of clk_core over both levels, functional mode at
-# the slow corner
+# Insertion delay and skew of clk_core over both levels in functional mode
+# The limits hold at the slow corner only. The other corners are measured for
+# the integration notes and fail only where they cannot be measured.
+CLOCK_LIMIT_CORNER := slow
+CLOCK_CORNERS ?= slow typical fast
+CLOCK_LOGS = $(foreach corner,$(CLOCK_CORNERS),$(TIMING_OUT)/clock/insertion_$(corner).log)
+
+# $(1) corner
+define clock_insertion_session
+	echo "clock insertion: session func at $(1)"; \
+	log=$(TIMING_OUT)/clock/insertion_$(1).log; \
+	$(call flat_session,$(TIMING_SCRIPTS)/clock_insertion.tcl,func,$(1),$(TIMING_OUT)/clock/$(1)) > $$log 2>&1 || status=1; \
+	grep "^clock insertion:" $$log || tail -20 $$log;
+endef
+
 .PHONY: check-clock-insertion
-# CLOCK_CORNER=fast reads the same figures at FF, where the limits are not
-# the specification's, for the integration notes
-CLOCK_CORNER ?= slow
 check-clock-insertion: flat-parasitics
+	@test -n "$(filter $(CLOCK_LIMIT_CORNER),$(CLOCK_CORNERS))" || \
+	  { echo "clock insertion: FAIL, CLOCK_CORNERS must hold $(CLOCK_LIMIT_CORNER), where the limits are judged"; exit 1; }
 	@mkdir -p $(TIMING_OUT)/clock
-	@echo "clock insertion: session func at $(CLOCK_CORNER)"
-	@$(call flat_session,$(TIMING_SCRIPTS)/clock_insertion.tcl,func,$(CLOCK_CORNER),$(TIMING_OUT)/clock) \
-	  > $(TIMING_OUT)/clock/insertion_$(CLOCK_CORNER).log 2>&1; status=$$?; \
-	grep "^clock insertion:" $(TIMING_OUT)/clock/insertion_$(CLOCK_CORNER).log || tail -20 $(TIMING_OUT)/clock/insertion_$(CLOCK_CORNER).log; \
+	@rm -f $(CLOCK_LOGS)
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),$(call clock_insertion_session,$(corner))) \
+	echo "clock insertion: summary"; \
+	for log in $(CLOCK_LOGS); do \
+	  grep "^clock insertion: corner " $$log || { echo "clock insertion: FAIL, no figures in $$log"; status=1; }; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "clock insertion: FAIL"; exit 1; fi
 
 # Share of SLVT cells over the top and its four lanes
