@@ -446,8 +446,13 @@ the counter reports which lane took which rays:
   lowest-numbered sleeping lane is woken first.
 * A lane holds a ray from its dispatch until its record has left on
   ``m_hit_tdata``. A lane that holds no ray falls asleep within 100 ``clk_core``
-  cycles after the later of its last record leaving and the end of the last
-  volume setup, counter report or BIST run, each of which wakes every lane.
+  cycles after its last record has left, if no volume setup, counter report or
+  BIST run has started since. The lane has no idle timer. Its clock gate closes
+  a few cycles after the lane's busy flag falls and its ports last change, and
+  the hit merge returns the lane's credit for a record no later than the record
+  leaves, so 100 cycles is a loose bound.
+* A volume setup, counter report or BIST run wakes every lane. No bound is
+  given for how soon the lanes fall asleep after one.
 
 Resets
 ------
