@@ -603,17 +603,18 @@ ci: tools-check
 	@echo "ci: PASS"
 
 # Layout pictures of the routed top and lane, committed under doc/images
+# The top is drawn twice, as its placement and as its supply grid.
 .PHONY: picture
 picture:
 	@test -f $(TOP)/final/trombone_rcu.def || { echo "picture: no routed top, run make final-trombone_rcu"; exit 1; }
-	env PICTURE_MACROS="$(TOP_MACROS)" PICTURE_LEFS=$(LANE)/views/rcu_lane.lef \
-	  PICTURE_DEF=$(TOP)/final/trombone_rcu.def PICTURE_RESOLUTION=1.0 \
-	  PICTURE_PNG=doc/images/trombone_rcu_routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl
-	env PICTURE_MACROS="$(LANE_MACROS)" PICTURE_LEFS= \
-	  PICTURE_DEF=$(LANE)/final/rcu_lane.def PICTURE_RESOLUTION=0.25 \
-	  PICTURE_PNG=doc/images/rcu_lane_routed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl
+	@test -f $(LANE)/final/rcu_lane.def || { echo "picture: no routed lane, run make final-rcu_lane"; exit 1; }
+	python3 flow/picture.py --def $(TOP)/final/trombone_rcu.def \
+	  --lef $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(LANE)/views/rcu_lane.lef \
+	  --macros $(TOP_MACROS) --blocks rcu_lane --resolution 0.479 \
+	  --placement doc/images/trombone_rcu_routed.png --supply doc/images/trombone_rcu_supply.png
+	python3 flow/picture.py --def $(LANE)/final/rcu_lane.def \
+	  --lef $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS)) \
+	  --macros $(LANE_MACROS) --resolution 0.25 --placement doc/images/rcu_lane_routed.png
 
 clean-flow:
 	rm -rf $(BUILD)/rcu_lane $(BUILD)/trombone_rcu $(BUILD)/tests $(CI_OUT)
