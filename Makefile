@@ -494,6 +494,37 @@ cell-classes:
 	    $(foreach stage,$(CLASS_STAGES),$(BUILD)/$$level/reports/cell_classes_$(stage).txt); \
 	done
 
+# Hold buffers of the routed top by the endpoint that each serves, with the
+# hold slack of every served endpoint with and without them, and the top's
+# repair buffers, taps and global-route overflow by place and kind
+CENSUS_STAGE ?= 6_final
+CENSUS_OUT := $(TOP)/reports/census
+CENSUS_RESULTS := $(TOP_RESULTS)
+CENSUS_REPORTS := $(TOP)/reports/asap7/trombone_rcu/base
+
+.PHONY: hold-census layout-census
+hold-census:
+	@mkdir -p $(CENSUS_OUT)
+	@for mode in func shift; do \
+	  env SIGNOFF_MODE=$$mode HOLD_DB=$(CENSUS_RESULTS)/$(CENSUS_STAGE).odb HOLD_MARGIN=15 \
+	    HOLD_SLOW_LIBS="$(SS_LIBS) $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_slow.lib" \
+	    HOLD_FAST_LIBS="$(FF_LIBS) $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_fast.lib" \
+	    HOLD_SDC=constraints/trombone_rcu.sdc HOLD_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    HOLD_ENDPOINTS=$(CENSUS_OUT)/hold_endpoints_$$mode.tsv \
+	    $(pnr_command) flow/hold_census.tcl > $(CENSUS_OUT)/hold_$$mode.log 2>&1 \
+	    || { tail -5 $(CENSUS_OUT)/hold_$$mode.log; echo "hold census: FAIL in mode $$mode"; exit 1; }; \
+	  grep -E "^(census|need|pairs|hold census)" $(CENSUS_OUT)/hold_$$mode.log; \
+	done
+
+layout-census:
+	@mkdir -p $(CENSUS_OUT)
+	@env CENSUS_DB=$(CENSUS_RESULTS)/$(CENSUS_STAGE).odb \
+	  CENSUS_CONGESTION="$(CENSUS_REPORTS)/congestion.rpt $(CENSUS_REPORTS)/congestion_post_recover_power.rpt" \
+	  CENSUS_GRT_LOG=$(TOP)/logs/asap7/trombone_rcu/base/5_1_grt.log CENSUS_LONG_WIRE=40 \
+	  $(pnr_command) flow/layout_census.tcl > $(CENSUS_OUT)/layout.log 2>&1 \
+	  || { tail -5 $(CENSUS_OUT)/layout.log; echo "layout census: FAIL"; exit 1; }
+	@grep -v -E "^\[(INFO|WARNING)|^read |^generated-by" $(CENSUS_OUT)/layout.log
+
 # ---------------------------------------------------------------------------
 # The project's own checks of the final layout, beside sign-off's
 

@@ -165,6 +165,21 @@ check-power: $(foreach workload,$(POWER_WORKLOADS),$(POWER_WORK)/$(workload)/pow
 	  --figures $(foreach workload,$(POWER_WORKLOADS),$(workload)=$(POWER_WORK)/$(workload)/power.txt) \
 	  --windows $(foreach workload,$(POWER_WORKLOADS),$(workload)=$$(tr ' ' ':' < $(POWER_BUILD)/rtl/$(workload).window))
 
+# The top's power by cell class, register group, clock gate and clock-tree
+# part, for each workload that the power check has analysed
+
+.PHONY: power-census
+power-census: $(foreach workload,$(POWER_WORKLOADS),$(POWER_WORK)/$(workload)/power.txt)
+	@env SIGNOFF_MODE=func POWER_LIBS="$(POWER_TOP_LIBS)" POWER_LANES="$(POWER_LANES)" \
+	  POWER_LANE_NETLIST=$(POWER_WORK)/netlists/rcu_lane.v POWER_TOP_NETLIST=$(POWER_WORK)/netlists/trombone_rcu.v \
+	  POWER_SDC=$(POWER_TOP_SDC) POWER_TOP_SPEF=$(POWER_TOP_PARASITICS) POWER_LANE_SPEF=$(POWER_LANE_PARASITICS) \
+	  POWER_SCOPE=$(POWER_SCOPE) POWER_WORK=$(POWER_WORK) POWER_WORKLOADS="$(POWER_WORKLOADS)" \
+	  POWER_CELL_CLASSES=flow/cell_classes.tcl \
+	  $(power_pnr_command) checks/power/power_census.tcl > $(POWER_WORK)/census.log 2>&1; \
+	  status=$$?; grep -v -E "^\[(INFO|WARNING)|^read |^generated-by" $(POWER_WORK)/census.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(POWER_WORK)/census.log; echo "power census: FAIL"; exit 1; fi; \
+	  echo "power census: tables in $(POWER_WORK)/census.log"
+
 # ---------------------------------------------------------------------------
 # Static drop of both levels flat, at the typical corner and the powers that
 # sign-off loads: each lane's cells and supply wiring stand in its place, and
