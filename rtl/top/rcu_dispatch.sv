@@ -4,6 +4,7 @@ module rcu_dispatch
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   // Head of the ray queue
   input  logic               head_valid,
@@ -39,7 +40,8 @@ module rcu_dispatch
   logic [LANES-1:0]    hold_active_next;
   logic [LANES-1:0]    ray_valid_q;
   logic [LANES-1:0]    wake_q;
-  logic [223:0]        ray_data_q [LANES];
+  logic [LANES-1:0]    ray_load;
+  logic [LANES-1:0]    ray_clk;
   logic                send;
   logic                need_wake;
   logic [LANES-1:0]    credit_full;
@@ -99,20 +101,27 @@ module rcu_dispatch
 
   // Hold the ray data in a register for each lane
   // A register for each lane lets each copy stand beside its lane, where one
-  // shared register missed the lane port budget to the far lane. Descriptor
-  // bits 255:224 carry no field and are not kept.
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      if (send && send_select[i]) begin
-        ray_data_q[i] <= head_data[223:0];
-      end
-    end
-  end
+  // shared register missed the lane port budget to the far lane. Each copy is
+  // clocked only when a ray is sent to its lane, since 896 registers loaded
+  // in every cycle took half of the top's idle power. Descriptor bits 255:224
+  // carry no field and are not kept.
+  assign ray_load = send ? send_select : '0;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      ray_data[i] = {32'd0, ray_data_q[i]};
+  for (genvar i = 0; i < LANES; i++) begin : g_ray_data
+    rcu_clock_gate u_ray_gate (
+      .clk         (clk),
+      .enable      (ray_load[i] | ~rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (ray_clk[i])
+    );
+
+    logic [223:0] data_q;
+
+    always_ff @(posedge ray_clk[i]) begin
+      data_q <= head_data[223:0];
     end
+
+    assign ray_data[i] = {32'd0, data_q};
   end
 
   assign ray_valid = ray_valid_q;

@@ -5,6 +5,8 @@ module rcu_l2
   parameter int BLOCK_W = ADDR_W - 8
 ) (
   input  logic                     clk,
+  input  logic                     clk_core,
+  input  logic                     clock_on,
   input  logic                     rst_n,
   input  logic                     test_mode,
 
@@ -83,6 +85,8 @@ module rcu_l2
   // Tags and valid bits
   logic [SETS-1:0]          valid_q;
   logic [TAG_W-1:0]         tag_q [SETS];
+  logic [1:0]               tag_write;
+  logic                     tag_clk;
 
   // Miss entries
   entry_state_t             entry_state_q [MISS_TAGS];
@@ -570,7 +574,6 @@ module rcu_l2
             entry_state_q[fill_entry_q[b]] <= fill_error_q[b] ? DONE_ERROR : DONE_OK;
             if (!fill_error_q[b]) begin
               valid_q[fill_block_q[b][5:0]] <= 1'b1;
-              tag_q[fill_block_q[b][5:0]] <= fill_block_q[b][BLOCK_W-1:6];
             end
           end
         end
@@ -634,5 +637,33 @@ module rcu_l2
 
   assign idle = (entry_free == '1) & (read_active_q == 2'b00) & (rsp_valid_q == 2'b00) & (fill_valid_q == 2'b00) & (look_valid == 2'b00) & (compare_valid_q == 2'b00) & (result_valid_q == 2'b00) & ~beat_valid_q;
   assign busy = ~idle | inval_req | inval_ack_q | (entry_done_q != '0) | r_valid;
+
+  // Write a tag when a fill without error ends
+  // The tags are clocked only on these writes and in reset, from a gate
+  // beside the L2's own that is never open while that one is shut, since
+  // 1,664 tag registers that hold through every lookup took an eighth of the
+  // top's power at full load.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      tag_write[b] = rst_n & fill_write[b] & fill_last_q[b] & ~fill_error_q[b];
+    end
+  end
+
+  rcu_clock_gate u_tag_gate (
+    .clk         (clk_core),
+    .enable      (clock_on & ((tag_write != 2'b00) | ~rst_n)),
+    .test_enable (test_mode),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    for (int s = 0; s < SETS; s++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (tag_write[b] && (fill_block_q[b][5:0] == 6'(s))) begin
+          tag_q[s] <= fill_block_q[b][BLOCK_W-1:6];
+        end
+      end
+    end
+  end
 
 endmodule

@@ -66,6 +66,7 @@ module trombone_rcu
   // Gated clocks
   logic                           clk_queue;
   logic                           clk_l2;
+  logic                           l2_clock_on;
   logic                           clk_merge;
   logic                           clk_refill_core;
   logic                           clk_refill_noc;
@@ -348,6 +349,7 @@ module trombone_rcu
   rcu_dispatch u_dispatch (
     .clk         (clk_core),
     .rst_n       (rst_core_sync_n),
+    .test_mode   (test_mode),
     .head_valid  (queue_valid),
     .head_data   (queue_data),
     .head_pop    (queue_pop),
@@ -622,9 +624,11 @@ module trombone_rcu
   );
 
   // Connect the lanes to the L2 banks
+  assign l2_clock_on = ~rst_core_sync_n | refill_core_busy | noc_reset_seen | (lane_busy != '0) | xbar_busy | l2_busy | l2_inval_req | bist_active;
+
   rcu_clock_gate u_l2_gate (
     .clk         (clk_core),
-    .enable      (~rst_core_sync_n | refill_core_busy | noc_reset_seen | (lane_busy != '0) | xbar_busy | l2_busy | l2_inval_req | bist_active),
+    .enable      (l2_clock_on),
     .test_enable (test_mode),
     .gated_clk   (clk_l2)
   );
@@ -669,6 +673,8 @@ module trombone_rcu
 
   rcu_l2 u_l2 (
     .clk          (clk_l2),
+    .clk_core     (clk_core),
+    .clock_on     (l2_clock_on),
     .rst_n        (rst_core_sync_n),
     .test_mode    (test_mode),
     .look_valid   (look_valid),
