@@ -124,16 +124,21 @@ ECO_HOLD_MARGIN ?= 10
 # the lanes' earliest registers, in steps of one buffer. At 520 ps the delayed
 # regions launched too late into the lane gates' enables (run top-clock-1).
 BALANCE_EARLIEST ?= 505
+# The registers that drive lane inputs come up to 560 ps. A lane's input
+# hold time counts the lane's own tree, about 80 ps at the fast corner, and
+# a buffer's delay there is about two thirds of that at the slow one, so
+# these registers launch about 35 ps later at the fast corner (run
+# top-route-10).
+BALANCE_LANE_EARLIEST ?= 560
 BALANCE_STEP ?= 17
 BALANCE_BUFFER ?= BUFx6f_ASAP7_75t_L
 eco_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
-# The top's ECO also clocks the reset synchronizer's output stage one tree
-# level up, beside that level's buffer, and after hold repair it takes back
-# hold buffers on the input ports' paths where 25 ps of hold slack stays
-# (run top-route-7).
-TOP_ECO_SETTINGS := BALANCE_EARLY_SINKS='u_core_reset.u_sync.stage2_q*' \
-  TRIM_PORTS='s_ray_* m_hit_tready bist_start m_refill_arready m_refill_r*' \
+# After hold repair the top's ECO takes back hold buffers on the input
+# ports' paths where 25 ps of hold slack stays (run top-route-7). The reset
+# synchronizer's output stage no longer moves up its tree, since the ungated
+# registers' deeper tap keeps it within the port skew (run top-route-10).
+TOP_ECO_SETTINGS := TRIM_PORTS='s_ray_* m_hit_tready bist_start m_refill_arready m_refill_r*' \
   ECO_TRIM_TCL=flow/trombone_rcu/port_hold_trim.tcl TRIM_REGISTERS='u_ingress.* u_config.pin_q*' TRIM_HOLD_MARGIN=25
 TOP_ECO_INPUTS := flow/trombone_rcu/port_hold_trim.tcl
 
@@ -143,7 +148,7 @@ define eco_stage
 	@$(stage) "timing ECO $(1)" $(BUILD)/$(1)/stamps/eco $(BUILD)/$(1)/logs/eco.log \
 	  $(call eco_results,$(1))/5_3_fillcell.odb $(call eco_results,$(1))/5_1_grt.sdc flow/eco.tcl $(wildcard flow/$(1)/clock_balance.tcl) $(5) $(ECO_TOOL_TCL) -- \
 	  env ECO_TOOL_TCL=$(ECO_TOOL_TCL) ECO_CLOCK_TCL=$(wildcard flow/$(1)/clock_balance.tcl) BALANCE_EARLIEST=$(BALANCE_EARLIEST) \
-	  BALANCE_STEP=$(BALANCE_STEP) BALANCE_BUFFER=$(BALANCE_BUFFER) BALANCE_CLOCK=clk_core ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_DB_IN=$(call eco_results,$(1))/5_3_fillcell.odb ECO_SDC=$(call eco_results,$(1))/5_1_grt.sdc \
+	  BALANCE_LANE_EARLIEST=$(BALANCE_LANE_EARLIEST) BALANCE_STEP=$(BALANCE_STEP) BALANCE_BUFFER=$(BALANCE_BUFFER) BALANCE_CLOCK=clk_core ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R ECO_DB_IN=$(call eco_results,$(1))/5_3_fillcell.odb ECO_SDC=$(call eco_results,$(1))/5_1_grt.sdc \
 	  ECO_DB_OUT=$(call eco_results,$(1))/5_route.odb ECO_SDC_OUT=$(call eco_results,$(1))/5_route.sdc \
 	  ECO_DRC_REPORT=$(BUILD)/$(1)/reports/eco_drc.rpt ECO_SPEF=$(BUILD)/$(1)/reports/eco.spef \
 	  ECO_SLOW_LIBS="$(SS_LIBS) $(2)" ECO_FAST_LIBS="$(FF_LIBS) $(3)" \
@@ -279,8 +284,9 @@ TOP_RESULTS := $(TOP)/results/asap7/trombone_rcu/base
 TOP_SOURCES = $(call design_files,trombone_rcu)
 LANE_VIEW_FILES = $(wildcard $(LANE_VIEWS)/rcu_lane.lef $(LANE_VIEWS)/rcu_lane_*.lib)
 TOP_FLOORPLAN_INPUTS := flow/trombone_rcu/config.mk flow/trombone_rcu/outline.mk flow/repair_settings.tcl \
+	flow/trombone_rcu/floorplan_settings.tcl $(LAYOUT_TOOL_TCL_trombone_rcu) \
 	flow/scan_swap.tcl flow/macros.tcl flow/trombone_rcu/macro_place.tcl flow/trombone_rcu/pdn.tcl flow/trombone_rcu/bump_table.txt \
-	constraints/trombone_rcu.sdc
+	flow/trombone_rcu/tapcell.tcl constraints/trombone_rcu.sdc
 TOP_PLACE_INPUTS := flow/trombone_rcu/pin_place.tcl flow/scan_stitch.tcl
 
 .PHONY: synth-trombone_rcu floorplan-trombone_rcu global-place-trombone_rcu place-trombone_rcu

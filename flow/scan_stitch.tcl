@@ -10,7 +10,11 @@
 # the clk_noc side holds the data for half a shift cycle, so the skew between
 # the two trees cannot break hold. Every chain that runs into a block ends its
 # top segment on a clk_core flop, since the block's scan input is timed
-# against clk_core alone.
+# against clk_core alone. With SCAN_GATE_GROUPS set to 1, a chain also takes
+# the flops behind each clock gate together, and a lockup latch stands
+# wherever it passes from one gate's flops to another's: the gates' trees are
+# balanced at the slow corner only, and a chain that hops between them needed
+# several hold buffers at each hop (run top-cells-2).
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -73,20 +77,36 @@ proc stitch_clock_root {net} {
   utl::error FLW 903 "scan stitch: no clock port behind net [$net getName]"
 }
 
+# Name the clock gate in front of a clock net, or the port for an ungated one
+proc stitch_clock_gate {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return [stitch_clock_root $net]
+}
+
 # Collect the scan flops with their places, clk_noc flops first in each chain
+# Each flop's group is its clock, and with SCAN_GATE_GROUPS its clock gate too.
+set gate_groups [expr {[info exists ::env(SCAN_GATE_GROUPS)] && $::env(SCAN_GATE_GROUPS)}]
 set flops {}
 set noc_count 0
+set group_names {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
-  set clock [stitch_clock_root [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [stitch_clock_root $clock_net]
   set domain [expr {$clock eq "clk_noc" ? 0 : 1}]
   incr noc_count [expr {1 - $domain}]
-  lappend flops [list $inst $x $y $domain]
+  set group [expr {$gate_groups ? "$domain [stitch_clock_gate $clock_net]" : $domain}]
+  lappend group_names $group
+  lappend flops [list $inst $x $y $domain $group]
 }
-puts "scan stitch: [llength $flops] scan flops, $noc_count of them on clk_noc"
+set group_names [lsort -unique $group_names]
+puts "scan stitch: [llength $flops] scan flops, $noc_count of them on clk_noc, in [llength $group_names] clock groups"
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 if {[llength $flops] < $chain_count} {
   utl::error FLW 902 "scan stitch: [llength $flops] scan flops for $chain_count chains"
@@ -101,10 +121,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Order them in snaking columns
   set ranked {}
   foreach flop $members {
-    lassign $flop inst x y domain
+    lassign $flop inst x y domain group
     set band [expr {$x / $column_dbu}]
     set along [expr {$band % 2 ? -$y : $y}]
-    lappend ranked [list $domain $band $along $inst]
+    lappend ranked [list [lsearch -exact $group_names $group] $band $along $inst $domain]
   }
   set ranked [lsort -integer -index 2 $ranked]
   set ranked [lsort -integer -index 1 $ranked]
@@ -114,24 +134,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set head [$block findBTerm "scan_in\[$chain\]"]
   set previous [stitch_net $block $head "scan_in\[$chain\]"]
   set previous_domain -1
+  set previous_group -1
   set previous_inst NULL
+  set lockups 0
   foreach entry $ranked {
-    lassign $entry domain band along inst
+    lassign $entry group band along inst domain
 
-    # Put a lockup latch where the chain changes clock
-    if {$previous_domain == 0 && $domain == 1} {
-      set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+    # Put a lockup latch where the chain changes clock or clock gate
+    if {$previous_group >= 0 && $group != $previous_group} {
+      set lockup [odb::dbInst_create $block $lockup_master [expr {$lockups ? "scan_lockup_${chain}_$lockups" : "scan_lockup_$chain"}]]
+      incr lockups
       $lockup setLocation {*}[$previous_inst getLocation]
       $lockup setPlacementStatus PLACED
       [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
       [$lockup findITerm D] connect $previous
-      set previous [stitch_net $block [$lockup findITerm Q] "scan_lockup_${chain}_q"]
+      set previous [stitch_net $block [$lockup findITerm Q] "[$lockup getName]_q"]
       puts "scan stitch: chain $chain has a lockup latch after [$previous_inst getName]"
     }
 
     [$inst findITerm SI] connect $previous
     set previous [stitch_net $block [$inst findITerm QN] "[$inst getName]_scan"]
     set previous_domain $domain
+    set previous_group $group
     set previous_inst $inst
   }
   set tail [$block findBTerm "scan_out\[$chain\]"]

@@ -121,10 +121,11 @@ names = ["s_ray_tlast"]
 reason = "every beat on the ray input is a whole packet, so tlast is accepted and ignored"
 
 # Scan lockup latches, added by the scan stitch where a chain leaves clk_noc
+# or one clock gate's registers
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches between the clk_noc and clk_core segments of a scan chain"
+reason = "lockup latches where a scan chain passes from one clock, or one clock gate's registers, to the next"
 
 # Refill crossings between clk_noc and clk_core
 [[crossing]]

@@ -206,7 +206,7 @@ foreach name $cells {
   set behind($name) ""
   if {[regexp {^clock_trunk_} $name]} {
     set part($name) "trunk and H"
-  } elseif {[regexp {^(clock_tap_|clock_gate_tap_|clock_lane_gate_tap_|clock_noc_tap_)} $name]} {
+  } elseif {[regexp {^(clock_tap_|clock_gate_tap_|clock_noc_tap_)} $name]} {
     set part($name) "taps"
   } elseif {[regexp {\.u_icg(_region[0-9]+)?_balance[0-9]+$} $name]} {
     set part($name) "balance buffers"

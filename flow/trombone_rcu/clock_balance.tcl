@@ -3,8 +3,10 @@
 # The clock gates' tap and each region's own tree come out up to 60 ps apart
 # once routed, which the tree builder's estimates do not show. Each region
 # whose earliest register is clocked before BALANCE_EARLIEST ps at the slow
-# corner gets buffers of about BALANCE_STEP ps each in front of its gate.
+# corner gets buffers of about BALANCE_STEP ps each in front of its gate. The
+# SRAMs, which are clocked early on purpose, do not count.
 set earliest_target $::env(BALANCE_EARLIEST)
+set lane_target $::env(BALANCE_LANE_EARLIEST)
 set step $::env(BALANCE_STEP)
 set buffer_master $::env(BALANCE_BUFFER)
 set block [ord::get_db_block]
@@ -31,6 +33,45 @@ proc gate_sinks {gate} {
     set nets $next
   }
   return $sinks
+}
+
+# Name a new cell or net after another without the brackets of a generate
+# index, which the extracted SPEF would not escape
+proc plain_name {name} {
+  return [string map {"\\\[" _ "\\\]" _ "\[" _ "\]" _} $name]
+}
+
+# Tell whether a register's output reaches a lane's input pin through
+# buffers and inverters alone
+proc drives_lane {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[$master getName] eq "rcu_lane"} {
+          return 1
+        }
+        if {[regexp {^(BUF|INV)} [$master getName]]} {
+          set output [[$load getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
 }
 
 # Find the top's own clock gates on the clock, leaving out the lane gates
@@ -60,17 +101,36 @@ set added 0
 foreach entry $gates {
   lassign $entry gate sinks
   set arrivals {}
+  set registers 0
   foreach sink $sinks {
+    if {[string match fakeram* [get_property [get_cells -of_objects [get_pins $sink]] ref_name]]} {
+      continue
+    }
+    incr registers
     set arrival [get_property [get_pins $sink] arrival_max_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
       lappend arrivals $arrival
     }
   }
+  if {$registers == 0} {
+    continue
+  }
   if {![llength $arrivals]} {
     utl::error FLW 960 "balance: no clock arrival behind [$gate getName]"
   }
   set early [tcl::mathfunc::min {*}$arrivals]
-  set count [expr {int(ceil(($earliest_target - $early) / $step))}]
+
+  # Registers that drive lane inputs must launch later, since the lanes'
+  # input hold times count the lanes' own trees
+  set target $earliest_target
+  foreach sink $sinks {
+    set inst [$block findInst [string range $sink 0 [expr {[string last / $sink] - 1}]]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [drives_lane $inst]} {
+      set target $lane_target
+      break
+    }
+  }
+  set count [expr {int(ceil(($target - $early) / $step))}]
   if {$count <= 0} {
     continue
   }
@@ -79,46 +139,9 @@ foreach entry $gates {
   for {set index 1} {$index <= $count} {incr index} {
     insert_buffer -buffer_cell $buffer_master -load_pins $pin \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name "[$gate getName]_balance$index" -net_name "[$gate getName]_balance$index"
+      -buffer_name "[plain_name [$gate getName]]_balance$index" -net_name "[plain_name [$gate getName]]_balance$index"
   }
   incr added $count
-  puts [format "balance: %s earliest %.1f ps, %d buffers" [$gate getName] $early $count]
+  puts [format "balance: %s earliest %.1f ps, target %s ps, %d buffers" [$gate getName] $early $target $count]
 }
 puts "balance: $added buffers in front of [llength $gates] clock gates"
-
-# Clock the named port registers one tree level up
-# The reset synchronizer's output stage hangs on the ungated registers' tap,
-# which is delayed to the lanes' sinks, and came out 50 ps after the port
-# registers' mean at TT and 56 ps at FF (run top-signoff-2). It moves beside
-# the driver of the net in front of its leaf buffer and joins that net, where
-# the net's slew is still sharp.
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set wanted 0
-  foreach pattern $::env(BALANCE_EARLY_SINKS) {
-    if {[string match $pattern $name]} {
-      set wanted 1
-    }
-  }
-  if {!$wanted} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set leaf_driver [[$clock_pin getNet] getFirstOutput]
-  if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
-    utl::error FLW 961 "balance: $name is not clocked by a tree buffer"
-  }
-  set leaf_inst [$leaf_driver getInst]
-  set upper_net [[$leaf_inst findITerm A] getNet]
-  set upper_inst [[$upper_net getFirstOutput] getInst]
-  $clock_pin disconnect
-  $clock_pin connect $upper_net
-  lassign [$upper_inst getLocation] x y
-  $inst setLocation $x $y
-  incr moved
-  puts "balance: $name moved from [$leaf_inst getName] to [$upper_net getName] beside [$upper_inst getName]"
-}
-if {$moved == 0} {
-  utl::error FLW 962 "balance: no register matches $::env(BALANCE_EARLY_SINKS)"
-}

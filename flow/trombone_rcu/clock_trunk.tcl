@@ -156,6 +156,10 @@ puts "trunk: $count trunk buffers to the middle, [llength $top_sinks] top sinks 
 # region keeps at least GATE_LEAST_SINKS registers, since a small tree is
 # early against the rest.
 proc sink_xy {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+  }
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -230,21 +234,88 @@ proc gather_outliers {regions max_span} {
 set gate_sinks [expr {int($::env(GATE_SINKS))}]
 set gate_span [expr {round($::env(GATE_SPAN) * $dbu)}]
 set gate_least_sinks [expr {int($::env(GATE_LEAST_SINKS))}]
+# Name a new cell or net after another without the brackets of a generate
+# index, which the extracted SPEF would not escape
+proc plain_name {name} {
+  return [string map {"\\\[" _ "\\\]" _ "\[" _ "\]" _} $name]
+}
+
+# Tell whether a register's output reaches a lane's input pin through
+# buffers and inverters alone
+proc drives_lane {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[$load getInst] getMaster]
+        if {[$master getName] eq "rcu_lane"} {
+          return 1
+        }
+        if {[regexp {^(BUF|INV)} [$master getName]]} {
+          set output [[$load getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# Give each SRAM a copy of its gate at its clock pin, with no tree behind
+# it, so that the SRAM is clocked early against the registers that write it.
+# The SRAM views ask for 50 ps of hold at every input, at the fast corner too,
+# and the SRAM's setup allows an early clock (run top-route-10). The
+# registers that drive lane inputs get regions of their own, which the routed
+# ECO delays further than the rest (BALANCE_LANE_EARLIEST in the Makefile).
 set region_gates {}
 foreach gate $top_gates {
   set gated [[$gate findITerm GCLK] getNet]
-  set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set regions [gather_outliers [split_region $sinks $gate_sinks $gate_span $gate_least_sinks] $gate_span]
+  set sinks {}
+  set facing {}
+  set memories {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend memories [list $iterm]
+    } elseif {[drives_lane [$iterm getInst]]} {
+      lappend facing $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  set regions {}
+  set facing_regions {}
+  if {[llength $sinks]} {
+    set regions [gather_outliers [split_region $sinks $gate_sinks $gate_span $gate_least_sinks] $gate_span]
+  }
+  if {[llength $facing]} {
+    set facing_regions [gather_outliers [split_region $facing $gate_sinks $gate_span $gate_least_sinks] $gate_span]
+  }
+  set regions [concat $regions $facing_regions $memories]
   set copy 0
   foreach region $regions {
     if {$copy == 0} {
       set region_gate $gate
     } else {
-      set region_gate [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$copy"]
+      set region_gate [odb::dbInst_create $block [$gate getMaster] "[plain_name [$gate getName]]_region$copy"]
       foreach pin {ENA SE} {
         [$region_gate findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set region_net [odb::dbNet_create $block "[$gated getName]_region$copy"]
+      set region_net [odb::dbNet_create $block "[plain_name [$gated getName]]_region$copy"]
       $region_net setSigType CLOCK
       [$region_gate findITerm GCLK] connect $region_net
       foreach iterm $region {
@@ -259,7 +330,7 @@ foreach gate $top_gates {
     lappend region_gates $region_gate
     incr copy
   }
-  puts "trunk: [$gate getName] drives [llength $sinks] sinks in [llength $regions] regions"
+  puts "trunk: [$gate getName] drives [llength $sinks] registers, [llength $facing] registers into the lanes and [llength $memories] SRAMs in [llength $regions] regions"
 }
 
 # Tap the top's clock gates beside the middle

@@ -32,17 +32,23 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/rcu_lane
 # Floorplan
 # The outline and its derivation are in flow/trombone_rcu/outline.mk.
 include $(TOP_DIR)/outline.mk
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/repair_settings.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan_settings.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# The channels between the lanes hold row pieces 8.64 um wide inside the
+# halos, which only taps would fill
+export TAPCELL_TCL = $(TOP_DIR)/tapcell.tcl
+export TAP_ROW_MIN_WIDTH = 10.0
 export BUMP_TABLE = $(TOP_DIR)/bump_table.txt
 
 # Scan: eight chains, each a top segment that runs on into one lane chain
 export SCAN_CHAINS = 8
 export SCAN_EXCLUDE = *stage1_q*
+export SCAN_GATE_GROUPS = 1
 export SCAN_BLOCK_PINS = {u_lane0/scan_in[0] u_lane0/scan_out[0]} {u_lane0/scan_in[1] u_lane0/scan_out[1]} \
 	{u_lane1/scan_in[0] u_lane1/scan_out[0]} {u_lane1/scan_in[1] u_lane1/scan_out[1]} \
 	{u_lane2/scan_in[0] u_lane2/scan_out[0]} {u_lane2/scan_in[1] u_lane2/scan_out[1]} \
@@ -78,12 +84,14 @@ export TRUNK_STEP = 150.0
 
 # The top's registers meet the lanes' sinks, which the lane pins reach about
 # 160 ps after the middle of the H and the lane trees 160 ps after that. The
-# ungated registers' tap is five buffers deep (about 23 ps each). The clock
+# ungated registers' tap is seven buffers deep (about 23 ps each): since the
+# dispatcher's ray registers stand behind gates of their own, the tree below
+# the tap ends about 40 ps sooner (run top-route-10). The clock
 # gates' tap is one buffer beside the middle one, since its tree, a gate and
 # a region's tree take about 300 ps. A region of at most 200 registers within
 # 60 um gets a tree of 60 to 80 ps, and the routed ECO delays early regions
 # (BALANCE_* in the Makefile).
-export TRUNK_TAP_DEPTH = 5
+export TRUNK_TAP_DEPTH = 7
 export GATE_TAP_DEPTH = 1
 export GATE_SINKS = 200
 export GATE_SPAN = 60.0
@@ -101,7 +109,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 	-buf_list {$(CLOCK_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired once, in the routed ECO, on extracted wires at both
+# corners. The estimates after the tree and after global route priced the
+# trunk's wide M6 and M7 wires at up to three times their extracted delay,
+# so the lanes' clock pins looked late there, and repair on them padded the
+# lane inputs for hold that the routed layout does not need (run top-route-10).
+export HOLD_SLACK_MARGIN = -1000
 export SETUP_SLACK_MARGIN = 0
 
 # Routing and the GDS, with the routed lane merged in
