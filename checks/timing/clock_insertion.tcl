@@ -37,10 +37,19 @@ puts [format "%s: clk_core port arrival %.1f ps late, %.1f ps early, taken off e
   $check_name $port_late $port_early]
 
 # Collect the late and early insertion delay at every clk_core register clock pin
-set falling [all_registers -fall_clock clk_core -clock_pins]
+# The scan lockup latches, open while the clock is low, are no registers of
+# the figure, and are counted apart.
+set falling [all_registers -fall_clock clk_core -clock_pins -edge_triggered]
 if {[llength $falling]} {
   fail "[llength $falling] registers take the falling edge of clk_core and are not measured"
 }
+set latches [all_registers -clock clk_core -clock_pins -level_sensitive]
+foreach pin $latches {
+  if {![string match scan_lockup_* [get_full_name [get_cells -of_objects $pin]]]} {
+    fail "latch [get_full_name $pin] on clk_core is not a scan lockup latch"
+  }
+}
+puts "$check_name: [llength $latches] scan lockup latches on clk_core, not measured"
 set registers {}
 set memories {}
 foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
