@@ -81,6 +81,10 @@ crossbar and L2          a lane is busy, the crossbar or L2 has work, an invalid
 refill, one per domain   an AR or beat is queued or in flight, bursts are outstanding or
                          draining, or a reset of either domain is in its handshake
 hit merge                a lane is busy, the merge holds a record, or a BIST report waits
+dispatch data, one per   a ray is sent to that lane
+lane
+L2 tags                  a fill ends without error, while the crossbar and L2 gate is
+                         enabled
 lane units               per ray slot, the ring, the gather, the brick directory, the miss
                          entries and the node-cache valid bits, each while it has work
 =======================  ==================================================================
@@ -90,9 +94,14 @@ in both domains until the FIFO handshake completes. The dispatcher asserts a
 lane's ``wake`` from its decision to send a ray to that lane, awake or not,
 until four cycles after the send, and the lane's ``busy`` includes its
 registered ``wake``, so a lane's clock never stops with a ray on its way to it.
-The ingress, the configuration unit, the dispatcher, the BIST controller and
-the lane gate logic run on the ungated ``clk_core``. At idle they, the
-synchronizers and the top's clock trunk are all that is clocked.
+The ingress, the configuration unit, the dispatcher's control, the BIST
+controller and the lane gate logic run on the ungated ``clk_core``. At idle
+they, the synchronizers and the top's clock trunk are all that is clocked.
+The dispatch data and L2 tag gates were added for power after the first
+release: the 896 dispatch data registers were loaded in every cycle and took
+about half of the top's idle power, and the 1,664 tag registers, written
+only at the end of a fill, took an eighth of its power at full load (run
+top-cells-2).
 
 Top structure
 -------------
@@ -366,7 +375,9 @@ the resets, ``clk_noc`` and the test pins. The refill port is on the south edge
 under the L2 banks. Rays enter on the west edge and hits leave on the east
 edge, both below the lane row.
 
-Every macro keeps a 1.08 um halo free of standard-cell rows.
+Every macro keeps a 1.08 um halo free of standard-cell rows, and the channels
+between the lanes, 8.64 um wide inside the halos, hold no rows, since no cell
+can use them and each row piece there carried only two taps.
 
 Clocking
 --------
@@ -383,6 +394,29 @@ SLVT, since each drives a whole lane's tree
 (``flow/trombone_rcu/clock_trunk.tcl``, a hook ahead of the tree builder).
 The top's own registers hang on a tap one buffer below the middle of the H,
 and the tree builder makes only their trees and that of ``clk_noc``.
+
+The top's clock gates are copied by region, each copy driving at most 200
+registers within 60 um, and the copies hang on a tap beside the middle of
+the H. Three kinds of register get copies of their own:
+
+* Each SRAM has a copy of its gate at its clock pin, with no tree behind it,
+  so it is clocked about one region tree earlier than the registers that
+  write it. The SRAM views ask for 50 ps of hold at every input at both
+  corners, and the SRAMs' input setup has room for the early clock.
+* The registers that drive lane inputs form regions of their own, which the
+  routed ECO delays to 560 ps at SS against 505 ps for the rest. A lane's
+  input hold time counts the lane's own tree, about 80 ps at FF. The wires of
+  the trunk and H to the lanes' pins keep their delay at FF, while the cells
+  of the top's gate tap and region trees speed up, so without the delay these
+  registers launch at about the time the lanes' pins are clocked.
+* The registers of the dispatcher's per-lane data and of the L2 tags have
+  gates of their own in the RTL, and are split by region like the rest.
+
+Hold is repaired once, in the routed ECO, on extracted wires at both corners
+with a 10 ps margin. The estimates after the tree and after global route
+price the trunk's wide M6 and M7 wires at up to three times their extracted
+delay, and repair on them padded the lane inputs for hold that the routed
+layout does not need (run top-route-10).
 
 Every lane pin is about 790 um of clock wire from the root (129 um north,
 366 um east and 291 um along the H). Inside the lane, SLVT buffers and leaf
@@ -503,10 +537,12 @@ lane has two chains. The top has eight, and chain ``k`` is a top segment
 followed by chain ``k mod 2`` of lane ``k / 2``, whose scan output drives the
 top's ``scan_out[k]``. The top's scan flops are spread over the chains by x,
 west to east, so each segment lies near the lane that it feeds. The
-``clk_noc`` flops come first in every chain, and a lockup latch on
-``clk_noc`` (DLLx1) stands where a chain passes to ``clk_core`` flops, so that
-the two trees' skew cannot break hold in shift. Every segment ends on a
-``clk_core`` flop before its lane.
+``clk_noc`` flops come first in every chain. Within a chain the flops behind
+each clock gate, and the ungated ones, follow each other as one group, and a
+lockup latch (DLLx1), clocked by the group it leaves, stands wherever a chain
+passes to the next group, so that the skew between the gates' trees cannot
+break hold in shift. Every segment ends on a ``clk_core`` flop before its
+lane.
 
 Memory BIST runs March C- (ten operations an address) over all 43 SRAMs
 through the BIST mux in each wrapper. In each lane the nine 256-word SRAMs run
