@@ -185,11 +185,11 @@ capture clock less the launch clock, after reconvergence credit and with the
 Repair buffers
 --------------
 
-The repair after global route found 13,566 nets "into or over blocks that
-need sharper edges" and 4,313 long wires, and put 20,173 buffers on 16,982
-nets (``5_1_grt.log``). These are the router's cures against switching
-neighbours, which no limit of the specification asks for and which sign-off's
-timing does not model. About 9,700 of the remaining buffers (``rebuffer``)
+The repair after global route found 13,566 nets into or over the lanes
+whose edges it wanted sharper, and 4,313 long wires, and put 20,173 buffers
+on 16,982 nets (``5_1_grt.log``). These are the router's cures against
+switching neighbours, which no limit of the specification asks for and which
+sign-off's timing does not model. About 9,700 of the remaining buffers (``rebuffer``)
 already stand after timing-driven global placement, on the long nets.
 
 .. list-table::
