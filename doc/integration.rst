@@ -58,8 +58,10 @@ Clocks
 the southwest corner to the middle of the lane row and splits as an H to the
 four lane clock gates. The top's own registers sit behind region copies of
 their clock gates, which are balanced to the lanes' registers on the routed
-tree. Measured through both levels with extracted parasitics (run
-top-route-9, the layout of release-1.1, ``make check-clock-insertion``):
+tree, and the registers that drive the lanes' inputs are brought later than
+the rest. Each SRAM is clocked about one region tree early. Measured through
+both levels with extracted parasitics (run top-route-10, the layout of
+release-1.2, ``make check-clock-insertion``):
 
 .. list-table::
    :header-rows: 1
@@ -69,20 +71,25 @@ top-route-9, the layout of release-1.1, ``make check-clock-insertion``):
      - Insertion to the latest register (ps)
      - Skew (ps)
    * - SS, 0.63 V, 100 C
-     - 503.8
-     - 581.3
-     - 77.4
+     - 505.5
+     - 593.8
+     - 88.3
+   * - TT
+     - 404.4
+     - 485.6
+     - 81.3
    * - FF
-     - 338.3
-     - 418.7
-     - 80.4
+     - 349.9
+     - 429.5
+     - 79.6
 
-The figures are late arrivals with the 5% derates (``make
-check-clock-insertion``, and ``CLOCK_CORNER=fast``). At SS the lanes'
-registers are clocked at 540 to 581 ps and the top's at 504 to 571 ps, and at
-FF at 386 to 419 ps and 338 to 400 ps. You balance the chip's ``clk_core`` to
-the fusion cluster with these insertion delays. The typical corner was not
-measured.
+The figures are late arrivals with the 5% derates, and the specification's
+limits of 595 ps and 100 ps apply at SS. The lanes' registers are clocked at
+561 to 594 ps at SS, 460 to 486 ps at TT and 404 to 430 ps at FF, and the
+top's at 506 to 591 ps, 404 to 475 ps and 350 to 414 ps. You balance the
+chip's ``clk_core`` to the fusion cluster with these insertion delays. The
+latest register is 1.2 ps inside the limit at SS. The 28 scan lockup latches
+on ``clk_core`` open while the clock is low and are not counted.
 
 ``clk_noc`` is the router's 1.0 GHz clock. It is asynchronous to
 ``clk_core``, drives only the refill engine, and has a small tree of its own

@@ -322,3 +322,23 @@ DRC the detailed router's violations.
      - 0
      - 81,250 routed, fill aside
      - :doc:`release_1_1`
+   * - top-cells-2
+     - trombone_rcu
+     - count of top-route-9 (release 1.1) by class, endpoint, net, row, register and gate
+     -
+     -
+     -
+     - 2,319
+     -
+     - 81,243 placed (sign-off's count, taps aside)
+     - :doc:`top_cells_2`
+   * - top-route-10
+     - trombone_rcu
+     - routed with the ECO, runs A to I; run I goes on
+     - +24.8 (flow's ECO), +36.5 (sign-off)
+     - 0
+     - +14.5 (flow's ECO), +14.6 (sign-off)
+     - 1,775
+     - 0
+     - 54,437 placed, 3,690 of them hold buffers
+     - :doc:`top_route_10`

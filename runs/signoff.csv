@@ -33,16 +33,16 @@ trombone_rcu,bench_rays,600
 trombone_rcu,bench_refill_bursts,538
 trombone_rcu,bench_window_end_ns,20443
 trombone_rcu,bench_window_start_ns,68.5
-trombone_rcu,cell_area_um2,10469.2
-trombone_rcu,core_area_um2,193543
+trombone_rcu,cell_area_um2,8222.81
+trombone_rcu,core_area_um2,99041.4
 trombone_rcu,die_area_um2,195746
-trombone_rcu,excepted_endpoints,1072
+trombone_rcu,excepted_endpoints,1077
 trombone_rcu,exceptions,14
-trombone_rcu,hold_slack_ns,0.015254
+trombone_rcu,hold_slack_ns,0.014597
 trombone_rcu,max_delays_ns,0.941176
 trombone_rcu,period_ns,0.941176
-trombone_rcu,power_mw,304.597
-trombone_rcu,setup_slack_ns,0.031712
-trombone_rcu,synth_cells,39133
-trombone_rcu,timed_endpoints,74204
-trombone_rcu,wire_length_um,1.33542e+06
+trombone_rcu,power_mw,298.566
+trombone_rcu,setup_slack_ns,0.036547
+trombone_rcu,synth_cells,38083
+trombone_rcu,timed_endpoints,74393
+trombone_rcu,wire_length_um,1.23513e+06
