@@ -113,7 +113,7 @@ columns, of sign-off's feed points and of the project's own drop check, and
 the chip's bump grid must be aligned with it where the cluster is placed.
 Every pad lies inside the die.
 
-Standard-cell power of the routed netlists at TT (run top-route-9, in release-1.1,
+Standard-cell power of the routed netlists at TT (run top-route-10, in release-1.2,
 ``make check-power``), with the SRAMs' estimates of the specification on top:
 
 .. list-table::
@@ -125,26 +125,26 @@ Standard-cell power of the routed netlists at TT (run top-route-9, in release-1.
      - Standard cells (mW)
      - SRAM estimate (mW)
    * - full load (the testbench's sustained workload)
-     - 25.9
+     - 19.7
      - 60.2
-     - 86.1
-     - 138.9
+     - 79.9
+     - 139.6
    * - idle (clocks running, no rays)
-     - 5.5
+     - 3.5
      - 0.4
-     - 5.9 (6.87% of full load)
+     - 4.0 (4.95% of full load)
      - 5.6
    * - one lane busy
-     - 22.9
+     - 17.3
      - 14.2
-     - 37.1 (43.01% of full load)
-     - 42.8
+     - 31.5 (39.47% of full load)
+     - 43.2
 
 The static drop budget is 3% per rail at 1.25 times full-load power, 1.6%
 of it at the top and 0.8% in each lane, which is 2.4% in all at full load.
 The project's own check (``make check-ir-drop``) analyses both levels flat at
 full load with sign-off's power of every instance, and reads the top's share
-at the lanes' supply pins on probes along their M6 straps. In release-1.1 it
+at the lanes' supply pins on probes along their M6 straps. In release-1.2 it
 read the top's share at the lanes' pins as 1.18% on VDD and 1.10% on VSS
 against 1.6%, and the worst cell at 1.56% and 1.84% against 2.4%, at full
 load. Sign-off, which feeds each lane at the middle of each of
@@ -254,4 +254,4 @@ Every timing view that touches an SRAM is an estimate, since the SRAMs have
 a typical view only. The top's Liberty leaves out the exceptions that its
 writer cannot carry (the ten-cycle paths to ``scan_out``), so its scan
 outputs read about 1.6 ns late at SS. These are the hand-off views of
-release 1.1, which is signed off (run release-1.1).
+release 1.2, which is signed off (run release-1.2).

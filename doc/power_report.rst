@@ -3,7 +3,7 @@ Trombone-RCU power report
 
 This is the power report for hand-off. It was written from the output of
 ``make check-power`` on the routed netlists and extracted parasitics of both
-levels (runs lane-route-2 and top-route-9, in the release-1.1 run of ``make
+levels (runs lane-route-2 and top-route-10, in the release-1.2 run of ``make
 signoff``), at the TT corner in the
 functional mode. Each workload is a run of the testbench on the RTL, whose
 activity is replayed on the final netlists over the window given. Activity
@@ -26,25 +26,28 @@ for a 256x128, 5 mW for a 256x256 or 64x256).
      - SRAMs (mW, estimate)
    * - full load
      - 68.5 to 24,146.0
-     - 25.928
-     - 60.219
-     - 86.147
-     - 138.879
+     - 19.653
+     - 60.223
+     - 79.876
+     - 139.585
    * - idle
      - 2,122.1 to 5,890.1
-     - 5.493
+     - 3.531
      - 0.424
-     - 5.917
+     - 3.955
      - 5.564
    * - one lane busy
      - 256.9 to 54,414.4
-     - 22.860
-     - 14.194
-     - 37.054
-     - 42.843
+     - 17.332
+     - 14.195
+     - 31.527
+     - 43.162
 
-Standard-cell power at idle is 6.87% of full load (limit 15%), and with one
-lane busy 43.01% (limit 45%).
+Standard-cell power at idle is 4.95% of full load (limit 15%), and with one
+lane busy 39.47% (limit 45%). Against release 1.1 the top takes 6.28 mW less
+at full load and 1.96 mW less at idle: the dispatcher's ray data and the L2
+tags are clocked only when they load, and the top has about 25,000 fewer
+buffers (runs top-cells-2 and top-route-10).
 
 Standard-cell power by level and group at full load (mW):
 
@@ -56,30 +59,30 @@ Standard-cell power by level and group at full load (mW):
      - Sequential
      - Combinational
    * - ``trombone_rcu``
-     - 9.609
-     - 12.662
-     - 3.658
+     - 8.196
+     - 9.557
+     - 1.900
    * - ``u_lane0``
      - 3.744
      - 7.662
-     - 3.393
+     - 3.394
    * - ``u_lane1``
      - 3.731
      - 7.662
-     - 3.520
+     - 3.521
    * - ``u_lane2``
      - 3.804
      - 7.802
-     - 3.497
+     - 3.498
    * - ``u_lane3``
      - 3.832
      - 7.893
-     - 3.678
+     - 3.679
 
 Sign-off's own power check runs its workload on each level's netlist alone
 and counts the SRAM models' own power as well, with the specification's
-estimate added to each SRAM. It read 63.8 mW for the lane and 303.9 mW for
-the top in run release-1.1, and passes at both levels.
+estimate added to each SRAM. It read 63.8 mW for the lane and 298.6 mW for
+the top in run release-1.2, and passes at both levels.
 
 The project's drop check (``make check-ir-drop``) loads every instance with
 sign-off's power, each lane's cells with the lane run's, and analyses both
@@ -87,7 +90,7 @@ levels flat at full load with sign-off's feed points and layer resistances.
 It reads the top's share of the drop at the lanes' supply pins on zero-power
 probes along each lane's M6 straps, against 1.6%, and the drop at every cell,
 against 2.4%. Sign-off's drop check feeds each lane at the middle of each of
-its M6 supply straps instead (run top-ir-2). In run release-1.1 the check
+its M6 supply straps instead (run top-ir-2). In run release-1.2 the check
 read the top's share at the lanes' pins as 1.18% on VDD and 1.10% on VSS
 against 1.6%, and the worst cell at 1.56% and 1.84% against 2.4%, at full
 load, and sign-off 0.69% in the lane and 1.41% at the top on

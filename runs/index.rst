@@ -342,3 +342,23 @@ DRC the detailed router's violations.
      - 0
      - 54,437 placed, 3,690 of them hold buffers
      - :doc:`top_route_10`
+   * - release-1.2
+     - rcu_lane
+     - ``make signoff`` with the release bars, fresh clone of d1e2445, from synthesis
+     - +12.75 (sign-off)
+     - 0
+     - +12.27 (sign-off)
+     - 2
+     - 0
+     - 41,064 at synthesis
+     - :doc:`release_1_2`
+   * - release-1.2
+     - trombone_rcu
+     - ``make signoff`` with the release bars, fresh clone of d1e2445, from synthesis; SIGNOFF PASS at both levels
+     - +36.55 (sign-off)
+     - 0
+     - +14.60 (sign-off, FF)
+     - 1,775
+     - 0
+     - 54,437 placed (sign-off's count)
+     - :doc:`release_1_2`
