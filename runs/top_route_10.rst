@@ -1,5 +1,5 @@
 top-route-10: the top's cells, hold buffers and overflow at their causes
-=======================================================================
+========================================================================
 
 Each change below answers a line of the count in run top-cells-2, and each
 was judged at global route and through the routed ECO, with ``make
