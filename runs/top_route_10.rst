@@ -115,7 +115,7 @@ Scan. Chains took the flops by place, so neighbours hung on different gates'
 trees, up to 110 ps apart at FF. Each chain now takes the flops behind each
 clock gate together and puts a lockup latch, clocked by the group it leaves,
 wherever it passes to the next group: 28 latches on ``clk_core`` and the
-clk_noc ones as before. The SI class fell from 3,923 buffers to 557 to 771.
+clk_noc ones as before. The SI class fell from 3,923 buffers to between 557 and 834 in runs B to I.
 
 SRAMs. Each SRAM has a copy of its clock gate at its clock pin with no tree
 behind it. A first try that moved the SRAM's clock pin onto the gate copy's
