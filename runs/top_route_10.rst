@@ -176,6 +176,22 @@ arrays, which sign-off's mutant prover read as a memory it cannot model, so
 two survivors that it had proved equivalent in release 1.1 counted as
 survived (26 of 30). The registers are now written one by one.
 
+Causes considered and left
+--------------------------
+
+* Each lane's slice of the crossbar, dispatch and hit merge under its lane
+  was not tried. The banks' read data would then run to all four slices, 512
+  nets past every point of the street, as many as the 1,024 responses that
+  leave the middle now put on either side of it.
+* A register stage at each lane's edge was not tried. It is a new pipeline
+  stage, and the placed cells met their target without it.
+* The ingress's two 256-bit entries (512 registers, about 1.0 mW at every
+  load) were not gated. They are the ray port's registers, and a gate would
+  put them on another tree than the port's other registers, against
+  sign-off's port skew of 47 ps. The power targets were met without them.
+* The balance buffers stay. They cost 0.39 mW in release 1.1 and number 99
+  in run I, and without them the gate regions are up to 60 ps apart.
+
 Overflow
 --------
 
