@@ -149,3 +149,19 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 scheme = "static"
 from = ["u_lane*.hit_data"]
 reason = "record bits 63:62 and 71:64 but 65 are tied low inside the lane, so its timing view gives them no clock; they never change"
+
+# Coverage points that no input reaches
+[[coverage.exclude]]
+module = "rcu_config"
+text = ["default: begin"]
+reason = "op_q changes only in IDLE, and a packet whose opcode decodes to OP_DROP goes from there straight to FINISH while a pin request loads OP_BIST, so WAIT_IDLE only ever holds OP_VOLUME, OP_BIST or OP_COUNTERS and its default arm (OP_DROP) never runs"
+
+[[coverage.exclude]]
+module = "rcu_config"
+text = ["if (record_ready) begin"]
+reason = "BIST_RECORD follows WAIT_IDLE, which waits for cluster_idle: nothing queued or dispatched, no lane busy with a ray or an unacknowledged record, and the hit merge's FIFOs and both output entries empty. From there the packet holds the stream and no counter report is requested, so no lane record reaches the merge. The BIST record is then the merge's only request and finds a free output entry, so record_ready is high in the first cycle of BIST_RECORD whatever m_hit_tready does"
+
+[[coverage.exclude]]
+module = "rcu_fifo_reset"
+text = ["default: begin"]
+reason = "state_q resets to REQUEST and takes only state_next, which every arm sets to one of the five codes of state_t, so the codes 5 to 7 of the 3-bit state never occur"
