@@ -431,6 +431,8 @@ Ordering and shared resources
   records as they would alone; the order in which they are served is free.
 * A refill that arrives for a block while a lane reads the same L2 set never
   changes the data of that read.
+* A request for a block that arrives as the block's error burst ends may get
+  the error of that burst, or read memory again. Either outcome is correct.
 * Back-pressure on ``m_hit_tready`` stops records without losing any.
 
 Lanes

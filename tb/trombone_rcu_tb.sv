@@ -1305,6 +1305,10 @@ module trombone_rcu_tb;
 
     // Errors just behind crossings, which a hit must not see
     errors_behind_hits(scene, rays);
+
+    // Malformed node seen only by a point descent, and requests at the end of an error burst
+    malformed_beside_path(scene);
+    error_burst_race(scene);
   endtask
 
   task automatic errors_behind_hits(rcu_scene scene, rcu_ray rays[$]);
@@ -1344,6 +1348,128 @@ module trombone_rcu_tb;
     end
     drain("errors behind crossings", 60000);
     scene.memory.clear_errors();
+  endtask
+
+  // Model record of a ray in a scene
+  function automatic bit [127:0] scene_record(rcu_scene scene, rcu_ray ray);
+    bit [127:0] record;
+    rcu_volume_t saved;
+    saved = bench.model.volume;
+    bench.model.volume = scene.volume;
+    record = bench.model.walk(ray.pack());
+    bench.model.volume = saved;
+    return record;
+  endfunction
+
+  // A malformed level-7 node beside a ray's own path, which only the gather's point descent reads
+  task automatic malformed_beside_path(rcu_scene scene);
+    rcu_ray ray;
+    longint address;
+    bit [127:0] saved_node;
+    bit [127:0] node;
+    bit found;
+    found = 1'b0;
+
+    // Find a brick with odd x whose neighbour in x lies in the next level-7 cell
+    foreach (scene.brick_keys[i]) begin
+      int key;
+      int neighbour;
+      int neighbour_node;
+      longint b[3];
+      key = scene.brick_keys[i];
+      b[0] = (key >> 16) & 255;
+      b[1] = (key >> 8) & 255;
+      b[2] = key & 255;
+      neighbour = rcu_scene::pack_key(b[0] + 1, b[1], b[2]);
+      neighbour_node = rcu_scene::node_key(7, (b[0] + 1) >> 1, b[1] >> 1, b[2] >> 1);
+      if (b[0] % 2 == 1 && scene.brick_set.exists(neighbour) && scene.node_pointer.exists(neighbour_node)) begin
+        real o[3];
+        real d[3];
+        bit [127:0] record;
+        ray = new();
+        ray.id = bench.take_id();
+        o[0] = 4.0 * real'(b[0]) + 3.5;
+        o[1] = 4.0 * real'(b[1]) + 1.5;
+        o[2] = 4.0 * real'(b[2]) + 0.5;
+        d[0] = 0.0;
+        d[1] = 0.0;
+        d[2] = 1.0;
+        scene.set_direction(ray, d);
+        scene.set_origin(ray, o);
+        ray.t_start = 0;
+        ray.t_end = 2 * 256;
+
+        // Break the neighbour's level-7 node and expect the error from the first gather
+        address = scene.node_address(neighbour_node);
+        saved_node = scene.memory.read_word(address);
+        node = saved_node;
+        node[55:48] = node[47:40] & (node[47:40] - 8'd1);
+        scene.memory.write_word(address, node);
+        record = scene_record(scene, ray);
+        if (record[61:60] != STATUS_ERROR)
+          bench.fail($sformatf("malformed node beside the path: model gives %s", record_text(record)));
+        progress($sformatf("malformed level-7 node at 0x%010h beside ray %0d in brick (%0d %0d %0d)", address, ray.id,
+                           b[0], b[1], b[2]));
+        send_volume(scene);
+        bench.queue_ray(ray);
+        drain("malformed node beside the path", 20000);
+        scene.memory.write_word(address, saved_node);
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found)
+      bench.fail("no brick with a neighbour in the next level-7 cell");
+  endtask
+
+  // Root block in error, and a second lane's request for it swept across the end of the burst. A
+  // request that comes too late makes a second AR, so the sweep must pass from one AR to two.
+  task automatic error_burst_race(rcu_scene scene);
+    rcu_ray rays[$];
+    int ar_counts[$];
+    int first_two;
+    for (int i = 0; i < 8; i++)
+      rays.push_back(scene.aimed_ray(0, 4.0, 20.0, 1.0, 10.0));
+    scene.memory.set_error(scene.volume.node_base + 16 * scene.volume.root_ptr, 1'b1);
+    bench.latency_low = 30;
+    bench.latency_high = 30;
+    send_volume(scene);
+    drain("race setup", 20000);
+    first_two = -1;
+    for (int offset = 24; offset < 44; offset++) begin
+      longint ar_start;
+      int ars;
+      core_cycles(150);
+
+      // Fill lane 0, wait for its AR, then send one ray to lane 1
+      ar_start = bench.ar_count;
+      for (int i = 0; i < 7; i++) begin
+        rays[i].id = bench.take_id();
+        bench.queue_ray(rays[i]);
+      end
+      for (int i = 0; i < 4000 && bench.ar_count == ar_start; i++)
+        @(posedge clk_core);
+      core_cycles(offset);
+      rays[7].id = bench.take_id();
+      bench.queue_ray(rays[7]);
+      drain($sformatf("root burst race at %0d", offset), 20000);
+      ars = bench.ar_count - int'(ar_start);
+      ar_counts.push_back(ars);
+      if (ars > 1 && first_two < 0)
+        first_two = offset;
+    end
+    begin
+      string text;
+      text = "";
+      foreach (ar_counts[i])
+        text = {text, $sformatf("%0d", ar_counts[i])};
+      progress($sformatf("ARs a trial from offset 24: %s", text));
+    end
+    if (first_two < 0 || ar_counts[0] != 1)
+      bench.fail("the late request did not sweep across the end of the error burst");
+    scene.memory.clear_errors();
+    bench.latency_low = 8;
+    bench.latency_high = 24;
   endtask
 
   task automatic run_backpressure();
