@@ -229,6 +229,11 @@ every ``t`` from ``t_start`` to ``t_end``, and ``t_end`` must be below
 ``2^20 - 2^15``. A ray outside this rule ends as a miss
 when its position leaves the volume.
 
+The ray walk below still gives the record of a descriptor outside these rules,
+for example one whose ``t_end`` is above the limit or whose direction is much
+shorter than a unit vector. Its ``t`` can then reach ``2^20 - 1`` by a step or
+by leaving an empty cell, and the ray ends there as a miss.
+
 Configuration packets
 ---------------------
 

@@ -1350,6 +1350,15 @@ module trombone_rcu_tb;
     scene.memory.clear_errors();
   endtask
 
+  // Offer a ray as it is, also one outside the descriptor rule on t_end
+  task automatic offer_raw_ray(rcu_ray ray);
+    rcu_beat beat;
+    bit [255:0] data;
+    data = ray.pack();
+    beat = new(data, 1'b0, 1'b1);
+    bench.beats.push_back(beat);
+  endtask
+
   // Model record of a ray in a scene
   function automatic bit [127:0] scene_record(rcu_scene scene, rcu_ray ray);
     bit [127:0] record;
@@ -1470,6 +1479,73 @@ module trombone_rcu_tb;
     scene.memory.clear_errors();
     bench.latency_low = 8;
     bench.latency_high = 24;
+  endtask
+
+  // Rays whose t runs past the field: a stepped sample at the top of t, and exits beyond it
+  task automatic rays_past_range(rcu_scene scene);
+    rcu_ray rays[$];
+    longint step;
+    int key;
+    step = 64'sd1 << scene.volume.step_shift;
+    send_volume(scene);
+
+    // Samples in one brick until t + step passes 2^20, with t_end above the descriptor rule
+    key = scene.brick_keys[scene.random.below(scene.brick_keys.size())];
+    begin
+      rcu_ray ray;
+      ray = new();
+      ray.id = bench.take_id();
+      ray.origin[0] = (4 * ((key >> 16) & 255) + 1) * 1024 + 512;
+      ray.origin[1] = (4 * ((key >> 8) & 255) + 1) * 1024 + 512;
+      ray.origin[2] = (4 * (key & 255) + 1) * 1024 + 512;
+      for (int a = 0; a < 3; a++)
+        ray.direction[a] = 1;
+      ray.set_reciprocals();
+      ray.t_start = T_LIMIT - 3 * step - 5;
+      ray.t_end = T_LIMIT;
+      rays.push_back(ray);
+    end
+
+    // Short directions through an empty cell: an exit time past 2^21, and one that only the sum takes past 2^20
+    begin
+      rcu_ray ray;
+      ray = new();
+      ray.id = bench.take_id();
+      ray.origin[0] = 100 * 1024 + 512;
+      ray.origin[1] = 100 * 1024;
+      ray.origin[2] = 100 * 1024;
+      ray.direction[0] = 1;
+      ray.set_reciprocals();
+      ray.t_start = 0;
+      ray.t_end = 2000 * 256;
+      rays.push_back(ray);
+    end
+    begin
+      rcu_ray ray;
+      ray = new();
+      ray.id = bench.take_id();
+      ray.origin[0] = 100 * 1024 + 512;
+      ray.origin[1] = 100 * 1024;
+      ray.origin[2] = 100 * 1024;
+      ray.direction[0] = 16'h0AAA;
+      ray.set_reciprocals();
+      ray.t_start = 20'h90000;
+      ray.t_end = 20'hF0000;
+      rays.push_back(ray);
+    end
+
+    // Each ends as a miss where t saturates
+    foreach (rays[i]) begin
+      bit [127:0] record;
+      record = scene_record(scene, rays[i]);
+      if (record[61:60] != STATUS_MISS)
+        bench.fail($sformatf("ray %0d past the range of t: model gives %s", rays[i].id, record_text(record)));
+      if (i == 0 && bench.model.last_sample_t + step <= T_LIMIT)
+        bench.fail($sformatf("ray %0d: last sample at t 0x%05h, not in the last step", rays[i].id,
+                             bench.model.last_sample_t));
+      offer_raw_ray(rays[i]);
+    end
+    drain("rays past the range of t", 20000);
   endtask
 
   task automatic run_backpressure();
@@ -1607,6 +1683,9 @@ module trombone_rcu_tb;
     core_cycles(4000);
     bench.sink_stall = 1'b0;
     drain("held records", 20000);
+
+    // Rays whose t saturates
+    rays_past_range(second);
   endtask
 
   // Crossings in the last sample, corner gathers, cold misses and L2 set conflicts
