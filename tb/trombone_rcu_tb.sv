@@ -1432,7 +1432,8 @@ module trombone_rcu_tb;
   endtask
 
   // Root block in error, and a second lane's request for it swept across the end of the burst. A
-  // request that comes too late makes a second AR, so the sweep must pass from one AR to two.
+  // request that comes too late makes a second AR, so the sweep must pass from one AR to two. The
+  // requests of the last three offsets before that meet the burst as it ends.
   task automatic error_burst_race(rcu_scene scene);
     rcu_ray rays[$];
     int ar_counts[$];
@@ -1474,7 +1475,8 @@ module trombone_rcu_tb;
         text = {text, $sformatf("%0d", ar_counts[i])};
       progress($sformatf("ARs a trial from offset 24: %s", text));
     end
-    if (first_two < 0 || ar_counts[0] != 1)
+    // Keep the three offsets before the change inside the sweep
+    if (first_two < 27)
       bench.fail("the late request did not sweep across the end of the error burst");
     scene.memory.clear_errors();
     bench.latency_low = 8;
