@@ -73,6 +73,7 @@
       "tb/rcu_ray_source.sv",
       "tb/rcu_hit_sink.sv",
       "tb/rcu_refill_memory.sv",
+      "tb/rcu_idle_check.sv",
       "tb/trombone_rcu_tb.sv"
     ],
     "inc": [],

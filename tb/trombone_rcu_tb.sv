@@ -124,6 +124,28 @@ module trombone_rcu_tb;
     .rlast      (m_refill_rlast)
   );
 
+  rcu_idle_monitor u_idle (
+    .clk_core         (clk_core),
+    .clk_noc          (clk_noc),
+    .rst_core_n       (rst_core_n),
+    .rst_noc_n        (rst_noc_n),
+    .s_ray_tvalid     (s_ray_tvalid),
+    .s_ray_tready     (s_ray_tready),
+    .s_ray_tuser      (s_ray_tuser),
+    .s_ray_opcode     (s_ray_tdata[7:0]),
+    .m_hit_tvalid     (m_hit_tvalid),
+    .m_hit_tready     (m_hit_tready),
+    .m_hit_status     (m_hit_tdata[61:60]),
+    .m_refill_arvalid (m_refill_arvalid),
+    .m_refill_arready (m_refill_arready),
+    .m_refill_rvalid  (m_refill_rvalid),
+    .m_refill_rready  (m_refill_rready),
+    .m_refill_rlast   (m_refill_rlast),
+    .test_mode        (test_mode),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done)
+  );
+
   // Settings and the shared state, before the first clock edge
   initial begin
     string text;
