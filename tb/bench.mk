@@ -71,3 +71,29 @@ bench-monitor: $(NETLIST_OUT)/cells.v
 	@grep -E "FIGURE|monitor|counters after" $(BENCH_OUT)/monitor_workload/sim.log
 	@$(call bench_run,$(BENCH_OUT)/monitor_directory,$(BENCH_SOURCES),$(BENCH_MONITOR),+test=directory +seed=12)
 	@grep -E "full directory" $(BENCH_OUT)/monitor_directory/sim.log
+
+# ---------------------------------------------------------------------------
+# The idle run must fail on an SRAM whose chip enable stays on while idle
+
+IDLE_BANK_BAD := tests/cases/idle_brick_bank_enable/lane_brick_store.sv
+IDLE_QUEUE_BAD := tests/cases/idle_queue_enable/rcu_sram_64x256.sv
+
+.PHONY: check-idle-bad
+
+# $(1) folder, $(2) pattern of the SRAMs that must be named, $(3) how many
+idle_bad_verdict = grep "ERROR: idle:" $(1)/sim.log | head -4; \
+	test "$$(grep -c "ERROR: idle: SRAM $(2) is on at clk_core cycle" $(1)/sim.log)" -ge $(3) \
+	  || { echo "idle: the bad enable failed the run, but the check did not name all $(3) SRAMs"; exit 1; }; \
+	test "$$(grep "ERROR: idle:" $(1)/sim.log | grep -vc "ERROR: idle: SRAM $(2) is on")" = 0 \
+	  || { echo "idle: the check also named a cell without the bad enable"; exit 1; }
+
+check-idle-bad: $(NETLIST_OUT)/cells.v
+	@echo "idle: brick bank 5 enabled in every cycle, in every lane"
+	@if $(call bench_run,$(BENCH_OUT)/idle_bank_bad,$(patsubst rtl/lane/lane_brick_store.sv,$(IDLE_BANK_BAD),$(BENCH_SOURCES)),,+test=idle +seed=2); then \
+	  echo "idle: passed with brick bank 5 enabled while idle"; exit 1; fi
+	@$(call idle_bad_verdict,$(BENCH_OUT)/idle_bank_bad,.*u_lane[0-3]\.u_brick_store\.g_bank\[5\]\.u_sram\.u_macro,4)
+	@echo "idle: ray queue SRAM enabled whenever test_mode is low"
+	@if $(call bench_run,$(BENCH_OUT)/idle_queue_bad,$(patsubst rtl/common/rcu_sram_64x256.sv,$(IDLE_QUEUE_BAD),$(BENCH_SOURCES)),,+test=idle +seed=2); then \
+	  echo "idle: passed with the ray queue SRAM enabled while idle"; exit 1; fi
+	@$(call idle_bad_verdict,$(BENCH_OUT)/idle_queue_bad,.*u_queue\.u_sram\.u_macro,1)
+	@echo "idle: the bad enables fail as expected"

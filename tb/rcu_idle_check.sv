@@ -75,6 +75,7 @@ module rcu_idle_monitor (
         bursts--;
     end
     refill_busy = bursts != 0 || m_refill_arvalid !== 1'b0;
+    idle_noc_tick++;
     if (idle) begin
       idle_noc_cycles++;
       idle_noc_clock = 1'b1;
@@ -84,6 +85,7 @@ module rcu_idle_monitor (
   always @(posedge clk_core) begin
     bit active;
     cycle++;
+    idle_core_tick = cycle;
 
     // Track BIST from its start to bist_done rising
     if (rst_core_n !== 1'b1) begin
@@ -149,6 +151,8 @@ module rcu_idle_check #(
   import rcu_tb_pkg::*;
 
   string  name;
+  string  kind;
+  string  clock;
   bit     noc;
   longint reported;
 
@@ -156,8 +160,17 @@ module rcu_idle_check #(
   initial begin
     string path;
     path = $sformatf("%m");
-    name = path.substr(0, path.len() - 14);
+    name = path;
+    for (int i = path.len() - 13; i > 0; i--)
+      if (name == path && path.substr(i, i + 12) == ".u_idle_check")
+        name = path.substr(0, i - 1);
+    kind = "SRAM";
+    if (GATE)
+      kind = "clock gate";
     noc = GATE && contains(name, "refill_noc");
+    clock = "clk_core";
+    if (noc)
+      clock = "clk_noc";
     reported = -1;
     if (GATE)
       idle_gates++;
@@ -175,9 +188,8 @@ module rcu_idle_check #(
     end else if (on && reported != idle_stretches) begin
       reported = idle_stretches;
       idle_found_on++;
-      bench.fail($sformatf("idle: %s %s is on in idle cycle %0d of clk_%s (clk_core cycle %0d, %0d cycles after %s): %s",
-                           GATE ? "clock gate" : "SRAM", name, noc ? idle_noc_cycles : idle_core_cycles,
-                           noc ? "noc" : "core", bench.core_cycle, idle_age, idle_event_name[idle_kind],
+      bench.fail($sformatf("idle: %s %s is on at %s cycle %0d in idle stretch %0d, %0d cycles after the last activity: %s",
+                           kind, name, clock, noc ? idle_noc_tick : idle_core_tick, idle_stretches, idle_age,
                            SECOND == "" ? $sformatf("%s %b", FIRST, first) :
                                           $sformatf("%s %b %s %b", FIRST, first, SECOND, second)));
     end

@@ -27,6 +27,8 @@ package rcu_tb_pkg;
   int idle_kind = 0;
   logic idle_core_clock = 1'b0;
   logic idle_noc_clock = 1'b0;
+  longint idle_core_tick = 0;
+  longint idle_noc_tick = 0;
   int idle_srams = 0;
   int idle_gates = 0;
   longint idle_stretches = 0;
