@@ -451,8 +451,13 @@ the counter reports which lane took which rays:
   a few cycles after the lane's busy flag falls and its ports last change, and
   the hit merge returns the lane's credit for a record no later than the record
   leaves, so 100 cycles is a loose bound.
-* A volume setup, counter report or BIST run wakes every lane. No bound is
-  given for how soon the lanes fall asleep after one.
+* A volume setup, counter report or BIST run wakes every lane, and a reset
+  holds every clock gate on. Every lane falls asleep again within 100
+  ``clk_core`` cycles after the last of these: a volume setup acting (on its
+  acceptance, or once the last record ahead of it has left), the last record
+  of a counter report leaving, ``bist_done`` rising, or both resets ending.
+  The testbench's runs settle within 15 cycles of each, so this bound has
+  the same margin as the one above.
 
 Resets
 ------

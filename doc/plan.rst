@@ -496,6 +496,65 @@ one lane    ``one_lane``, one lane's worth of rays           at most 45% of full
 Rays are packed into the lowest-numbered awake lanes, so at one lane's load
 only that lane's gate, the queue, the crossbar and L2, and the merge are on.
 
+The idle and one-lane budgets rest on the clock gates and the SRAM chip
+enables. The cluster is idle in a ``clk_core`` cycle in which all of the
+following hold at its ports:
+
+* every accepted ray has left its record, and ``m_hit_tvalid`` is low,
+* ``s_ray_tvalid`` is low,
+* no refill burst is outstanding (an AR taken without its ``rlast`` beat) and
+  ``m_refill_arvalid`` is low,
+* no BIST runs, from its packet or the rising edge of ``bist_start`` until
+  ``bist_done`` rises, and ``test_mode`` is low,
+* neither reset is asserted, and
+* the bound for falling asleep has passed since the last of these conditions
+  failed and since the last record, configuration packet, rising
+  ``bist_done`` or reset. The interface specification gives this bound as 100
+  cycles in every case (*Trombone-RCU interface*, section Lanes).
+
+An SRAM's chip enable may be asserted only in a cycle in which the SRAM is
+read for a request, written, or run by BIST. A clock gate may be enabled only
+under the conditions of its row in the table of section Clock gating, and by
+``test_mode``. In an idle cycle every one of the 43 SRAMs and 63 gates below
+must be off: its enable pins are low at the rising edge of the ungated clock
+of its domain, which is ``clk_noc`` for the refill engine's ``clk_noc`` gate and
+``clk_core`` for the rest. This holds for the unit gates inside a sleeping lane
+too, although their clock has stopped.
+
+=====================  =====  ===================  =====================================
+Cell                   Count  Pins that are low    Used as
+=====================  =====  ===================  =====================================
+fakeram7_256x32        32     ``ce_in``            brick banks, eight a lane
+fakeram_256x128        4      ``ce_in``            node cache, one a lane
+fakeregfile_64x64      4      ``ren_in``,          descent stack, one a lane
+                              ``wen_in``
+fakeram7_64x256        1      ``ce_in``            ray queue
+fakeram7_256x256       2      ``ce_in``            L2 banks
+ICGx1_ASAP7_75t_R      63     ``ENA``, ``SE``      ``u_icg`` of every ``rcu_clock_gate``:
+                                                   in each lane the seven ray slots, the
+                                                   ring, the gather, the brick directory,
+                                                   the miss entries and the node-cache
+                                                   valid bits; at the top the four lanes,
+                                                   the four dispatch data registers, the
+                                                   queue, the L2 tags, the crossbar and
+                                                   L2, the configuration copies, the
+                                                   refill engine in each domain and the
+                                                   hit merge
+=====================  =====  ===================  =====================================
+
+The testbench checks this rule in every idle cycle of every run. It derives
+the idle state from the ports and binds a check into each SRAM model and
+each clock-gate cell, because these module names are the only hierarchy that
+the RTL, the flattened netlist of the mutant runs and the routed netlists
+all keep. The routed top netlist copies its gates by region and sizes the
+lane gates up to ICGx4_ASAP7_75t_SL, so a netlist run checks more gates than
+the RTL's 63, each copy under its own name. Each run prints its idle
+cycles and the number of SRAMs and gates checked, and a run with idle cycles
+and no cell to check fails. ``make check-idle-bad`` runs the idle run on two
+copies of the RTL that keep a chip enable on, one in brick bank 5 of every
+lane and one in the ray queue, and requires the check to name exactly those
+SRAMs.
+
 The specification allows a static drop of 3% per rail at 1.25 times full-load
 power. Drop scales with current, so that is 2.4% at full load, divided as 0.8%
 inside a lane and 1.6% at the top, per rail, because the drops of the two
