@@ -56,12 +56,13 @@
       "rtl/top/trombone_rcu.sv",
       "model/rcu_model_pkg.sv",
       "tb/rcu_scene_pkg.sv",
+      "tb/rcu_idle_pkg.sv",
       "tb/rcu_tb_pkg.sv",
       "tb/rcu_sram_fault_pkg.sv",
       "tb/rcu_ray_source.sv",
       "tb/rcu_hit_sink.sv",
       "tb/rcu_refill_memory.sv",
-      "tb/rcu_idle_check.sv",
+      "tb/rcu_idle_monitor.sv",
       "tb/trombone_rcu_tb.sv"
     ],
     "inc": [],

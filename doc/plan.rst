@@ -542,18 +542,23 @@ ICGx1_ASAP7_75t_R      63     ``ENA``, ``SE``      ``u_icg`` of every ``rcu_cloc
                                                    hit merge
 =====================  =====  ===================  =====================================
 
-The testbench checks this rule in every idle cycle of every run. It derives
-the idle state from the ports and binds a check into each SRAM model and
-each clock-gate cell, because these module names are the only hierarchy that
-the RTL, the flattened netlist of the mutant runs and the routed netlists
-all keep. The routed top netlist copies its gates by region and sizes the
-lane gates up to ICGx4_ASAP7_75t_SL, so a netlist run checks more gates than
-the RTL's 63, each copy under its own name. Each run prints its idle
-cycles and the number of SRAMs and gates checked, and a run with idle cycles
-and no cell to check fails. ``make check-idle-bad`` runs the idle run on two
-copies of the RTL that keep a chip enable on, one in brick bank 5 of every
-lane and one in the ray queue, and requires the check to name exactly those
-SRAMs.
+The testbench derives the idle state from the ports and checks the rule in
+every idle cycle of every run. Each SRAM model checks its own enables against
+that state, so the check runs wherever the models stand in for the SRAMs: on
+the RTL, on the flattened netlist of the mutant runs and on the routed
+netlists. The testbench that sign-off runs may not reach inside the design, so
+the clock gates are checked by a file that is bound into the kit's gate cells
+(``ICGx1_ASAP7_75t_R``, and ``ICGx4_ASAP7_75t_SL`` for the routed top's lane
+gates) and compiled only by ``make check-idle-gates``, which runs all twelve
+runs with it in the project's simulator. The routed top netlist copies its
+gates by region, so a netlist run checks more gates than the RTL's 63, each
+copy under its own name. Each run prints its idle cycles and the number of
+SRAMs and gates checked, and a run with idle cycles and no SRAM to check
+fails, as does a run of ``make check-idle-gates`` with no gate to check.
+``make check-idle-bad`` runs the idle run on three copies of the RTL: one that
+keeps brick bank 5 of every lane enabled, one that keeps the ray queue's SRAM
+enabled, and one that keeps every lane's miss-entry gate enabled. Each must
+fail, naming exactly those cells.
 
 The specification allows a static drop of 3% per rail at 1.25 times full-load
 power. Drop scales with current, so that is 2.4% at full load, divided as 0.8%

@@ -73,10 +73,12 @@ bench-monitor: $(NETLIST_OUT)/cells.v
 	@grep -E "full directory" $(BENCH_OUT)/monitor_directory/sim.log
 
 # ---------------------------------------------------------------------------
-# The idle run must fail on an SRAM whose chip enable stays on while idle
+# The idle run must fail on an SRAM or clock gate left on while idle
 
 IDLE_BANK_BAD := tests/cases/idle_brick_bank_enable/lane_brick_store.sv
 IDLE_QUEUE_BAD := tests/cases/idle_queue_enable/rcu_sram_64x256.sv
+IDLE_GATE_BAD := tests/cases/idle_miss_gate_enable/lane_miss.sv
+IDLE_GATES := tb/rcu_idle_gates.sv
 
 .PHONY: check-idle-bad
 
@@ -96,4 +98,26 @@ check-idle-bad: $(NETLIST_OUT)/cells.v
 	@if $(call bench_run,$(BENCH_OUT)/idle_queue_bad,$(patsubst rtl/common/rcu_sram_64x256.sv,$(IDLE_QUEUE_BAD),$(BENCH_SOURCES)),,+test=idle +seed=2); then \
 	  echo "idle: passed with the ray queue SRAM enabled while idle"; exit 1; fi
 	@$(call idle_bad_verdict,$(BENCH_OUT)/idle_queue_bad,.*u_queue\.u_sram\.u_macro,1)
+	@echo "idle: miss entries' clock gate enabled in every cycle, in every lane"
+	@if $(call bench_run,$(BENCH_OUT)/idle_gate_bad,$(patsubst rtl/lane/lane_miss.sv,$(IDLE_GATE_BAD),$(BENCH_SOURCES)),$(IDLE_GATES),+test=idle +seed=2 +idle_gates); then \
+	  echo "idle: passed with a clock gate enabled while idle"; exit 1; fi
+	@grep "ERROR: idle:" $(BENCH_OUT)/idle_gate_bad/sim.log | head -4
+	@test "$$(grep -c "ERROR: idle: clock gate .*u_lane[0-3]\.u_miss\.u_miss_gate\.u_icg is on at clk_core cycle" $(BENCH_OUT)/idle_gate_bad/sim.log)" -ge 4 \
+	  || { echo "idle: the bad gate failed the run, but the check did not name all four lanes' gates"; exit 1; }
+	@test "$$(grep "ERROR: idle:" $(BENCH_OUT)/idle_gate_bad/sim.log | grep -vc "u_miss\.u_miss_gate\.u_icg is on")" = 0 \
+	  || { echo "idle: the check also named a cell without the bad enable"; exit 1; }
 	@echo "idle: the bad enables fail as expected"
+
+# ---------------------------------------------------------------------------
+# Every run with the idle check bound into each clock gate cell as well
+
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("designs/trombone_rcu.json"))["bench"]["plusargs"]))')
+
+.PHONY: check-idle-gates
+check-idle-gates: $(NETLIST_OUT)/cells.v
+	@for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -d '+' | tr ',=' '_-'); \
+	  $(call bench_run,$(BENCH_OUT)/idle_gates/$$name,$(BENCH_SOURCES),$(IDLE_GATES),$$args +idle_gates) || exit 1; \
+	  grep -h "idle: [0-9]* stretches" $(BENCH_OUT)/idle_gates/$$name/sim.log; \
+	done
+	@echo "idle: every run passed with the check on every SRAM and clock gate"

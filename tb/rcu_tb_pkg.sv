@@ -7,49 +7,6 @@ package rcu_tb_pkg;
   localparam int MAX_ERRORS = 40;
   localparam longint T_END_LIMIT = (64'sd1 << 20) - (64'sd1 << 15);
 
-  // Idle state from the ports, and the enable checks bound into the SRAMs and clock gates
-  typedef enum int {
-    IDLE_AFTER_RECORD,
-    IDLE_AFTER_VOLUME,
-    IDLE_AFTER_REPORT,
-    IDLE_AFTER_BIST,
-    IDLE_AFTER_RESET
-  } idle_event_t;
-
-  // Cycles of clk_core after the last event before the cluster counts as idle
-  localparam int IDLE_CYCLES = 100;
-
-  string idle_event_name[5] = '{"a record", "a volume setup", "a report", "a BIST run", "a reset"};
-
-  bit idle = 1'b0;
-  bit idle_quiet = 1'b0;
-  longint idle_age = 0;
-  int idle_kind = 0;
-  logic idle_core_clock = 1'b0;
-  logic idle_noc_clock = 1'b0;
-  longint idle_core_tick = 0;
-  longint idle_noc_tick = 0;
-  int idle_srams = 0;
-  int idle_gates = 0;
-  longint idle_stretches = 0;
-  longint idle_core_cycles = 0;
-  longint idle_noc_cycles = 0;
-  longint idle_found_on = 0;
-  longint idle_latest[5] = '{-1, -1, -1, -1, -1};
-
-  // An enable seen on while the owed time runs
-  function automatic void idle_settled(int kind, longint age);
-    if (age > idle_latest[kind])
-      idle_latest[kind] = age;
-  endfunction
-
-  function automatic bit contains(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   class rcu_beat;
     bit [255:0] data;
     bit user;
@@ -414,14 +371,19 @@ package rcu_tb_pkg;
                heading, ar_count, beat_count, error_bursts, drained_bursts, dropped_bursts, most_outstanding);
 
       // Show how much the idle check saw, and fail a check that reached no cell
+      while (rcu_idle_pkg::failures.size() > 0)
+        fail(rcu_idle_pkg::failures.pop_front());
       $display("%s: idle: %0d stretches, %0d clk_core and %0d clk_noc cycles checked on %0d SRAMs and %0d clock gates, %0d found on",
-               heading, idle_stretches, idle_core_cycles, idle_noc_cycles, idle_srams, idle_gates, idle_found_on);
+               heading, rcu_idle_pkg::stretches, rcu_idle_pkg::core_cycles, rcu_idle_pkg::noc_cycles,
+               rcu_idle_pkg::srams, rcu_idle_pkg::gates, rcu_idle_pkg::found_on);
       $display("%s: idle: latest enable off, in cycles after the last activity, by its cause: a record %0d, volume setup %0d, report %0d, BIST %0d, reset %0d",
-               heading, idle_latest[IDLE_AFTER_RECORD], idle_latest[IDLE_AFTER_VOLUME], idle_latest[IDLE_AFTER_REPORT],
-               idle_latest[IDLE_AFTER_BIST], idle_latest[IDLE_AFTER_RESET]);
-      if (idle_core_cycles > 0 && (idle_srams == 0 || idle_gates == 0))
-        fail($sformatf("idle: %0d idle cycles, but the check is bound to %0d SRAMs and %0d clock gates", idle_core_cycles,
-                       idle_srams, idle_gates));
+               heading, rcu_idle_pkg::latest[rcu_idle_pkg::AFTER_RECORD], rcu_idle_pkg::latest[rcu_idle_pkg::AFTER_VOLUME],
+               rcu_idle_pkg::latest[rcu_idle_pkg::AFTER_REPORT], rcu_idle_pkg::latest[rcu_idle_pkg::AFTER_BIST],
+               rcu_idle_pkg::latest[rcu_idle_pkg::AFTER_RESET]);
+      if (rcu_idle_pkg::core_cycles > 0 && rcu_idle_pkg::srams == 0)
+        fail($sformatf("idle: %0d idle cycles, but no SRAM model checks its enables", rcu_idle_pkg::core_cycles));
+      if (rcu_idle_pkg::core_cycles > 0 && $test$plusargs("idle_gates") && rcu_idle_pkg::gates == 0)
+        fail($sformatf("idle: %0d idle cycles, but the check is bound to no clock gate", rcu_idle_pkg::core_cycles));
     endfunction
   endclass
 

@@ -49,4 +49,19 @@ module fakeram7_64x256 (
     end
   end
 
+`ifdef RCU_IDLE_CHECK
+  // Chip enable off in idle cycles
+  string  idle_name;
+  longint idle_reported = -1;
+
+  initial begin
+    idle_name = $sformatf("%m");
+    rcu_idle_pkg::srams++;
+  end
+
+  always @(posedge rcu_idle_pkg::core_clock)
+    if (rcu_idle_pkg::sample("SRAM", idle_name, 1'b0, ce_in !== 1'b0, $sformatf("ce_in %b", ce_in), idle_reported))
+      idle_reported = rcu_idle_pkg::stretches;
+`endif
+
 endmodule

@@ -53,4 +53,19 @@ module fakeregfile_64x64 (
     end
   end
 
+`ifdef RCU_IDLE_CHECK
+  // Read and write enables off in idle cycles
+  string  idle_name;
+  longint idle_reported = -1;
+
+  initial begin
+    idle_name = $sformatf("%m");
+    rcu_idle_pkg::srams++;
+  end
+
+  always @(posedge rcu_idle_pkg::core_clock)
+    if (rcu_idle_pkg::sample("SRAM", idle_name, 1'b0, ren_in !== 1'b0 || wen_in !== 1'b0, $sformatf("ren_in %b wen_in %b", ren_in, wen_in), idle_reported))
+      idle_reported = rcu_idle_pkg::stretches;
+`endif
+
 endmodule
