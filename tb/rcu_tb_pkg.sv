@@ -369,6 +369,21 @@ package rcu_tb_pkg;
                heading, accepted_rays, records, hits, misses, error_records, expected.size(), dropped_rays, dropped_beats);
       $display("%s: refill AR %0d, beats %0d, error bursts %0d, drained %0d, dropped %0d, most outstanding %0d",
                heading, ar_count, beat_count, error_bursts, drained_bursts, dropped_bursts, most_outstanding);
+
+      // Show how much the idle check saw, and fail a check that reached no cell
+      while (rcu_idle_pkg::failures.size() > 0)
+        fail(rcu_idle_pkg::failures.pop_front());
+      $display("%s: idle: %0d stretches, %0d clk_core and %0d clk_noc cycles checked on %0d SRAMs and %0d clock gates, %0d found on",
+               heading, rcu_idle_pkg::stretches, rcu_idle_pkg::core_cycles, rcu_idle_pkg::noc_cycles,
+               rcu_idle_pkg::srams, rcu_idle_pkg::gates, rcu_idle_pkg::found_on);
+      $display("%s: idle: latest enable off, in cycles after the last activity, by its cause: a record %0d, volume setup %0d, report %0d, BIST %0d, reset %0d",
+               heading, rcu_idle_pkg::latest[rcu_idle_pkg::AFTER_RECORD], rcu_idle_pkg::latest[rcu_idle_pkg::AFTER_VOLUME],
+               rcu_idle_pkg::latest[rcu_idle_pkg::AFTER_REPORT], rcu_idle_pkg::latest[rcu_idle_pkg::AFTER_BIST],
+               rcu_idle_pkg::latest[rcu_idle_pkg::AFTER_RESET]);
+      if (rcu_idle_pkg::core_cycles > 0 && rcu_idle_pkg::srams == 0)
+        fail($sformatf("idle: %0d idle cycles, but no SRAM model checks its enables", rcu_idle_pkg::core_cycles));
+      if (rcu_idle_pkg::core_cycles > 0 && $test$plusargs("idle_gates") && rcu_idle_pkg::gates == 0)
+        fail($sformatf("idle: %0d idle cycles, but the check is bound to no clock gate", rcu_idle_pkg::core_cycles));
     endfunction
   endclass
 
