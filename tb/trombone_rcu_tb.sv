@@ -1792,6 +1792,7 @@ module trombone_rcu_tb;
 
     slow_brick_churn();
     directory_full();
+    directory_held_fills();
   endtask
 
   // Bricks whose refill is slow while every lane keeps replacing directory entries around them
@@ -1929,6 +1930,289 @@ module trombone_rcu_tb;
                          monitor_room_waits[1], monitor_room_waits[2], monitor_room_waits[3]));
     bench.latency_low = 8;
     bench.latency_high = 24;
+  endtask
+
+  // A short ray from the middle of one brick towards the surface
+  function automatic rcu_ray brick_ray(rcu_scene scene, int key);
+    rcu_ray ray;
+    real o[3];
+    real n[3];
+    real d[3];
+    real toward;
+    ray = new();
+    for (int a = 0; a < 3; a++)
+      o[a] = 4.0 * real'((key >> (16 - 8 * a)) & 255) + scene.random.between(1.25, 1.75);
+    scene.normal_at(o[0], o[1], o[2], n);
+    toward = scene.sdf(o[0], o[1], o[2]) > 0.0 ? -1.0 : 1.0;
+    for (int a = 0; a < 3; a++)
+      d[a] = toward * n[a] + scene.random.between(-0.4, 0.4);
+    scene.set_direction(ray, d);
+    scene.set_origin(ray, o);
+    ray.t_start = 0;
+    ray.t_end = 300;
+    return ray;
+  endfunction
+
+  // Whether every sample of the ray gathers from its own brick alone, so that the ray takes one
+  // directory entry. The L2 sets that the walk reads are returned.
+  function automatic bit samples_in_brick(rcu_scene scene, rcu_ray ray, int key, bit brick_block[longint],
+                                          output bit [63:0] sets);
+    longint own;
+    longint times[2];
+    sets = '0;
+    times[0] = ray.t_start;
+    times[1] = ray.t_end;
+    for (int a = 0; a < 3; a++) begin
+      foreach (times[i]) begin
+        longint offset;
+        offset = (position(ray.origin[a], ray.direction[a], times[i]) >>> 10)
+                 - 4 * longint'((key >> (16 - 8 * a)) & 255);
+        if (offset < 0 || offset > 2)
+          return 1'b0;
+      end
+    end
+    void'(bench.model.walk(ray.pack()));
+    if (bench.model.samples == 0 || bench.model.gathers_across != 0)
+      return 1'b0;
+    own = scene.brick_address(key) >> 8;
+    foreach (bench.model.blocks[i]) begin
+      if (brick_block.exists(bench.model.blocks[i]) && bench.model.blocks[i] != own)
+        return 1'b0;
+      sets[bench.model.blocks[i] & 63] = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // The record that the ray would give if its brick held the voxels of another brick
+  function automatic bit [127:0] walk_moved(rcu_ray ray, int from_key, int to_key);
+    rcu_ray moved;
+    moved = new();
+    moved.unpack(ray.pack());
+    for (int a = 0; a < 3; a++)
+      moved.origin[a] += 4096 * (longint'((to_key >> (16 - 8 * a)) & 255) - longint'((from_key >> (16 - 8 * a)) & 255));
+    return bench.model.walk(moved.pack());
+  endfunction
+
+  // Offer rays with a few in flight at most, so that lane 0 always has a free slot and takes every one
+  task automatic offer_few(rcu_ray rays[$], int in_flight, int limit, string what);
+    longint start;
+    start = bench.core_cycle;
+    foreach (rays[i]) begin
+      while ((bench.beats.size() > 0 || bench.source_offering || bench.outstanding() >= in_flight)
+             && bench.core_cycle - start < limit)
+        @(posedge clk_core);
+      rays[i].id = bench.take_id();
+      bench.queue_ray(rays[i]);
+    end
+    while ((bench.beats.size() > 0 || bench.source_offering) && bench.core_cycle - start < limit)
+      @(posedge clk_core);
+    if (bench.beats.size() > 0 || bench.source_offering)
+      bench.fail($sformatf("%s: rays still queued after %0d cycles", what, limit));
+  endtask
+
+  // Send one ray on a brick whose burst is held, and wait for its AR
+  task automatic offer_held(rcu_scene scene, rcu_ray ray, int key, string what);
+    int bursts;
+    longint start;
+    bench.slow_blocks[scene.brick_address(key) >> 8] = 1'b1;
+    bursts = bench.slow_bursts;
+    ray.id = bench.take_id();
+    bench.queue_ray(ray);
+    start = bench.core_cycle;
+    while (bench.slow_bursts == bursts && bench.core_cycle - start < 4000)
+      @(posedge clk_core);
+    if (bench.slow_bursts == bursts)
+      bench.fail($sformatf("%s: no AR for the held brick after 4000 cycles", what));
+    core_cycles(40);
+  endtask
+
+  // Wait until only the given number of rays is without record
+  task automatic wait_outstanding(int count, int limit, string what);
+    longint start;
+    start = bench.core_cycle;
+    while (bench.outstanding() > count && bench.core_cycle - start < limit)
+      @(posedge clk_core);
+    if (bench.outstanding() > count)
+      bench.fail($sformatf("%s: %0d rays without record after %0d cycles", what, bench.outstanding(), limit));
+    else
+      progress($sformatf("%s: done in %0d cycles", what, bench.core_cycle - start));
+  endtask
+
+  // Check from the counter report that lane 0 alone took the rays since the last one
+  task automatic check_lane0_only(string what);
+    longint active[4];
+    longint issue[4];
+    longint ready[4];
+    counter_report(what, active, issue, ready);
+    for (int lane = 1; lane < 4; lane++)
+      if (active[lane] != 0)
+        bench.fail($sformatf("%s: lane %0d issued %0d cycles, so lane 0 did not take every ray", what, lane,
+                             active[lane]));
+  endtask
+
+  // Directory entries of lane 0 counted from a volume setup, which empties the directory. Each ray
+  // samples one brick and takes one entry, and the fills of a few bricks are held at the memory.
+  task automatic directory_held_fills();
+    longint unsigned start;
+    rcu_scene scene;
+    rcu_volume_t saved;
+    bit brick_block[longint];
+    bit [63:0] node_sets;
+    bit [63:0] held_sets;
+    int keys[$];
+    int pool_keys[$];
+    rcu_ray pool[$];
+    bit [63:0] pool_sets[$];
+    bit taken[int];
+    int held[4];
+    rcu_ray held_ray[4];
+    rcu_ray churn[$];
+    rcu_ray wrap_fill[$];
+    rcu_ray tag_fill[$];
+    rcu_ray recheck[$];
+    rcu_ray senior;
+    rcu_ray younger;
+    rcu_ray second;
+    int found;
+
+    start = scene_seed(50);
+    scene = new(start);
+    scene.region_size = 48;
+    for (int a = 0; a < 3; a++)
+      scene.region_low[a] = 4 * (70 + scene.random.below(30));
+    scene.set_plane(scene.random.between(-0.3, 0.3), scene.random.between(-0.3, 0.3), 1.0,
+                    real'(scene.region_low[0] + 24), real'(scene.region_low[1] + 24),
+                    real'(scene.region_low[2] + 24) + scene.random.between(-1.0, 1.0));
+    scene.band = 5.0;
+    scene.distance_scale = 256.0;
+    scene.bound_divider = 64;
+    scene.zero_weight_per_mille = 0;
+    scene.low_weight_per_mille = 0;
+    scene.place(64'h56_0000_0000 + (longint'(scene.random.below(4096)) << 20),
+                64'h78_0000_0000 + (longint'(scene.random.below(4096)) << 20), scene.random.below(4096), 4, 0, 255);
+    scene.build();
+    progress($sformatf("held-fill scene: %0d bricks, %0d nodes", scene.brick_count(), scene.node_count));
+
+    // Find one-brick rays with the model on the new volume
+    saved = bench.model.volume;
+    bench.use_memory(scene.memory);
+    bench.model.volume = scene.volume;
+    foreach (scene.brick_pointer[key])
+      brick_block[scene.brick_address(key) >> 8] = 1'b1;
+    node_sets = '0;
+    foreach (scene.node_keys[i])
+      node_sets[(scene.node_address(scene.node_keys[i]) >> 8) & 63] = 1'b1;
+    foreach (scene.brick_pointer[key])
+      keys.push_back(key);
+    keys.shuffle();
+    foreach (keys[i]) begin
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        rcu_ray ray;
+        bit [63:0] sets;
+        ray = brick_ray(scene, keys[i]);
+        if (samples_in_brick(scene, ray, keys[i], brick_block, sets)) begin
+          pool.push_back(ray);
+          pool_keys.push_back(keys[i]);
+          pool_sets.push_back(sets);
+          break;
+        end
+      end
+    end
+
+    // Hold four bricks in L2 sets that no node uses, each set once
+    found = 0;
+    held_sets = '0;
+    for (int i = 0; i < pool.size() && found < 4; i++) begin
+      int set;
+      set = int'((scene.brick_address(pool_keys[i]) >> 8) & 63);
+      if (!node_sets[set] && !held_sets[set]) begin
+        held[found] = pool_keys[i];
+        held_ray[found] = pool[i];
+        held_sets[set] = 1'b1;
+        taken[i] = 1'b1;
+        found++;
+      end
+    end
+
+    // Churn rays read no held set, and give another record on the voxels of the second held brick
+    for (int i = 0; i < pool.size() && found == 4; i++) begin
+      if (taken.exists(i))
+        continue;
+      if (churn.size() < 31 && (pool_sets[i] & held_sets) == '0
+          && walk_moved(pool[i], pool_keys[i], held[1]) != bench.model.walk(pool[i].pack()))
+        churn.push_back(pool[i]);
+      else if (wrap_fill.size() < 30)
+        wrap_fill.push_back(pool[i]);
+      else if (tag_fill.size() < 7)
+        tag_fill.push_back(pool[i]);
+    end
+    bench.model.volume = saved;
+    progress($sformatf("held-fill scene: %0d one-brick rays, %0d held, %0d churn, %0d and %0d to fill entries",
+                       pool.size(), found, churn.size(), wrap_fill.size(), tag_fill.size()));
+    if (found < 4 || churn.size() < 31 || wrap_fill.size() < 30 || tag_fill.size() < 7) begin
+      bench.fail("held-fill scene: too few one-brick rays for the directory cases");
+      return;
+    end
+
+    // A filling entry is never replaced. Entries 0 to 29 take one brick each, entry 30 a held
+    // brick for the senior ray and entry 31 another for a younger ray, which drops its pin when
+    // it cancels. The 31 churn bricks then reach entry 31 again before its fill lands.
+    begin
+      longint active[4];
+      longint issue[4];
+      longint ready[4];
+      counter_report("held fills, counters cleared", active, issue, ready);
+    end
+    bench.reorder = 1'b1;
+    bench.slow_held = 1'b1;
+    bench.slow_low = 1;
+    bench.slow_high = 4;
+    send_volume(scene);
+    offer_few(wrap_fill, 5, 20000, "held fills, entries 0 to 29");
+    wait_outstanding(0, 20000, "held fills, entries 0 to 29");
+    senior = held_ray[0];
+    offer_held(scene, senior, held[0], "held fills, entry 30");
+    younger = held_ray[1];
+    offer_held(scene, younger, held[1], "held fills, entry 31");
+    offer_few(churn, 5, 40000, "held fills, churn");
+    wait_outstanding(2, 40000, "held fills, churn past entry 31");
+    bench.slow_held = 1'b0;
+    drain("held fills, entries 30 and 31 land", 20000);
+
+    // Read the newest churn bricks again, whichever of them took the last entry
+    for (int i = churn.size() - 4; i < churn.size(); i++)
+      recheck.push_back(churn[i]);
+    offer_few(recheck, 4, 20000, "held fills, newest churn bricks again");
+    drain("held fills, newest churn bricks again", 20000);
+    check_lane0_only("held fills, entry 31 wrap");
+
+    // A ray that finds its brick filling waits on the fill's own miss tag. Entries 0 to 6 take
+    // one brick each, entry 7 a held brick on tag 0 and entry 8 a held brick on tag 1. Once tag 0
+    // has closed, a second ray on the brick of entry 8 waits, and nothing but that fill can wake it.
+    bench.slow_blocks.delete();
+    bench.slow_held = 1'b1;
+    send_volume(scene);
+    offer_few(tag_fill, 5, 20000, "filling entry 8, entries 0 to 6");
+    wait_outstanding(0, 20000, "filling entry 8, entries 0 to 6");
+    senior = held_ray[2];
+    offer_held(scene, senior, held[2], "filling entry 8, entry 7");
+    younger = held_ray[3];
+    offer_held(scene, younger, held[3], "filling entry 8, entry 8");
+    bench.slow_blocks.delete(scene.brick_address(held[2]) >> 8);
+    wait_outstanding(1, 20000, "filling entry 8, tag 0 closes");
+    second = new();
+    second.unpack(held_ray[3].pack());
+    second.id = bench.take_id();
+    bench.queue_ray(second);
+    core_cycles(600);
+    bench.slow_held = 1'b0;
+    drain("filling entry 8, second ray woken by its fill", 20000);
+    if (bench.outstanding() == 0)
+      check_lane0_only("filling entry 8");
+    bench.slow_blocks.delete();
+    bench.slow_low = 0;
+    bench.slow_high = 0;
+    bench.reorder = 1'b0;
   endtask
 
   // Main
