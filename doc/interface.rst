@@ -507,3 +507,8 @@ BIST start packet or a rising edge of ``bist_start`` seen after reset (with
 waits until no ray is queued or in flight, and takes about 2,600 cycles.
 While it runs, ``s_ray_tready`` is low. It ends, after the caches are invalidated, with
 ``bist_done`` and ``bist_fail`` rising together.
+
+After ``rst_core_n``, ``bist_done`` and ``bist_fail`` read 0 and no BIST report is
+sent until a BIST run that started after the reset has ended. This holds whether
+the reset comes before any BIST, after a run that passed or failed, or in the
+middle of a run. A run cut by the reset gives no result and no report.

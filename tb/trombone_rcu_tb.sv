@@ -885,6 +885,7 @@ module trombone_rcu_tb;
     scene = make_scene(1, 40, 6, 0, 255, 0);
     send_volume(scene);
     send_rays(scene, 12, 80, 0);
+    bist_result_clear("after power-up", 400);
 
     // BIST by packet, queued behind rays
     bench.queue_config(256'h02);
@@ -946,6 +947,7 @@ module trombone_rcu_tb;
     core_cycles(8);
     if (bist_done !== 1'b0)
       bench.fail("bist_done high after a reset in the middle of a BIST run");
+    bist_result_clear("reset in the middle of a BIST started by pin", 3000);
     bist_by_pin("BIST pin after a reset in its middle");
     send_volume(scene);
     send_rays(scene, 16, 80, 0);
@@ -956,6 +958,7 @@ module trombone_rcu_tb;
     core_cycles(4);
     if (bist_done !== 1'b0)
       bench.fail("bist_done still high after rst_core_n");
+    bist_result_clear("reset after a passed BIST", 3000);
     counter_report("counters after reset", active, issue, ready);
     for (int lane = 0; lane < 4; lane++)
       if (active[lane] != 0 || issue[lane] != 0 || ready[lane] != 0)
@@ -963,6 +966,7 @@ module trombone_rcu_tb;
     send_volume(scene);
     send_rays(scene, 8, 80, 0);
     drain("after reset", 40000);
+    bist_result_after_resets(scene);
 
     // Every SRAM's chip enable is off while test_mode is high, so a March run with test_mode
     // raised after its start reads back a constant word and must fail
@@ -1179,6 +1183,52 @@ module trombone_rcu_tb;
       bench.fail($sformatf("%s: bist_fail is %b", what, bist_fail));
     else
       progress($sformatf("%s: passed in %0d cycles", what, done_cycle - start_cycle));
+  endtask
+
+  // BIST result across core resets
+
+  // Watch the result read 0 with no report record, as it must from a core reset until a BIST run ends
+  task automatic bist_result_clear(string what, int cycles);
+    int reports;
+    reports = bench.reports.size();
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk_core);
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+        bench.fail($sformatf("%s: bist_done %b bist_fail %b in cycle %0d, with no BIST run ended since the reset",
+                             what, bist_done, bist_fail, i));
+        return;
+      end
+    end
+    if (bench.reports.size() != reports)
+      bench.fail($sformatf("%s: a report record with no BIST run ended since the reset", what));
+    else
+      progress($sformatf("%s: bist_done and bist_fail 0 for %0d cycles, no report", what, cycles));
+  endtask
+
+  // Reset after a failed run, and in the middle of a run started by packet
+  task automatic bist_result_after_resets(rcu_scene scene);
+    longint accepted;
+
+    // Fail a run in a lane's stack, the SRAM of the shorter March engine, then reset
+    plant_fault("u_lane1*u_stack*u_macro", scene.random.below(64), scene.random.below(64), scene.random.chance(50));
+    bist_expect("BIST packet with a stuck stack bit", 1'b1, 1'b1);
+    rcu_sram_fault_pkg::clear();
+    reset_pulse(1'b1, 1'b0, RESET_NS, 0.0, null);
+    bist_result_clear("reset after a failed BIST", 3000);
+    bist_by_pin("BIST pin after a reset that cleared a failed result");
+
+    // Reset a run started by packet, whose report must then never come
+    accepted = bench.accept_sequence;
+    bench.queue_config(256'h02);
+    while (bench.accept_sequence == accepted)
+      @(posedge clk_core);
+    core_cycles(200 + 211 * int'(seed % 8));
+    reset_pulse(1'b1, 1'b0, RESET_NS, 0.0, null);
+    bist_result_clear("reset in the middle of a BIST started by packet", 3000);
+    bist_by_pin("BIST pin after a reset in the middle of a packet's run");
+    send_volume(scene);
+    send_rays(scene, 8, 80, 0);
+    drain("after the BIST resets", 40000);
   endtask
 
   // Rays of a scene, and the blocks that each needs
