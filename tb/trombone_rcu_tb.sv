@@ -966,11 +966,11 @@ module trombone_rcu_tb;
     send_volume(scene);
     send_rays(scene, 8, 80, 0);
     drain("after reset", 40000);
-    bist_result_after_resets(scene);
 
     // Every SRAM's chip enable is off while test_mode is high, so a March run with test_mode
     // raised after its start reads back a constant word and must fail
     bist_with_dead_srams(scene);
+    bist_result_after_resets(scene);
 
     // Fail each SRAM alone in turn. A compare stuck at pass shows only when its own SRAM fails,
     // because bist_fail and the report give one bit for all 43.
