@@ -558,9 +558,9 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
-OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share check-bist-faults \
+OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share check-bist-faults check-idle-gates \
 	check-scan-shift check-bist-netlist check-four-state check-power
-OWN_BAD_INPUTS := check-bist-faults-bad check-directory-bad check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
+OWN_BAD_INPUTS := check-bist-faults-bad check-directory-bad check-idle-bad check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
 	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad
 signoff_level = signoff run $(SIGNOFF_DIR)/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
@@ -636,6 +636,8 @@ ci: tools-check
 	@$(call ci_step,memory BIST with a stuck bit in each SRAM,$(CI_MAKE) check-bist-faults)
 	@$(call ci_step,the BIST fault check on its bad inputs,$(CI_MAKE) check-bist-faults-bad)
 	@$(call ci_step,the full directory on a bad gather,$(CI_MAKE) check-directory-bad)
+	@$(call ci_step,every run with the idle check on every clock gate,$(CI_MAKE) check-idle-gates)
+	@$(call ci_step,the idle check on enables left on,$(CI_MAKE) check-idle-bad)
 	@$(call ci_step,the views check on bad views,$(CI_MAKE) check-views-bad)
 	@echo "ci: PASS"
 
