@@ -1792,6 +1792,7 @@ module trombone_rcu_tb;
 
     slow_brick_churn();
     directory_full();
+    senior_reserve();
   endtask
 
   // Bricks whose refill is slow while every lane keeps replacing directory entries around them
@@ -1929,6 +1930,173 @@ module trombone_rcu_tb;
                          monitor_room_waits[1], monitor_room_waits[2], monitor_room_waits[3]));
     bench.latency_low = 8;
     bench.latency_high = 24;
+  endtask
+
+  // L2 sets of the blocks that a ray reads, from the model on the current volume
+  function automatic bit [63:0] ray_sets(rcu_ray ray);
+    bit [63:0] sets;
+    sets = '0;
+    void'(bench.model.walk(ray.pack()));
+    foreach (bench.model.blocks[i])
+      sets[bench.model.blocks[i] & 63] = 1'b1;
+    return sets;
+  endfunction
+
+  // The oldest ray of lane 0 takes reserved directory entries. Three younger rays each wait on a
+  // held brick with the eight bricks of their corner held in the directory, which leaves eight
+  // entries free. The oldest ray sits in slot 0 and is kept from sampling by a held node until
+  // the younger rays wait, youngest first, so that each keeps its entries.
+  task automatic senior_reserve();
+    localparam int CANDIDATES = 24;
+    rcu_scene scene;
+    rcu_volume_t saved;
+    rcu_ray candidate[CANDIDATES];
+    bit corner[CANDIDATES];
+    int bricks[CANDIDATES][8];
+    int brick_total[CANDIDATES];
+    bit [63:0] use_sets[CANDIDATES];
+    longint node_block[CANDIDATES];
+    longint fill_block[CANDIDATES];
+    int cells;
+    int pick[4];
+    bit apart[CANDIDATES][CANDIDATES];
+    bit found;
+    int bursts;
+    longint start;
+
+    start = scene_seed(60);
+    scene = new(start);
+    scene.region_size = 48;
+    for (int a = 0; a < 3; a++)
+      scene.region_low[a] = 4 * (60 + scene.random.below(40));
+    scene.set_plane(scene.random.between(-0.2, 0.2), scene.random.between(-0.2, 0.2), 1.0,
+                    real'(scene.region_low[0] + 24), real'(scene.region_low[1] + 24),
+                    real'(scene.region_low[2] + 24));
+    scene.band = 80.0;
+    scene.distance_scale = 256.0;
+    scene.bound_divider = 64;
+    scene.place(64'h65_0000_0000 + (longint'(scene.random.below(4096)) << 20),
+                64'h87_0000_0000 + (longint'(scene.random.below(4096)) << 20), scene.random.below(4096), 4, 0, 255);
+    scene.build();
+    progress($sformatf("reserve scene: %0d bricks, %0d nodes", scene.brick_count(), scene.node_count));
+
+    // Describe candidate rays: the bricks they gather, the L2 sets they read, the block of their
+    // first level-7 node and the block of the brick above their corner
+    saved = bench.model.volume;
+    bench.use_memory(scene.memory);
+    bench.model.volume = scene.volume;
+    cells = scene.region_size / 4 - 1;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      int b[3];
+      corner[c] = c >= CANDIDATES / 4;
+      b[0] = scene.random.below(cells);
+      b[1] = scene.random.below(cells);
+      b[2] = scene.random.below(cells);
+      candidate[c] = lattice_ray(scene, b[0], b[1], b[2], corner[c]);
+      for (int a = 0; a < 3; a++)
+        b[a] += scene.region_low[a] / 4;
+      brick_total[c] = 0;
+      for (int e = 0; e < 8; e++)
+        if (corner[c] || e == 0 || e == 4) begin
+          bricks[c][brick_total[c]] = rcu_scene::pack_key(b[0] + (e & 1), b[1] + ((e >> 1) & 1),
+                                                         b[2] + ((e >> 2) & 1));
+          brick_total[c]++;
+        end
+      use_sets[c] = ray_sets(candidate[c]);
+      node_block[c] = scene.node_address(rcu_scene::node_key(7, b[0] >> 1, b[1] >> 1, b[2] >> 1)) >> 8;
+      fill_block[c] = scene.brick_address(bricks[c][brick_total[c] - 1]) >> 8;
+    end
+    bench.model.volume = saved;
+
+    // Pick the oldest ray and three corner rays. No ray may read an L2 set of a block that another
+    // holds back, since a held miss locks its set, and no two rays may share a brick.
+    for (int x = 0; x < CANDIDATES; x++)
+      for (int y = 0; y < CANDIDATES; y++) begin
+        apart[x][y] = x != y;
+        for (int i = 0; i < brick_total[x]; i++)
+          for (int j = 0; j < brick_total[y]; j++)
+            if (bricks[x][i] == bricks[y][j])
+              apart[x][y] = 1'b0;
+      end
+    found = 1'b0;
+    for (int d = CANDIDATES / 4; d < CANDIDATES && !found; d++)
+      for (int c = CANDIDATES / 4; c < CANDIDATES && !found; c++)
+        for (int b = CANDIDATES / 4; b < CANDIDATES && !found; b++)
+          for (int a = 0; a < CANDIDATES / 4 && !found; a++) begin
+            int role[4];
+            bit [63:0] held[4];
+            bit fits;
+            role = '{a, b, c, d};
+            for (int r = 0; r < 4; r++) begin
+              held[r] = '0;
+              if (r < 3)
+                held[r][node_block[role[r]] & 63] = 1'b1;
+              if (r > 0)
+                held[r][fill_block[role[r]] & 63] = 1'b1;
+            end
+            fits = 1'b1;
+            for (int r = 0; r < 4; r++)
+              for (int s = 0; s < 4; s++)
+                if (r != s && (!apart[role[r]][role[s]] || (held[r] & use_sets[role[s]]) != '0))
+                  fits = 1'b0;
+            if (fits) begin
+              pick = role;
+              found = 1'b1;
+            end
+          end
+    if (!found) begin
+      bench.fail("reserve scene: no four rays with separate bricks and L2 sets");
+      return;
+    end
+    progress($sformatf("reserve: candidates %0d %0d %0d %0d, node blocks 0x%0h 0x%0h 0x%0h held", pick[0], pick[1],
+                       pick[2], pick[3], node_block[pick[0]], node_block[pick[1]], node_block[pick[2]]));
+
+    // Hold the level-7 nodes of the three oldest rays and the corner brick of the youngest
+    bench.slow_blocks.delete();
+    bench.slow_low = 1;
+    bench.slow_high = 4;
+    bench.slow_held = 1'b1;
+    for (int r = 0; r < 3; r++)
+      bench.slow_blocks[node_block[pick[r]]] = 1'b1;
+    bench.slow_blocks[fill_block[pick[3]]] = 1'b1;
+    send_volume(scene);
+    bursts = bench.slow_bursts;
+    for (int r = 0; r < 4; r++) begin
+      candidate[pick[r]].id = bench.take_id();
+      bench.queue_ray(candidate[pick[r]]);
+    end
+
+    // Let the younger rays wait on their corner bricks, youngest first
+    for (int r = 3; r > 0; r--) begin
+      start = bench.core_cycle;
+      while (bench.slow_bursts < bursts + 7 - r && bench.core_cycle - start < 20000)
+        @(posedge clk_core);
+      if (bench.slow_bursts < bursts + 7 - r) begin
+        bench.fail($sformatf("reserve: slot %0d sent no AR for its corner brick within 20000 cycles", r));
+        break;
+      end
+      progress($sformatf("reserve: slot %0d waits on its corner brick", r));
+      core_cycles(100);
+      if (r > 1)
+        bench.slow_blocks[fill_block[pick[r - 1]]] = 1'b1;
+      bench.slow_blocks.delete(node_block[pick[r - 1]]);
+    end
+
+    // Free the oldest ray's node. Its record must leave while the three corner bricks are still held.
+    start = bench.core_cycle;
+    while (bench.outstanding() > 3 && bench.core_cycle - start < 6000)
+      @(posedge clk_core);
+    if (bench.outstanding() > 3)
+      bench.fail($sformatf("reserve: oldest ray of lane 0 without record %0d cycles after its node returned, %s",
+                           bench.core_cycle - start, "while younger rays wait on held bricks"));
+    else
+      progress($sformatf("reserve: oldest ray's record out %0d cycles after its node was returned",
+                         bench.core_cycle - start));
+    bench.slow_held = 1'b0;
+    drain("reserve, held corner bricks land", 40000);
+    bench.slow_blocks.delete();
+    bench.slow_low = 0;
+    bench.slow_high = 0;
   endtask
 
   // Main
