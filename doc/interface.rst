@@ -456,12 +456,12 @@ the counter reports which lane took which rays:
 
 Each lane keeps eight of the 32 entries of its brick directory for its oldest
 ray, the first accepted of the rays that it holds. A younger ray takes no new
-entry while an older ray of the lane waits for bricks and eight or fewer entries
-are neither filling nor held by a gather. A ray that waits on a brick fill holds
-the entries of the bricks around its sample, at most eight. While at most three rays of a lane wait on bursts that
-the router holds back, and no other burst is held, these bursts never delay the
-lane's oldest ray. Its record leaves once the blocks that it reads itself have
-been returned.
+entry while an older ray of the lane waits for bricks and eight or fewer
+entries are neither filling nor held by a gather. A ray that waits on a brick
+fill holds the entries of the bricks around its sample, at most eight. While at
+most three rays of a lane wait on bursts that the router holds back, and no
+other burst is held, these bursts never delay the lane's oldest ray. Its record
+leaves once the blocks that it reads itself have been returned.
 
 Resets
 ------
