@@ -2614,7 +2614,9 @@ module trombone_rcu_tb;
     progress($sformatf("reserve: candidates %0d %0d %0d %0d, node blocks 0x%0h 0x%0h 0x%0h held", pick[0], pick[1],
                        pick[2], pick[3], node_block[pick[0]], node_block[pick[1]], node_block[pick[2]]));
 
-    // Hold the level-7 nodes of the three oldest rays and the corner brick of the youngest
+    // Hold the level-7 nodes of the three oldest rays and the corner brick of the youngest, and let
+    // other bursts pass the held ones
+    bench.reorder = 1'b1;
     bench.slow_blocks.delete();
     bench.slow_low = 1;
     bench.slow_high = 4;
