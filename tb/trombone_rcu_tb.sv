@@ -2507,8 +2507,10 @@ module trombone_rcu_tb;
 
   // The oldest ray of lane 0 takes reserved directory entries. Three younger rays each wait on a
   // held brick with the eight bricks of their corner held in the directory, which leaves eight
-  // entries free. The oldest ray sits in slot 0 and is kept from sampling by a held node until
-  // the younger rays wait, youngest first, so that each keeps its entries.
+  // entries free. The oldest ray is kept from sampling by a held node until the younger rays wait,
+  // youngest first, so that each keeps its entries. A lane puts a new ray in its lowest free slot.
+  // The first round gives the oldest ray slot 0. The second round lets a short ray take slot 0 and
+  // leave, so that the oldest ray sits in slot 1 and the youngest waits in slot 0.
   task automatic senior_reserve();
     localparam int CANDIDATES = 24;
     rcu_scene scene;
@@ -2524,6 +2526,8 @@ module trombone_rcu_tb;
     int pick[4];
     bit apart[CANDIDATES][CANDIDATES];
     bit found;
+    bit [63:0] held_sets;
+    int first;
     int bursts;
     longint start;
 
@@ -2614,51 +2618,100 @@ module trombone_rcu_tb;
     progress($sformatf("reserve: candidates %0d %0d %0d %0d, node blocks 0x%0h 0x%0h 0x%0h held", pick[0], pick[1],
                        pick[2], pick[3], node_block[pick[0]], node_block[pick[1]], node_block[pick[2]]));
 
-    // Hold the level-7 nodes of the three oldest rays and the corner brick of the youngest, and let
-    // other bursts pass the held ones
-    bench.reorder = 1'b1;
-    bench.slow_blocks.delete();
-    bench.slow_low = 1;
-    bench.slow_high = 4;
-    bench.slow_held = 1'b1;
+    // Pick the short first ray of the second round, clear of the held sets and of the bricks of the four
+    held_sets = '0;
     for (int r = 0; r < 3; r++)
-      bench.slow_blocks[node_block[pick[r]]] = 1'b1;
-    bench.slow_blocks[fill_block[pick[3]]] = 1'b1;
-    send_volume(scene);
-    bursts = bench.slow_bursts;
-    for (int r = 0; r < 4; r++) begin
-      candidate[pick[r]].id = bench.take_id();
-      bench.queue_ray(candidate[pick[r]]);
+      held_sets[node_block[pick[r]] & 63] = 1'b1;
+    for (int r = 1; r < 4; r++)
+      held_sets[fill_block[pick[r]] & 63] = 1'b1;
+    first = -1;
+    for (int c = 0; c < CANDIDATES && first < 0; c++) begin
+      bit fits;
+      fits = (use_sets[c] & held_sets) == '0;
+      for (int r = 0; r < 4; r++)
+        if (!apart[c][pick[r]])
+          fits = 1'b0;
+      if (fits)
+        first = c;
+    end
+    if (first < 0) begin
+      bench.fail("reserve scene: no ray clear of the four to take slot 0 first");
+      return;
     end
 
-    // Let the younger rays wait on their corner bricks, youngest first
-    for (int r = 3; r > 0; r--) begin
-      start = bench.core_cycle;
-      while (bench.slow_bursts < bursts + 7 - r && bench.core_cycle - start < 20000)
-        @(posedge clk_core);
-      if (bench.slow_bursts < bursts + 7 - r) begin
-        bench.fail($sformatf("reserve: slot %0d sent no AR for its corner brick within 20000 cycles", r));
-        break;
+    for (int round = 0; round < 2; round++) begin
+      int slot[4];
+      string what;
+      if (round == 0) begin
+        slot = '{0, 1, 2, 3};
+        what = "reserve";
+      end else begin
+        slot = '{1, 2, 3, 0};
+        what = "reserve, oldest in slot 1";
       end
-      progress($sformatf("reserve: slot %0d waits on its corner brick", r));
-      core_cycles(100);
-      if (r > 1)
-        bench.slow_blocks[fill_block[pick[r - 1]]] = 1'b1;
-      bench.slow_blocks.delete(node_block[pick[r - 1]]);
-    end
 
-    // Free the oldest ray's node. Its record must leave while the three corner bricks are still held.
-    start = bench.core_cycle;
-    while (bench.outstanding() > 3 && bench.core_cycle - start < 6000)
-      @(posedge clk_core);
-    if (bench.outstanding() > 3)
-      bench.fail($sformatf("reserve: oldest ray of lane 0 without record %0d cycles after its node returned, %s",
-                           bench.core_cycle - start, "while younger rays wait on held bricks"));
-    else
-      progress($sformatf("reserve: oldest ray's record out %0d cycles after its node was returned",
-                         bench.core_cycle - start));
-    bench.slow_held = 1'b0;
-    drain("reserve, held corner bricks land", 40000);
+      // Hold the level-7 nodes of the three oldest rays and the corner brick of the youngest, and let
+      // other bursts pass the held ones
+      bench.reorder = 1'b1;
+      bench.slow_blocks.delete();
+      bench.slow_low = 1;
+      bench.slow_high = 4;
+      bench.slow_held = 1'b1;
+      for (int r = 0; r < 3; r++)
+        bench.slow_blocks[node_block[pick[r]]] = 1'b1;
+      bench.slow_blocks[fill_block[pick[3]]] = 1'b1;
+      send_volume(scene);
+      bursts = bench.slow_bursts;
+      if (round == 1) begin
+        candidate[first].id = bench.take_id();
+        bench.queue_ray(candidate[first]);
+      end
+      for (int r = 0; r < 3; r++) begin
+        candidate[pick[r]].id = bench.take_id();
+        bench.queue_ray(candidate[pick[r]]);
+      end
+
+      // Free slot 0 before the youngest ray arrives. The first ray must be taken and done before the
+      // youngest ray's held fill takes the last miss entry of the L2.
+      if (round == 1) begin
+        start = bench.core_cycle;
+        while ((bench.beats.size() > 0 || bench.source_offering) && bench.core_cycle - start < 2000)
+          @(posedge clk_core);
+        wait_outstanding(3, 6000, $sformatf("%s, first ray leaves slot 0", what));
+        core_cycles(20);
+      end
+      candidate[pick[3]].id = bench.take_id();
+      bench.queue_ray(candidate[pick[3]]);
+
+      // Let the younger rays wait on their corner bricks, youngest first
+      for (int r = 3; r > 0; r--) begin
+        start = bench.core_cycle;
+        while (bench.slow_bursts < bursts + 7 - r && bench.core_cycle - start < 20000)
+          @(posedge clk_core);
+        if (bench.slow_bursts < bursts + 7 - r) begin
+          bench.fail($sformatf("%s: slot %0d sent no AR for its corner brick within 20000 cycles", what, slot[r]));
+          break;
+        end
+        progress($sformatf("%s: slot %0d waits on its corner brick", what, slot[r]));
+        core_cycles(100);
+        if (r > 1)
+          bench.slow_blocks[fill_block[pick[r - 1]]] = 1'b1;
+        bench.slow_blocks.delete(node_block[pick[r - 1]]);
+      end
+
+      // Free the oldest ray's node. Its record must leave while the three corner bricks are still held.
+      start = bench.core_cycle;
+      while (bench.outstanding() > 3 && bench.core_cycle - start < 6000)
+        @(posedge clk_core);
+      if (bench.outstanding() > 3)
+        bench.fail($sformatf("%s: expected the record of lane 0's oldest ray (slot %0d) while the corner bricks are held, %s",
+                             what, slot[0], $sformatf("none %0d cycles after its node returned", bench.core_cycle - start)));
+      else
+        progress($sformatf("%s: oldest ray's record out %0d cycles after its node was returned", what,
+                           bench.core_cycle - start));
+      bench.slow_held = 1'b0;
+      drain($sformatf("%s, held corner bricks land", what), 40000);
+    end
     bench.slow_blocks.delete();
     bench.slow_low = 0;
     bench.slow_high = 0;
