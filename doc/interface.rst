@@ -466,6 +466,16 @@ the counter reports which lane took which rays:
   The testbench's runs settle within 15 cycles of each, so this bound has
   the same margin as the one above.
 
+The rays of a lane take turns at its issue, round robin, one step or sample at a
+time. Once a ray can take its next step or sample, every other ray of the lane
+is issued at most one before it, and each keeps the issue for at most eight
+cycles, because a sample takes one more cycle for each brick that it gathers
+from after the first. A ray alone is issued at most once every seven cycles.
+While no ray of a lane waits for memory, a ray that takes ``T`` cycles from its
+acceptance to its record alone therefore takes at most ``T + 8k (T / 7 + 1)``
+cycles (integer division) beside other rays of the lane, however long they are,
+where ``k`` is the number of rays that the lane holds.
+
 Each lane keeps eight of the 32 entries of its brick directory for its oldest
 ray, the first accepted of the rays that it holds. A younger ray takes no new
 entry while an older ray of the lane waits for bricks and eight or fewer
