@@ -669,6 +669,7 @@ module trombone_rcu_tb;
                              ready[lane]));
 
     packing_across_lanes();
+    issue_turns();
   endtask
 
   // Samples of a ray's walk in the scene
@@ -2715,6 +2716,102 @@ module trombone_rcu_tb;
     bench.slow_blocks.delete();
     bench.slow_low = 0;
     bench.slow_high = 0;
+  endtask
+
+  // Wait for the record of one ray and return the cycles since its acceptance
+  task automatic record_time(int id, int limit, string what, output longint taken);
+    longint start;
+    start = bench.core_cycle;
+    while (!bench.finished.exists(id) && bench.core_cycle - start < limit)
+      @(posedge clk_core);
+    if (!bench.finished.exists(id)) begin
+      bench.fail($sformatf("%s: no record for ray %0d within %0d cycles", what, id, limit));
+      taken = -1;
+    end else begin
+      taken = bench.core_cycle - bench.ray_accept_cycle[id];
+    end
+  endtask
+
+  // Rays of one lane take turns at the issue. Two long rays in slots 0 and 1 sample at brick
+  // corners, eight bricks a sample, which keeps the issue busy from one to the next without a gap.
+  // A short ray in slot 2 must still finish within the bound of the interface's Lanes section
+  // against its own time alone, with the same nodes and bricks at hand.
+  task automatic issue_turns();
+    localparam int OTHERS = 2;
+    rcu_scene scene;
+    rcu_ray long_ray[OTHERS];
+    rcu_ray short_ray;
+    int short_id;
+    longint alone;
+    longint beside;
+    longint limit;
+    int reads;
+    int column;
+
+    scene = new(scene_seed(70));
+    scene.region_size = 32;
+    for (int a = 0; a < 3; a++)
+      scene.region_low[a] = 4 * (90 + scene.random.below(20));
+
+    // Put the surface 11 voxels over the rays, so that every sample is a miss inside it
+    scene.set_plane(0.0, 0.0, 1.0, real'(scene.region_low[0]), real'(scene.region_low[1]),
+                    real'(scene.region_low[2] + 18) + 0.9);
+    scene.band = 16.0;
+    scene.distance_scale = 1024.0;
+    scene.zero_weight_per_mille = 0;
+    scene.low_weight_per_mille = 0;
+    scene.place(64'h29_0000_0000 + (longint'(scene.random.below(4096)) << 20),
+                64'h4B_0000_0000 + (longint'(scene.random.below(4096)) << 20), scene.random.below(4096), 1, 0, 255);
+    scene.build();
+    progress($sformatf("issue turns scene: %0d bricks", scene.brick_count()));
+
+    // Start the long rays at brick corners in separate cells and the short one inside a third
+    column = scene.random.below(5);
+    for (int r = 0; r < OTHERS; r++)
+      long_ray[r] = lattice_ray(scene, (column + 2 * r) % 6, 1, 1, 1'b1);
+    short_ray = lattice_ray(scene, (column + 2 * OTHERS) % 6, 3, 1, 1'b0);
+    short_ray.t_end = 24;
+
+    // Fetch every node and brick once, with the long rays cut short, then time the short ray alone
+    send_volume(scene);
+    for (int r = 0; r < OTHERS; r++) begin
+      rcu_ray first;
+      first = new();
+      first.unpack(long_ray[r].pack());
+      first.id = bench.take_id();
+      first.t_end = 8;
+      bench.queue_ray(first);
+    end
+    short_ray.id = bench.take_id();
+    bench.queue_ray(short_ray);
+    drain("issue turns, first pass", 20000);
+    short_id = bench.take_id();
+    short_ray.id = short_id;
+    bench.queue_ray(short_ray);
+    record_time(short_id, 4000, "issue turns, short ray alone", alone);
+    drain("issue turns, short ray alone", 4000);
+
+    // Let the long rays start sampling, then add the short ray
+    reads = bench.ar_count;
+    for (int r = 0; r < OTHERS; r++) begin
+      long_ray[r].id = bench.take_id();
+      bench.queue_ray(long_ray[r]);
+    end
+    core_cycles(150);
+    short_id = bench.take_id();
+    short_ray.id = short_id;
+    bench.queue_ray(short_ray);
+    record_time(short_id, 20000, "issue turns, short ray beside two long ones", beside);
+    if (bench.ar_count != reads)
+      bench.fail($sformatf("issue turns: expected no refill while the short ray ran beside the long ones, seen %0d ARs",
+                           bench.ar_count - reads));
+    limit = alone + 8 * (OTHERS + 1) * (alone / 7 + 1);
+    progress($sformatf("issue turns: short ray's record %0d cycles after acceptance alone, %0d beside two long rays (limit %0d)",
+                       alone, beside, limit));
+    if (beside > limit)
+      bench.fail($sformatf("issue turns: expected the short ray's record within %0d cycles of acceptance beside two long rays, seen after %0d (%0d alone)",
+                           limit, beside, alone));
+    drain("issue turns, long rays", 20000);
   endtask
 
   // Main
