@@ -669,6 +669,7 @@ module trombone_rcu_tb;
                              ready[lane]));
 
     packing_across_lanes();
+    issue_turns();
   endtask
 
   // Samples of a ray's walk in the scene
@@ -2507,8 +2508,10 @@ module trombone_rcu_tb;
 
   // The oldest ray of lane 0 takes reserved directory entries. Three younger rays each wait on a
   // held brick with the eight bricks of their corner held in the directory, which leaves eight
-  // entries free. The oldest ray sits in slot 0 and is kept from sampling by a held node until
-  // the younger rays wait, youngest first, so that each keeps its entries.
+  // entries free. The oldest ray is kept from sampling by a held node until the younger rays wait,
+  // youngest first, so that each keeps its entries. A lane puts a new ray in its lowest free slot.
+  // The first round gives the oldest ray slot 0. The second round lets a short ray take slot 0 and
+  // leave, so that the oldest ray sits in slot 1 and the youngest waits in slot 0.
   task automatic senior_reserve();
     localparam int CANDIDATES = 24;
     rcu_scene scene;
@@ -2524,6 +2527,8 @@ module trombone_rcu_tb;
     int pick[4];
     bit apart[CANDIDATES][CANDIDATES];
     bit found;
+    bit [63:0] held_sets;
+    int first;
     int bursts;
     longint start;
 
@@ -2614,54 +2619,199 @@ module trombone_rcu_tb;
     progress($sformatf("reserve: candidates %0d %0d %0d %0d, node blocks 0x%0h 0x%0h 0x%0h held", pick[0], pick[1],
                        pick[2], pick[3], node_block[pick[0]], node_block[pick[1]], node_block[pick[2]]));
 
-    // Hold the level-7 nodes of the three oldest rays and the corner brick of the youngest, and let
-    // other bursts pass the held ones
-    bench.reorder = 1'b1;
-    bench.slow_blocks.delete();
-    bench.slow_low = 1;
-    bench.slow_high = 4;
-    bench.slow_held = 1'b1;
+    // Pick the short first ray of the second round, clear of the held sets and of the bricks of the four
+    held_sets = '0;
     for (int r = 0; r < 3; r++)
-      bench.slow_blocks[node_block[pick[r]]] = 1'b1;
-    bench.slow_blocks[fill_block[pick[3]]] = 1'b1;
-    send_volume(scene);
-    bursts = bench.slow_bursts;
-    for (int r = 0; r < 4; r++) begin
-      candidate[pick[r]].id = bench.take_id();
-      bench.queue_ray(candidate[pick[r]]);
+      held_sets[node_block[pick[r]] & 63] = 1'b1;
+    for (int r = 1; r < 4; r++)
+      held_sets[fill_block[pick[r]] & 63] = 1'b1;
+    first = -1;
+    for (int c = 0; c < CANDIDATES && first < 0; c++) begin
+      bit fits;
+      fits = (use_sets[c] & held_sets) == '0;
+      for (int r = 0; r < 4; r++)
+        if (!apart[c][pick[r]])
+          fits = 1'b0;
+      if (fits)
+        first = c;
+    end
+    if (first < 0) begin
+      bench.fail("reserve scene: no ray clear of the four to take slot 0 first");
+      return;
     end
 
-    // Let the younger rays wait on their corner bricks, youngest first
-    for (int r = 3; r > 0; r--) begin
-      start = bench.core_cycle;
-      while (bench.slow_bursts < bursts + 7 - r && bench.core_cycle - start < 20000)
-        @(posedge clk_core);
-      if (bench.slow_bursts < bursts + 7 - r) begin
-        bench.fail($sformatf("reserve: slot %0d sent no AR for its corner brick within 20000 cycles", r));
-        break;
+    for (int round = 0; round < 2; round++) begin
+      int slot[4];
+      string what;
+      if (round == 0) begin
+        slot = '{0, 1, 2, 3};
+        what = "reserve";
+      end else begin
+        slot = '{1, 2, 3, 0};
+        what = "reserve, oldest in slot 1";
       end
-      progress($sformatf("reserve: slot %0d waits on its corner brick", r));
-      core_cycles(100);
-      if (r > 1)
-        bench.slow_blocks[fill_block[pick[r - 1]]] = 1'b1;
-      bench.slow_blocks.delete(node_block[pick[r - 1]]);
-    end
 
-    // Free the oldest ray's node. Its record must leave while the three corner bricks are still held.
-    start = bench.core_cycle;
-    while (bench.outstanding() > 3 && bench.core_cycle - start < 6000)
-      @(posedge clk_core);
-    if (bench.outstanding() > 3)
-      bench.fail($sformatf("reserve: oldest ray of lane 0 without record %0d cycles after its node returned, %s",
-                           bench.core_cycle - start, "while younger rays wait on held bricks"));
-    else
-      progress($sformatf("reserve: oldest ray's record out %0d cycles after its node was returned",
-                         bench.core_cycle - start));
-    bench.slow_held = 1'b0;
-    drain("reserve, held corner bricks land", 40000);
+      // Hold the level-7 nodes of the three oldest rays and the corner brick of the youngest, and let
+      // other bursts pass the held ones
+      bench.reorder = 1'b1;
+      bench.slow_blocks.delete();
+      bench.slow_low = 1;
+      bench.slow_high = 4;
+      bench.slow_held = 1'b1;
+      for (int r = 0; r < 3; r++)
+        bench.slow_blocks[node_block[pick[r]]] = 1'b1;
+      bench.slow_blocks[fill_block[pick[3]]] = 1'b1;
+      send_volume(scene);
+      bursts = bench.slow_bursts;
+      if (round == 1) begin
+        candidate[first].id = bench.take_id();
+        bench.queue_ray(candidate[first]);
+      end
+      for (int r = 0; r < 3; r++) begin
+        candidate[pick[r]].id = bench.take_id();
+        bench.queue_ray(candidate[pick[r]]);
+      end
+
+      // Free slot 0 before the youngest ray arrives. The first ray must be taken and done before the
+      // youngest ray's held fill takes the last miss entry of the L2.
+      if (round == 1) begin
+        start = bench.core_cycle;
+        while ((bench.beats.size() > 0 || bench.source_offering) && bench.core_cycle - start < 2000)
+          @(posedge clk_core);
+        wait_outstanding(3, 6000, $sformatf("%s, first ray leaves slot 0", what));
+        core_cycles(20);
+      end
+      candidate[pick[3]].id = bench.take_id();
+      bench.queue_ray(candidate[pick[3]]);
+
+      // Let the younger rays wait on their corner bricks, youngest first
+      for (int r = 3; r > 0; r--) begin
+        start = bench.core_cycle;
+        while (bench.slow_bursts < bursts + 7 - r && bench.core_cycle - start < 20000)
+          @(posedge clk_core);
+        if (bench.slow_bursts < bursts + 7 - r) begin
+          bench.fail($sformatf("%s: slot %0d sent no AR for its corner brick within 20000 cycles", what, slot[r]));
+          break;
+        end
+        progress($sformatf("%s: slot %0d waits on its corner brick", what, slot[r]));
+        core_cycles(100);
+        if (r > 1)
+          bench.slow_blocks[fill_block[pick[r - 1]]] = 1'b1;
+        bench.slow_blocks.delete(node_block[pick[r - 1]]);
+      end
+
+      // Free the oldest ray's node. Its record must leave while the three corner bricks are still held.
+      start = bench.core_cycle;
+      while (bench.outstanding() > 3 && bench.core_cycle - start < 6000)
+        @(posedge clk_core);
+      if (bench.outstanding() > 3)
+        bench.fail($sformatf("%s: expected the record of lane 0's oldest ray (slot %0d) while the corner bricks are held, %s",
+                             what, slot[0], $sformatf("none %0d cycles after its node returned", bench.core_cycle - start)));
+      else
+        progress($sformatf("%s: oldest ray's record out %0d cycles after its node was returned", what,
+                           bench.core_cycle - start));
+      bench.slow_held = 1'b0;
+      drain($sformatf("%s, held corner bricks land", what), 40000);
+    end
     bench.slow_blocks.delete();
     bench.slow_low = 0;
     bench.slow_high = 0;
+  endtask
+
+  // Wait for the record of one ray and return the cycles since its acceptance
+  task automatic record_time(int id, int limit, string what, output longint taken);
+    longint start;
+    start = bench.core_cycle;
+    while (!bench.finished.exists(id) && bench.core_cycle - start < limit)
+      @(posedge clk_core);
+    if (!bench.finished.exists(id)) begin
+      bench.fail($sformatf("%s: no record for ray %0d within %0d cycles", what, id, limit));
+      taken = -1;
+    end else begin
+      taken = bench.core_cycle - bench.ray_accept_cycle[id];
+    end
+  endtask
+
+  // Rays of one lane take turns at the issue. Two long rays in slots 0 and 1 sample at brick
+  // corners, eight bricks a sample, which keeps the issue busy from one to the next without a gap.
+  // A short ray in slot 2 must still finish within the bound of the interface's Lanes section
+  // against its own time alone, with the same nodes and bricks at hand.
+  task automatic issue_turns();
+    localparam int OTHERS = 2;
+    rcu_scene scene;
+    rcu_ray long_ray[OTHERS];
+    rcu_ray short_ray;
+    int short_id;
+    longint alone;
+    longint beside;
+    longint limit;
+    int reads;
+    int column;
+
+    scene = new(scene_seed(70));
+    scene.region_size = 32;
+    for (int a = 0; a < 3; a++)
+      scene.region_low[a] = 4 * (90 + scene.random.below(20));
+
+    // Put the surface 11 voxels over the rays, so that every sample is a miss inside it
+    scene.set_plane(0.0, 0.0, 1.0, real'(scene.region_low[0]), real'(scene.region_low[1]),
+                    real'(scene.region_low[2] + 18) + 0.9);
+    scene.band = 16.0;
+    scene.distance_scale = 1024.0;
+    scene.zero_weight_per_mille = 0;
+    scene.low_weight_per_mille = 0;
+    scene.place(64'h29_0000_0000 + (longint'(scene.random.below(4096)) << 20),
+                64'h4B_0000_0000 + (longint'(scene.random.below(4096)) << 20), scene.random.below(4096), 1, 0, 255);
+    scene.build();
+    progress($sformatf("issue turns scene: %0d bricks", scene.brick_count()));
+
+    // Start the long rays at brick corners in separate cells and the short one inside a third
+    column = scene.random.below(5);
+    for (int r = 0; r < OTHERS; r++)
+      long_ray[r] = lattice_ray(scene, (column + 2 * r) % 6, 1, 1, 1'b1);
+    short_ray = lattice_ray(scene, (column + 2 * OTHERS) % 6, 3, 1, 1'b0);
+    short_ray.t_end = 24;
+
+    // Fetch every node and brick once, with the long rays cut short, then time the short ray alone
+    send_volume(scene);
+    for (int r = 0; r < OTHERS; r++) begin
+      rcu_ray first;
+      first = new();
+      first.unpack(long_ray[r].pack());
+      first.id = bench.take_id();
+      first.t_end = 8;
+      bench.queue_ray(first);
+    end
+    short_ray.id = bench.take_id();
+    bench.queue_ray(short_ray);
+    drain("issue turns, first pass", 20000);
+    short_id = bench.take_id();
+    short_ray.id = short_id;
+    bench.queue_ray(short_ray);
+    record_time(short_id, 4000, "issue turns, short ray alone", alone);
+    drain("issue turns, short ray alone", 4000);
+
+    // Let the long rays start sampling, then add the short ray
+    reads = bench.ar_count;
+    for (int r = 0; r < OTHERS; r++) begin
+      long_ray[r].id = bench.take_id();
+      bench.queue_ray(long_ray[r]);
+    end
+    core_cycles(150);
+    short_id = bench.take_id();
+    short_ray.id = short_id;
+    bench.queue_ray(short_ray);
+    record_time(short_id, 20000, "issue turns, short ray beside two long ones", beside);
+    if (bench.ar_count != reads)
+      bench.fail($sformatf("issue turns: expected no refill while the short ray ran beside the long ones, seen %0d ARs",
+                           bench.ar_count - reads));
+    limit = alone + 8 * (OTHERS + 1) * (alone / 7 + 1);
+    progress($sformatf("issue turns: short ray's record %0d cycles after acceptance alone, %0d beside two long rays (limit %0d)",
+                       alone, beside, limit));
+    if (beside > limit)
+      bench.fail($sformatf("issue turns: expected the short ray's record within %0d cycles of acceptance beside two long rays, seen after %0d (%0d alone)",
+                           limit, beside, alone));
+    drain("issue turns, long rays", 20000);
   endtask
 
   // Main
