@@ -261,8 +261,12 @@ Any other opcode is dropped at once. A volume setup waits until no ray is
 queued or in flight and every earlier record has left ``m_hit_tdata``, then loads the volume registers and invalidates the node caches, the
 brick directories and the L2, so that every ray after it sees only the new
 volume. A BIST start and a counter report also wait until no ray is queued or in
-flight. While a packet waits, ``s_ray_tready`` stays low. After reset the volume
-registers are 0 (root pointer 0, step shift 0, minimum weight 0, cull bound 0).
+flight. While a packet waits, ``s_ray_tready`` stays low. It is low from the
+cycle after the packet is taken until the packet has acted, so no beat behind a
+volume setup, BIST start or counter report is taken while a ray accepted ahead
+of it still has no record. After reset the volume registers are 0 (root pointer
+0, step shift 0, minimum weight 0, cull bound 0), and a ray accepted before the
+first volume setup is walked with these values.
 
 Memory layout
 -------------
