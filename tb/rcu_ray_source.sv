@@ -45,6 +45,9 @@ module rcu_ray_source (
     if (rst_n && tready === 1'b1 && bench.first_ready_after_reset < 0 && bench.core_reset_release_cycle >= 0)
       bench.first_ready_after_reset = bench.core_cycle;
 
+    if (rst_n)
+      bench.check_packet_wait(tready);
+
     // Take a handshake
     taken = tvalid && tready === 1'b1;
     if (taken && !rst_n) begin

@@ -49,6 +49,10 @@ package rcu_tb_pkg;
     longint core_reset_release_cycle;
     longint first_accept_after_reset;
     longint first_ready_after_reset;
+    longint packet_wait_sequence;
+    longint packet_wait_cycle;
+    string packet_wait_name;
+    int packet_wait_ahead;
 
     // Scoreboard
     bit [127:0] expected[int];
@@ -126,6 +130,10 @@ package rcu_tb_pkg;
       core_reset_release_cycle = -1;
       first_accept_after_reset = -1;
       first_ready_after_reset = -1;
+      packet_wait_sequence = -1;
+      packet_wait_cycle = -1;
+      packet_wait_name = "";
+      packet_wait_ahead = 0;
       reports_requested = 0;
       next_ray_id = 1;
       accepted_rays = 0;
@@ -223,6 +231,12 @@ package rcu_tb_pkg;
       if (first_accept_after_reset < 0 && core_reset_release_cycle >= 0)
         first_accept_after_reset = core_cycle;
       if (beat.user) begin
+        if (beat.data[7:0] inside {8'h01, 8'h02, 8'h03}) begin
+          packet_wait_sequence = accept_sequence;
+          packet_wait_cycle = core_cycle;
+          packet_wait_name = beat.data[7:0] == 8'h01 ? "volume setup" : beat.data[7:0] == 8'h02 ? "BIST start" : "counter report";
+          packet_wait_ahead = outstanding();
+        end
         case (beat.data[7:0])
           8'h01: begin
             volume = volume_from_packet(beat.data);
@@ -258,8 +272,24 @@ package rcu_tb_pkg;
       end
     endfunction
 
+    // A waiting packet holds the stream until every ray accepted ahead of it has its record
+    function void check_packet_wait(logic ready);
+      int ahead;
+      if (packet_wait_sequence < 0 || ready !== 1'b1)
+        return;
+      ahead = 0;
+      foreach (expected[id])
+        if (ray_sequence[id] < packet_wait_sequence)
+          ahead++;
+      if (ahead > 0)
+        fail($sformatf("s_ray_tready is high %0d cycles after a %s packet was taken, while %0d of the %0d rays accepted ahead of it have no record; expected low until the packet has acted",
+                       core_cycle - packet_wait_cycle, packet_wait_name, ahead, packet_wait_ahead));
+      packet_wait_sequence = -1;
+    endfunction
+
     // Core reset: rays in flight give no record
     function void on_core_reset();
+      packet_wait_sequence = -1;
       foreach (expected[id]) begin
         dropped[id] = 1'b1;
         dropped_rays++;

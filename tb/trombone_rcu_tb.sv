@@ -831,6 +831,34 @@ module trombone_rcu_tb;
                              lane, active[lane], wanted[lane]));
   endtask
 
+  // Send a ray before any volume setup, with a counter report and more beats queued behind it. The report
+  // waits for the ray's record, and the stream must take nothing behind the report until then.
+  task automatic ray_before_volume(rcu_scene scene);
+    bit [127:0] taken[4];
+    bit [127:0] want;
+    rcu_ray first;
+    longint start;
+    bench.use_memory(scene.memory);
+    first = mixed_ray(scene, 80, 0);
+    start = bench.accept_sequence;
+    bench.queue_ray(first);
+    bench.queue_config(256'h03);
+    send_volume(scene);
+    send_rays(scene, 4, 80, 0);
+
+    // Check that the report was taken behind the ray while the ray was still in flight
+    for (int i = 0; i < 2000 && bench.accept_sequence < start + 2; i++)
+      @(posedge clk_core);
+    want = bench.expected.exists(first.id) ? bench.expected[first.id] : '0;
+    if (bench.accept_sequence < start + 2 || bench.packet_wait_ahead != 1)
+      bench.fail($sformatf("ray before volume: %0d beats taken, the report with %0d rays ahead of it, expected the first ray",
+                           bench.accept_sequence - start, bench.packet_wait_ahead));
+    take_reports(4, 20000, taken);
+    drain("ray before volume", 40000);
+    progress($sformatf("ray before volume: ray %0d gave a %s record under the reset volume registers", first.id,
+                       status_name(want[61:60])));
+  endtask
+
   // Resets in mid-traffic, from idle, and with an AR held
   task automatic run_resets(bit core, bit noc);
     rcu_scene scenes[2];
@@ -844,6 +872,7 @@ module trombone_rcu_tb;
     bench.latency_low = 30;
     bench.latency_high = 90;
     iterations = 14;
+    ray_before_volume(scenes[current]);
     send_volume(scenes[current]);
     send_rays(scenes[current], 8, 80, 0);
     drain("warm up", 40000);
