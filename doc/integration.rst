@@ -212,8 +212,8 @@ the data that they shift and the others do not. Scan shift runs at 100 MHz and c
 timed as the functional mode. BIST runs March C- over all 43 SRAMs at speed
 on ``clk_core`` in about 2,600 cycles. It can also be started by a
 configuration packet, which then also sends a status record on the hit
-stream. Either way it ends with every cache invalid, so the volume must be
-set up again.
+stream. Either way it ends with every cache invalid and keeps the volume
+registers, so rays after it need no new volume setup.
 
 Views
 -----

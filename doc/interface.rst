@@ -257,7 +257,9 @@ opcode. Packets take effect in stream order with respect to rays.
      - counter report
      - none
 
-Any other opcode is dropped at once. A volume setup waits until no ray is
+Any other opcode is dropped at once. Bits outside a packet's opcode and fields
+are ignored, so that a BIST start or a counter report may carry any value in
+bits 255:8. A volume setup waits until no ray is
 queued or in flight and every earlier record has left ``m_hit_tdata``, then loads the volume registers and invalidates the node caches, the
 brick directories and the L2, so that every ray after it sees only the new
 volume. A BIST start and a counter report also wait until no ray is queued or in
@@ -422,7 +424,9 @@ the count in bits 127:100.
 
 A BIST started by a configuration packet sends one BIST report. A BIST started
 by ``bist_start`` sends none. Either ends with every cache and directory invalid
-and the ray queue empty, so that the volume must be set up again.
+and the ray queue empty. The volume registers keep their values, so rays sent
+after the run walk the volume that was set up before it, reading every node and
+brick from memory again.
 
 Ordering and shared resources
 -----------------------------

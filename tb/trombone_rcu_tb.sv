@@ -927,6 +927,7 @@ module trombone_rcu_tb;
     send_volume(scene);
     send_rays(scene, 16, 80, 0);
     drain("after BIST packet", 40000);
+    bist_keeps_volume(scene);
 
     // BIST by pin, with a volume setup offered while it runs
     @(posedge clk_core);
@@ -997,6 +998,30 @@ module trombone_rcu_tb;
     // Fail each SRAM alone in turn. A compare stuck at pass shows only when its own SRAM fails,
     // because bist_fail and the report give one bit for all 43.
     bist_fault_sweep(scene);
+  endtask
+
+  // Counter report and BIST packets with their bits above the opcode filled, then rays on the volume set up
+  // before them. The packets' other bits must change nothing, and BIST must leave the volume registers.
+  task automatic bist_keeps_volume(rcu_scene scene);
+    bit [127:0] taken[4];
+    bit [255:0] filler;
+    filler = {32{8'hA5}};
+    bench.queue_config({filler[255:8], 8'h03});
+    take_reports(4, 20000, taken);
+    for (int i = 0; i < 4; i++)
+      if (taken[i][61:60] != STATUS_REPORT || taken[i][67:64] != 4'd2)
+        bench.fail($sformatf("counter report packet with filled fields: record %0d is 0x%032h, expected a counter report",
+                             i, taken[i]));
+    bench.queue_config({filler[255:8], 8'h02});
+    take_reports(1, BIST_CYCLES, taken);
+    if (taken[0][61:60] != STATUS_REPORT || taken[0][67:64] != 4'd1 || taken[0][68])
+      bench.fail($sformatf("BIST packet with filled fields: report 0x%032h, expected a passed BIST report", taken[0]));
+    else
+      progress("counter report and BIST packets with filled fields: reports as expected");
+
+    // Walk the old volume with no new setup
+    send_rays(scene, 16, 80, 0);
+    drain("rays on the volume kept through BIST", 40000);
   endtask
 
   // BIST by packet with every SRAM held inert, then a clean run by pin
