@@ -213,7 +213,9 @@ timed as the functional mode. BIST runs March C- over all 43 SRAMs at speed
 on ``clk_core`` in about 2,600 cycles. It can also be started by a
 configuration packet, which then also sends a status record on the hit
 stream. Either way it ends with every cache invalid and keeps the volume
-registers, so rays after it need no new volume setup.
+registers, so rays after it need no new volume setup. Started by
+``bist_start`` on a quiet cluster, it ends at a fixed cycle, given in the
+interface's Memory BIST section.
 
 Views
 -----

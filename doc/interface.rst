@@ -533,6 +533,15 @@ waits until no ray is queued or in flight, and takes about 2,600 cycles.
 While it runs, ``s_ray_tready`` is low. It ends, after the caches are invalidated, with
 ``bist_done`` and ``bist_fail`` rising together.
 
+A run started by ``bist_start`` on a quiet cluster takes a fixed number of
+cycles, so that you can strobe ``bist_done`` and ``bist_fail`` at a set cycle
+on a tester. The cluster is quiet when ``test_mode`` is 0, both resets are high,
+no ray or packet is offered, queued or in flight, every burst issued on
+``m_refill_ar*`` has ended, and no record has left, no BIST run has ended and no
+reset has ended in the last 100 ``clk_core`` cycles. Counting the first rising
+edge of ``clk_core`` at which ``bist_start`` reads 1 as edge 0, ``bist_done``
+and ``bist_fail`` change at edge 2,577.
+
 After ``rst_core_n``, ``bist_done`` and ``bist_fail`` read 0 and no BIST report is
 sent until a BIST run that started after the reset has ended. This holds whether
 the reset comes before any BIST, after a run that passed or failed, or in the

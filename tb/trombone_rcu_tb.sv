@@ -989,6 +989,7 @@ module trombone_rcu_tb;
     send_volume(scene);
     send_rays(scene, 8, 80, 0);
     drain("after reset", 40000);
+    bist_pin_timed("BIST pin on a quiet cluster");
 
     // Every SRAM's chip enable is off while test_mode is high, so a March run with test_mode
     // raised after its start reads back a constant word and must fail
@@ -1022,6 +1023,40 @@ module trombone_rcu_tb;
     // Walk the old volume with no new setup
     send_rays(scene, 16, 80, 0);
     drain("rays on the volume kept through BIST", 40000);
+  endtask
+
+  // BIST by pin on a quiet cluster, whose result must change at the edge given for it
+  task automatic bist_pin_timed(string what);
+    localparam int DONE_EDGE = 2577;
+    int rise;
+    core_cycles(100);
+    if (bench.beats.size() != 0 || bench.source_offering || bench.outstanding() != 0 || bench.bursts.size() != 0 ||
+        bench.core_cycle - bench.last_record_cycle < 100 || bist_done !== 1'b0 || test_mode !== 1'b0) begin
+      bench.fail($sformatf("%s: expected a quiet cluster, saw %0d beats, %0d rays, %0d bursts, last record %0d cycles ago, bist_done %b, test_mode %b",
+                           what, bench.beats.size() + int'(bench.source_offering), bench.outstanding(), bench.bursts.size(),
+                           bench.core_cycle - bench.last_record_cycle, bist_done, test_mode));
+      return;
+    end
+
+    // Count edges from the first one that samples the pin high. Drive and sample on the falling
+    // edge, because a change made at a rising edge is seen at that edge by some simulators.
+    @(negedge clk_core);
+    bist_start = 1'b1;
+    rise = -1;
+    for (int edge_number = 0; edge_number < BIST_CYCLES && rise < 0; edge_number++) begin
+      @(negedge clk_core);
+      if (edge_number == 3)
+        bist_start = 1'b0;
+      if (bist_done === 1'b1)
+        rise = edge_number;
+    end
+    if (rise < 0)
+      bench.fail($sformatf("%s: bist_done did not rise within %0d cycles", what, BIST_CYCLES));
+    else if (rise != DONE_EDGE || bist_fail !== 1'b0)
+      bench.fail($sformatf("%s: bist_done rose at edge %0d with bist_fail %b, expected edge %0d with bist_fail 0",
+                           what, rise, bist_fail, DONE_EDGE));
+    else
+      progress($sformatf("%s: bist_done at edge %0d, bist_fail 0", what, rise));
   endtask
 
   // BIST by packet with every SRAM held inert, then a clean run by pin
