@@ -257,7 +257,9 @@ opcode. Packets take effect in stream order with respect to rays.
      - counter report
      - none
 
-Any other opcode is dropped at once. A volume setup waits until no ray is
+Any other opcode is dropped at once. Bits outside a packet's opcode and fields
+are ignored, so that a BIST start or a counter report may carry any value in
+bits 255:8. A volume setup waits until no ray is
 queued or in flight and every earlier record has left ``m_hit_tdata``, then loads the volume registers and invalidates the node caches, the
 brick directories and the L2, so that every ray after it sees only the new
 volume. A BIST start and a counter report also wait until no ray is queued or in
@@ -426,7 +428,9 @@ the count in bits 127:100.
 
 A BIST started by a configuration packet sends one BIST report. A BIST started
 by ``bist_start`` sends none. Either ends with every cache and directory invalid
-and the ray queue empty, so that the volume must be set up again.
+and the ray queue empty. The volume registers keep their values, so rays sent
+after the run walk the volume that was set up before it, reading every node and
+brick from memory again.
 
 Ordering and shared resources
 -----------------------------
@@ -542,6 +546,15 @@ BIST start packet or a rising edge of ``bist_start`` seen after reset (with
 waits until no ray is queued or in flight, and takes about 2,600 cycles.
 While it runs, ``s_ray_tready`` is low. It ends, after the caches are invalidated, with
 ``bist_done`` and ``bist_fail`` rising together.
+
+A run started by ``bist_start`` on a quiet cluster takes a fixed number of
+cycles, so that you can strobe ``bist_done`` and ``bist_fail`` at a set cycle
+on a tester. The cluster is quiet when ``test_mode`` is 0, both resets are high,
+no ray or packet is offered, queued or in flight, every burst issued on
+``m_refill_ar*`` has ended, and no record has left, no BIST run has ended and no
+reset has ended in the last 100 ``clk_core`` cycles. Counting the first rising
+edge of ``clk_core`` at which ``bist_start`` reads 1 as edge 0, ``bist_done``
+and ``bist_fail`` change at edge 2,577.
 
 After ``rst_core_n``, ``bist_done`` and ``bist_fail`` read 0 and no BIST report is
 sent until a BIST run that started after the reset has ended. This holds whether

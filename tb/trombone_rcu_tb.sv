@@ -957,6 +957,7 @@ module trombone_rcu_tb;
     send_volume(scene);
     send_rays(scene, 16, 80, 0);
     drain("after BIST packet", 40000);
+    bist_keeps_volume(scene);
 
     // BIST by pin, with a volume setup offered while it runs
     @(posedge clk_core);
@@ -1018,6 +1019,7 @@ module trombone_rcu_tb;
     send_volume(scene);
     send_rays(scene, 8, 80, 0);
     drain("after reset", 40000);
+    bist_pin_timed("BIST pin on a quiet cluster");
 
     // Every SRAM's chip enable is off while test_mode is high, so a March run with test_mode
     // raised after its start reads back a constant word and must fail
@@ -1027,6 +1029,64 @@ module trombone_rcu_tb;
     // Fail each SRAM alone in turn. A compare stuck at pass shows only when its own SRAM fails,
     // because bist_fail and the report give one bit for all 43.
     bist_fault_sweep(scene);
+  endtask
+
+  // Counter report and BIST packets with their bits above the opcode filled, then rays on the volume set up
+  // before them. The packets' other bits must change nothing, and BIST must leave the volume registers.
+  task automatic bist_keeps_volume(rcu_scene scene);
+    bit [127:0] taken[4];
+    bit [255:0] filler;
+    filler = {32{8'hA5}};
+    bench.queue_config({filler[255:8], 8'h03});
+    take_reports(4, 20000, taken);
+    for (int i = 0; i < 4; i++)
+      if (taken[i][61:60] != STATUS_REPORT || taken[i][67:64] != 4'd2)
+        bench.fail($sformatf("counter report packet with filled fields: record %0d is 0x%032h, expected a counter report",
+                             i, taken[i]));
+    bench.queue_config({filler[255:8], 8'h02});
+    take_reports(1, BIST_CYCLES, taken);
+    if (taken[0][61:60] != STATUS_REPORT || taken[0][67:64] != 4'd1 || taken[0][68])
+      bench.fail($sformatf("BIST packet with filled fields: report 0x%032h, expected a passed BIST report", taken[0]));
+    else
+      progress("counter report and BIST packets with filled fields: reports as expected");
+
+    // Walk the old volume with no new setup
+    send_rays(scene, 16, 80, 0);
+    drain("rays on the volume kept through BIST", 40000);
+  endtask
+
+  // BIST by pin on a quiet cluster, whose result must change at the edge given for it
+  task automatic bist_pin_timed(string what);
+    localparam int DONE_EDGE = 2577;
+    int rise;
+    core_cycles(100);
+    if (bench.beats.size() != 0 || bench.source_offering || bench.outstanding() != 0 || bench.bursts.size() != 0 ||
+        bench.core_cycle - bench.last_record_cycle < 100 || bist_done !== 1'b0 || test_mode !== 1'b0) begin
+      bench.fail($sformatf("%s: expected a quiet cluster, saw %0d beats, %0d rays, %0d bursts, last record %0d cycles ago, bist_done %b, test_mode %b",
+                           what, bench.beats.size() + int'(bench.source_offering), bench.outstanding(), bench.bursts.size(),
+                           bench.core_cycle - bench.last_record_cycle, bist_done, test_mode));
+      return;
+    end
+
+    // Count edges from the first one that samples the pin high. Drive and sample on the falling
+    // edge, because a change made at a rising edge is seen at that edge by some simulators.
+    @(negedge clk_core);
+    bist_start = 1'b1;
+    rise = -1;
+    for (int edge_number = 0; edge_number < BIST_CYCLES && rise < 0; edge_number++) begin
+      @(negedge clk_core);
+      if (edge_number == 3)
+        bist_start = 1'b0;
+      if (bist_done === 1'b1)
+        rise = edge_number;
+    end
+    if (rise < 0)
+      bench.fail($sformatf("%s: bist_done did not rise within %0d cycles", what, BIST_CYCLES));
+    else if (rise != DONE_EDGE || bist_fail !== 1'b0)
+      bench.fail($sformatf("%s: bist_done rose at edge %0d with bist_fail %b, expected edge %0d with bist_fail 0",
+                           what, rise, bist_fail, DONE_EDGE));
+    else
+      progress($sformatf("%s: bist_done at edge %0d, bist_fail 0", what, rise));
   endtask
 
   // BIST by packet with every SRAM held inert, then a clean run by pin
