@@ -669,6 +669,7 @@ module trombone_rcu_tb;
                              ready[lane]));
 
     packing_across_lanes();
+    later_rays_beside_last_slot();
   endtask
 
   // Samples of a ray's walk in the scene
@@ -829,6 +830,165 @@ module trombone_rcu_tb;
       if (active[lane] < wanted[lane])
         bench.fail($sformatf("packing: lane %0d issued %0d cycles, fewer than the %0d samples of the rays it should hold",
                              lane, active[lane], wanted[lane]));
+  endtask
+
+  // Lane 0 full of rays, its last slot given a ray that walks far through empty cells in the x-y plane. Once
+  // the other six have left, rays along z are sent to the lane while that ray waits on a held node block. Its
+  // record must still follow its own reciprocal, which a reciprocal taken from a later descriptor saturates.
+  task automatic later_rays_beside_last_slot();
+    rcu_scene scene;
+    rcu_ray walker;
+    rcu_ray blocker;
+    rcu_ray along_z;
+    bit [127:0] record;
+    longint root_block;
+    longint held_block;
+    int blocker_ids[$];
+    int bursts;
+    int open;
+    longint accepted;
+    longint start;
+    scene = make_scene(3, 40, 4, 0, 255, 0);
+    bench.use_memory(scene.memory);
+    root_block = scene.volume.node_base + 16 * scene.volume.root_ptr >> 8;
+
+    // Pick a walker that hits after a long empty stretch, with a node block of its own outside the root's L2 set
+    walker = null;
+    for (int attempt = 0; attempt < 200 && walker == null; attempt++) begin
+      rcu_ray ray;
+      real target[3];
+      real n[3];
+      real d[3];
+      real o[3];
+      real across;
+      real reach;
+      scene.surface_point(target);
+      scene.normal_at(target[0], target[1], target[2], n);
+      across = $sqrt(n[0] * n[0] + n[1] * n[1]);
+      if (across < 0.3)
+        continue;
+      d[0] = -n[0] / across + scene.random.between(-0.2, 0.2);
+      d[1] = -n[1] / across + scene.random.between(-0.2, 0.2);
+      d[2] = 0.0;
+      ray = new();
+      scene.set_direction(ray, d);
+      if (ray.direction[0] == 0 || ray.direction[1] == 0)
+        continue;
+      reach = scene.random.between(120.0, 200.0);
+      for (int a = 0; a < 3; a++)
+        o[a] = target[a] - real'(ray.direction[a]) / 32768.0 * reach;
+      scene.set_origin(ray, o);
+      ray.t_start = 0;
+      ray.t_end = longint'((reach + 8.0) * 256.0);
+      scene.clip(ray);
+      record = scene_record(scene, ray);
+      if (record[61:60] != rcu_model_pkg::STATUS_HIT || bench.model.exits < 6 || bench.model.blocks.size() < 2)
+        continue;
+      if (bench.model.blocks[0] != root_block || bench.model.blocks[1] % 64 == root_block % 64)
+        continue;
+      walker = ray;
+      held_block = bench.model.blocks[1];
+    end
+    if (walker == null) begin
+      bench.fail("last slot: no ray in the x-y plane that hits after six empty cells");
+      return;
+    end
+    progress($sformatf("last slot: walker with direction (%0d %0d 0) leaves %0d empty cells, node block 0x%08h held",
+                       walker.direction[0], walker.direction[1], bench.model.exits, held_block));
+
+    // Blockers start in an empty root octant and miss after the root
+    blocker = null;
+    for (int corner = 0; corner < 8 && blocker == null; corner++) begin
+      rcu_ray ray;
+      real o[3];
+      real d[3];
+      for (int a = 0; a < 3; a++) begin
+        o[a] = corner[a] ? 960.0 : 60.0;
+        d[a] = a == 2 ? 1.0 : 0.0;
+      end
+      ray = new();
+      scene.set_direction(ray, d);
+      scene.set_origin(ray, o);
+      ray.t_start = 0;
+      ray.t_end = 256;
+      record = scene_record(scene, ray);
+      if (record[61:60] == rcu_model_pkg::STATUS_MISS && bench.model.blocks.size() == 1)
+        blocker = ray;
+    end
+    if (blocker == null) begin
+      bench.fail("last slot: no empty root octant for the blockers");
+      return;
+    end
+
+    // Hold the root and the walker's node block, with other bursts free to pass
+    bench.reorder = 1'b1;
+    bench.slow_blocks.delete();
+    bench.slow_low = 1;
+    bench.slow_high = 4;
+    bench.slow_held = 1'b1;
+    bench.slow_blocks[root_block] = 1'b1;
+    bench.slow_blocks[held_block] = 1'b1;
+    send_volume(scene);
+    bursts = bench.slow_bursts;
+    for (int i = 0; i < rcu_pkg::RAYS - 1; i++) begin
+      blocker.id = bench.take_id();
+      blocker_ids.push_back(blocker.id);
+      bench.queue_ray(blocker);
+    end
+    walker.id = bench.take_id();
+    bench.queue_ray(walker);
+
+    // Free the root once all seven are in, then wait for the six blockers and the walker's held AR
+    start = bench.core_cycle;
+    while ((bench.beats.size() > 0 || bench.source_offering || bench.slow_bursts == bursts)
+           && bench.core_cycle - start < 4000)
+      @(posedge clk_core);
+    core_cycles(40);
+    bench.slow_blocks.delete(root_block);
+    open = rcu_pkg::RAYS - 1;
+    start = bench.core_cycle;
+    while ((open > 0 || bench.slow_bursts < bursts + 2) && bench.core_cycle - start < 8000) begin
+      @(posedge clk_core);
+      open = 0;
+      foreach (blocker_ids[k])
+        if (!bench.finished.exists(blocker_ids[k]))
+          open++;
+    end
+    if (open > 0 || bench.slow_bursts < bursts + 2) begin
+      bench.fail($sformatf("last slot: %0d blockers open and %0d held ARs after 8000 cycles", open,
+                           bench.slow_bursts - bursts));
+      bench.slow_held = 1'b0;
+      drain("last slot", 40000);
+      return;
+    end
+    progress("last slot: blockers out, walker waits on its node block");
+
+    // Send rays along z to the lane, then release the walker's node
+    core_cycles(20);
+    for (int i = 0; i < 2; i++) begin
+      real d[3];
+      along_z = new();
+      along_z.id = bench.take_id();
+      d[0] = 0.0;
+      d[1] = 0.0;
+      d[2] = i == 0 ? 1.0 : -1.0;
+      scene.set_direction(along_z, d);
+      along_z.origin = blocker.origin;
+      along_z.t_start = 512;
+      along_z.t_end = 256;
+      accepted = bench.accept_sequence;
+      bench.queue_ray(along_z);
+      while (bench.accept_sequence == accepted)
+        @(posedge clk_core);
+    end
+    core_cycles(20);
+    bench.slow_held = 1'b0;
+    drain("last slot", 40000);
+    bench.slow_blocks.delete();
+    bench.slow_low = 0;
+    bench.slow_high = 0;
+    bench.reorder = 1'b0;
+    check_lane0_only("last slot");
   endtask
 
   // Resets in mid-traffic, from idle, and with an AR held
