@@ -73,14 +73,14 @@ $(POWER_WORK)/netlists/rcu_lane.v: $(POWER_LANE_NETLIST) $(POWER_LANE_DEF) check
 $(POWER_WORK)/netlists/trombone_rcu.v: $(POWER_TOP_NETLIST) $(POWER_TOP_DEF) checks/power/restore_ports.py
 	@python3 checks/power/restore_ports.py --netlist $(POWER_TOP_NETLIST) --def $(POWER_TOP_DEF) --out $@
 
-$(POWER_BUILD)/rtl.f: $(POWER_DESIGN)
+$(POWER_BUILD)/rtl.f: $(POWER_DESIGN) checks/power/power.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' $(POWER_BUILD)/sim/cells.v $(POWER_SRAM_MODELS) $(POWER_RTL_FILES) $(POWER_BENCH_FILES) > $@
+	@printf '%s\n' $(POWER_BUILD)/sim/cells.v $(POWER_RTL_FILES) $(POWER_BENCH_FILES) $(POWER_SRAM_MODELS) > $@
 
-$(POWER_WORK)/netlist.f: $(POWER_DESIGN)
+$(POWER_WORK)/netlist.f: $(POWER_DESIGN) checks/power/power.mk
 	@mkdir -p $(@D)
-	@printf '%s\n' $(POWER_BUILD)/sim/cells.v $(POWER_SRAM_MODELS) $(POWER_WORK)/netlists/rcu_lane.v \
-	  $(POWER_WORK)/netlists/trombone_rcu.v $(POWER_PACKAGES) $(POWER_BENCH_FILES) > $@
+	@printf '%s\n' $(POWER_BUILD)/sim/cells.v $(POWER_WORK)/netlists/rcu_lane.v \
+	  $(POWER_WORK)/netlists/trombone_rcu.v $(POWER_PACKAGES) $(POWER_BENCH_FILES) $(POWER_SRAM_MODELS) > $@
 
 # ---------------------------------------------------------------------------
 # Windows from the RTL, which runs the same cycles in seconds
