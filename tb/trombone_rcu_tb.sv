@@ -669,6 +669,52 @@ module trombone_rcu_tb;
                              ready[lane]));
 
     packing_across_lanes();
+    cull_bound_high();
+  endtask
+
+  // A cull bound of 128 or more, with noisy bounds at levels 5 to 7 on both sides of it. Every ray
+  // sent gives another record if the bound loses bit 7, and lane 0 takes them all.
+  task automatic cull_bound_high();
+    localparam int CULL = 8'hC0;
+    rcu_scene scene;
+    rcu_volume_t saved;
+    rcu_volume_t low;
+    rcu_ray rays[$];
+    longint active[4];
+    longint issue[4];
+    longint ready[4];
+    scene = make_scene(3, 40, 5, 0, CULL, 40);
+
+    // Keep the rays whose record changes with a bound of CULL - 128
+    saved = bench.model.volume;
+    bench.use_memory(scene.memory);
+    low = scene.volume;
+    low.cull_bound = CULL - 128;
+    for (int i = 0; i < 200 && rays.size() < 24; i++) begin
+      rcu_ray ray;
+      bit [127:0] record;
+      ray = scene.aimed_ray(0, 4.0, 30.0, 1.0, 10.0);
+      bench.model.volume = scene.volume;
+      record = bench.model.walk(ray.pack());
+      bench.model.volume = low;
+      if (bench.model.walk(ray.pack()) != record)
+        rays.push_back(ray);
+    end
+    bench.model.volume = saved;
+    progress($sformatf("cull bound 0x%02h: %0d rays change their record at 0x%02h", CULL, rays.size(), CULL - 128));
+    if (rays.size() < 8) begin
+      bench.fail($sformatf("cull bound 0x%02h: only %0d rays that a bound of 0x%02h would change", CULL, rays.size(),
+                           CULL - 128));
+      return;
+    end
+
+    // Let every lane fall asleep, then offer the rays a few at a time, so that lane 0 always has a free slot
+    send_volume(scene);
+    counter_report("cull bound, counters before", active, issue, ready);
+    core_cycles(LANE_SLEEP_CYCLES);
+    offer_few(rays, rcu_pkg::RAYS - 2, 40000, "cull bound");
+    drain("cull bound", 40000);
+    check_lane0_only("cull bound");
   endtask
 
   // Samples of a ray's walk in the scene
