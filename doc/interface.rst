@@ -436,6 +436,11 @@ Ordering and shared resources
   records as they would alone; the order in which they are served is free.
 * A refill that arrives for a block while a lane reads the same L2 set never
   changes the data of that read.
+* Every request that waits on a block's burst is served from that burst. The L2
+  keeps the block until each of these requests has read it, even while misses on
+  other blocks of the same L2 set (address bits 13:8) wait, so the block is read
+  from memory once for all of them. A refill reset is the exception, since it
+  drops the burst.
 * A request for a block that arrives as the block's error burst ends may get
   the error of that burst, or read memory again. Either outcome is correct.
 * Back-pressure on ``m_hit_tready`` stops records without losing any.

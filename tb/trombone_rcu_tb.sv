@@ -198,6 +198,14 @@ module trombone_rcu_tb;
     if (rst_core_n === 1'b1 && bench.core_cycle > 60 && $isunknown({bist_done, bist_fail}))
       bench.fail($sformatf("test outputs unknown: bist_done %b bist_fail %b", bist_done, bist_fail));
 
+  // ARs for one watched block
+  longint watch_block = -1;
+  int     watch_ars;
+
+  always @(posedge clk_noc)
+    if (m_refill_arvalid === 1'b1 && m_refill_arready === 1'b1 && longint'(m_refill_araddr >> 8) == watch_block)
+      watch_ars++;
+
   // Helpers
 
   task automatic core_cycles(int count);
@@ -1864,6 +1872,7 @@ module trombone_rcu_tb;
     send_volume(scene);
     set_conflicts(scene);
     drain("set conflicts", 60000);
+    set_conflict_wait(scene);
 
     // Surface at the far edge of the volume, rays that leave it right after the crossing
     start = scene_seed(9);
@@ -1915,6 +1924,122 @@ module trombone_rcu_tb;
       end
     end
     progress($sformatf("%0d ray pairs on bricks 64 blocks apart", pairs));
+  endtask
+
+  // A ray of lane 1 waits on a held brick while rays of lanes 1 and 2 miss on other bricks of its L2
+  // set. Once the held brick lands, the waiting ray must read it before another miss replaces it, so
+  // that memory is read once for it. Lane 0 is kept full by rays on another held brick.
+  task automatic set_conflict_wait(rcu_scene scene);
+    rcu_volume_t saved;
+    bit brick_block[longint];
+    bit [63:0] node_sets;
+    rcu_ray by_set[64][$];
+    int key_of[64][$];
+    bit [63:0] sets_of[64][$];
+    int keys[$];
+    int set;
+    int other;
+    bit [63:0] used;
+    longint filler_block;
+    longint start;
+
+    // Find one-brick rays and group them by the L2 set of their brick
+    saved = bench.model.volume;
+    bench.use_memory(scene.memory);
+    bench.model.volume = scene.volume;
+    foreach (scene.brick_pointer[key])
+      brick_block[scene.brick_address(key) >> 8] = 1'b1;
+    node_sets = '0;
+    foreach (scene.node_keys[i])
+      node_sets[(scene.node_address(scene.node_keys[i]) >> 8) & 63] = 1'b1;
+    foreach (scene.brick_pointer[key])
+      keys.push_back(key);
+    keys.shuffle();
+    foreach (keys[i]) begin
+      rcu_ray ray;
+      bit [63:0] sets;
+      int brick_set;
+      brick_set = int'((scene.brick_address(keys[i]) >> 8) & 63);
+      ray = brick_ray(scene, keys[i]);
+      if (!node_sets[brick_set] && samples_in_brick(scene, ray, keys[i], brick_block, sets)) begin
+        by_set[brick_set].push_back(ray);
+        key_of[brick_set].push_back(keys[i]);
+        sets_of[brick_set].push_back(sets);
+      end
+    end
+    bench.model.volume = saved;
+
+    // Take the set with the most such bricks, and a filler brick in a set that no ray of it reads
+    set = 0;
+    for (int s = 1; s < 64; s++)
+      if (by_set[s].size() > by_set[set].size())
+        set = s;
+    used = '0;
+    for (int i = 0; i < by_set[set].size() && i < 5; i++)
+      used |= sets_of[set][i];
+    other = -1;
+    for (int s = 0; s < 64 && other < 0; s++)
+      if (s != set && by_set[s].size() > 0 && !used[s] && !sets_of[s][0][set])
+        other = s;
+    if (by_set[set].size() < 4 || other < 0) begin
+      bench.fail($sformatf("set conflict wait: %0d one-brick rays in the fullest L2 set, filler set %0d",
+                           by_set[set].size(), other));
+      return;
+    end
+    watch_block = scene.brick_address(key_of[set][0]) >> 8;
+    filler_block = scene.brick_address(key_of[other][0]) >> 8;
+    progress($sformatf("set conflict wait: block 0x%08h in L2 set %0d, %0d rival bricks, filler block 0x%08h",
+                       watch_block, set, by_set[set].size() < 5 ? by_set[set].size() - 1 : 4, filler_block));
+
+    // Hold both bricks. Lane 0 takes seven filler rays and lane 1 the waiting ray, whose brick miss is
+    // then the lane's only one and goes out on its first miss tag.
+    bench.reorder = 1'b1;
+    bench.slow_blocks.delete();
+    bench.slow_blocks[watch_block] = 1'b1;
+    bench.slow_blocks[filler_block] = 1'b1;
+    bench.slow_low = 1;
+    bench.slow_high = 4;
+    bench.slow_held = 1'b1;
+    send_volume(scene);
+    watch_ars = 0;
+    for (int i = 0; i < rcu_pkg::RAYS; i++) begin
+      by_set[other][0].id = bench.take_id();
+      bench.queue_ray(by_set[other][0]);
+    end
+    by_set[set][0].id = bench.take_id();
+    bench.queue_ray(by_set[set][0]);
+    start = bench.core_cycle;
+    while (watch_ars == 0 && bench.core_cycle - start < 20000)
+      @(posedge clk_core);
+    if (watch_ars == 0) begin
+      bench.fail("set conflict wait: no AR for the held brick after 20000 cycles");
+      return;
+    end
+
+    // Fill lanes 1 and 2 with rays on the rival bricks, which retry while the held brick's miss locks the set
+    for (int i = 0; i < 2 * rcu_pkg::RAYS - 1; i++) begin
+      int rival;
+      rival = 1 + i % (by_set[set].size() < 5 ? by_set[set].size() - 1 : 4);
+      by_set[set][rival].id = bench.take_id();
+      bench.queue_ray(by_set[set][rival]);
+    end
+    core_cycles(400);
+
+    // Let the held brick land, then the rivals finish
+    bench.slow_blocks.delete(watch_block);
+    wait_outstanding(rcu_pkg::RAYS, 20000, "set conflict wait, rivals and the waiting ray");
+    bench.slow_held = 1'b0;
+    drain("set conflict wait, filler brick lands", 20000);
+    bench.slow_blocks.delete();
+    bench.slow_low = 0;
+    bench.slow_high = 0;
+    bench.reorder = 1'b0;
+    if (watch_ars != 1)
+      bench.fail($sformatf("set conflict wait: block 0x%08h read %0d times from memory, expected once, %s",
+                           watch_block, watch_ars, "since its one ray waited on its burst"));
+    else
+      progress("set conflict wait: the waiting ray read its brick from the one burst");
+    watch_block = -1;
   endtask
 
   task automatic aim_at_brick(rcu_scene scene, int key);
