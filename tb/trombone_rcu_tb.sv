@@ -2350,6 +2350,8 @@ module trombone_rcu_tb;
     rcu_ray wrap_fill[$];
     rcu_ray tag_fill[$];
     rcu_ray recheck[$];
+    rcu_ray lap[$];
+    rcu_ray lap_last;
     rcu_ray senior;
     rcu_ray younger;
     rcu_ray second;
@@ -2426,10 +2428,23 @@ module trombone_rcu_tb;
       else if (tag_fill.size() < 7)
         tag_fill.push_back(pool[i]);
     end
+
+    // Pick rays for two laps of the directory around a filling entry. The last one gives another
+    // record on the voxels of the second held brick.
+    lap_last = null;
+    for (int i = 0; i < pool.size() && found == 4; i++) begin
+      if (taken.exists(i) || (pool_sets[i] & held_sets) != '0)
+        continue;
+      if (lap_last == null && walk_moved(pool[i], pool_keys[i], held[1]) != bench.model.walk(pool[i].pack()))
+        lap_last = pool[i];
+      else if (lap.size() < 60)
+        lap.push_back(pool[i]);
+    end
     bench.model.volume = saved;
     progress($sformatf("held-fill scene: %0d one-brick rays, %0d held, %0d churn, %0d and %0d to fill entries",
                        pool.size(), found, churn.size(), wrap_fill.size(), tag_fill.size()));
-    if (found < 4 || churn.size() < 31 || wrap_fill.size() < 30 || tag_fill.size() < 7) begin
+    if (found < 4 || churn.size() < 31 || wrap_fill.size() < 30 || tag_fill.size() < 7 || lap.size() < 60
+        || lap_last == null) begin
       bench.fail("held-fill scene: too few one-brick rays for the directory cases");
       return;
     end
@@ -2489,6 +2504,34 @@ module trombone_rcu_tb;
     drain("filling entry 8, second ray woken by its fill", 20000);
     if (bench.outstanding() == 0)
       check_lane0_only("filling entry 8");
+
+    // A replacement that wraps to the low entries never takes a filling one. Entries 0 to 7 and 9
+    // to 30 take one brick each, entry 8 the second held brick and entry 31 the fourth. A second
+    // lap takes entries 0 to 7 and 9 to 30 again, and the next miss finds every entry from 31 up
+    // filling. Were that miss given entry 8, the held fill would land over its brick.
+    bench.slow_blocks.delete();
+    bench.slow_held = 1'b1;
+    send_volume(scene);
+    offer_few(lap[0:7], 5, 20000, "wrap past a filling entry, entries 0 to 7");
+    wait_outstanding(0, 20000, "wrap past a filling entry, entries 0 to 7");
+    offer_held(scene, held_ray[1], held[1], "wrap past a filling entry, entry 8");
+    offer_few(lap[8:29], 5, 20000, "wrap past a filling entry, entries 9 to 30");
+    wait_outstanding(1, 20000, "wrap past a filling entry, entries 9 to 30");
+    offer_held(scene, held_ray[3], held[3], "wrap past a filling entry, entry 31");
+    offer_few(lap[30:59], 5, 20000, "wrap past a filling entry, second lap");
+    wait_outstanding(2, 20000, "wrap past a filling entry, second lap");
+    offer_few('{lap_last}, 3, 4000, "wrap past a filling entry, wrapped miss");
+    wait_outstanding(2, 4000, "wrap past a filling entry, wrapped miss");
+    bench.slow_held = 1'b0;
+    drain("wrap past a filling entry, held fills land", 20000);
+
+    // Read the wrapped brick again after the held fills
+    second = new();
+    second.unpack(lap_last.pack());
+    second.id = bench.take_id();
+    bench.queue_ray(second);
+    drain("wrap past a filling entry, wrapped brick again", 20000);
+    check_lane0_only("wrap past a filling entry");
     bench.slow_blocks.delete();
     bench.slow_low = 0;
     bench.slow_high = 0;
