@@ -475,6 +475,11 @@ most three rays of a lane wait on bursts that the router holds back, and no
 other burst is held, these bursts never delay the lane's oldest ray. Its record
 leaves once the blocks that it reads itself have been returned.
 
+A ray that needs a brick which the lane is already fetching for another ray
+goes on when that brick's burst returns, even after all 32 entries of the
+directory have been held at once. It needs no later ray or packet, and no burst
+other than those of the blocks that it reads itself, to give its record.
+
 Resets
 ------
 
