@@ -2073,6 +2073,7 @@ module trombone_rcu_tb;
     directory_full();
     directory_held_fills();
     senior_reserve();
+    every_entry_held();
   endtask
 
   // Bricks whose refill is slow while every lane keeps replacing directory entries around them
@@ -2705,6 +2706,225 @@ module trombone_rcu_tb;
     bench.slow_blocks.delete();
     bench.slow_low = 0;
     bench.slow_high = 0;
+  endtask
+
+  // A ray down through voxel 1 of brick (i, j, k) on every axis, one brick a sample
+  function automatic rcu_ray inner_ray(rcu_scene scene, int i, int j, int k);
+    rcu_ray ray;
+    real o[3];
+    real d[3];
+    ray = new();
+    ray.id = bench.take_id();
+    o[0] = real'(scene.region_low[0] + 4 * i + 1) + scene.random.between(0.1, 0.9);
+    o[1] = real'(scene.region_low[1] + 4 * j + 1) + scene.random.between(0.1, 0.9);
+    o[2] = real'(scene.region_low[2] + 4 * k + 1) + 0.98;
+    d[0] = 0.0;
+    d[1] = 0.0;
+    d[2] = -1.0;
+    scene.set_direction(ray, d);
+    scene.set_origin(ray, o);
+    ray.t_start = 0;
+    ray.t_end = 240;
+    return ray;
+  endfunction
+
+  // Every directory entry of lane 0 held at once, with a fill in entry 0. Nine one-brick rays take
+  // entries 0 to 8 and finish. Three corner rays then wait on held bricks, youngest first as in the
+  // reserve phase, and take entries 9 to 16, 17 to 24, and 25 to 31 with entry 0 for the held brick
+  // of the oldest of them. The lane's oldest ray, a fourth corner ray, takes entries 1 to 8 and then
+  // holds all 32 entries in each sample. A copy of the ray whose brick fills entry 0 finds that brick
+  // filling afterwards, and its record must leave once the held bursts return.
+  task automatic every_entry_held();
+    localparam int CANDIDATES = 24;
+    rcu_scene scene;
+    rcu_volume_t saved;
+    rcu_ray candidate[CANDIDATES];
+    int rays;
+    int gathered;
+    int bricks[CANDIDATES][8];
+    bit [63:0] use_sets[CANDIDATES];
+    longint node_block[CANDIDATES];
+    longint fill_block[CANDIDATES];
+    bit apart[CANDIDATES][CANDIDATES];
+    int pick[4];
+    bit found;
+    bit [63:0] held_sets;
+    bit brick_taken[int];
+    rcu_ray first[$];
+    rcu_ray copy;
+    bit saved_reorder;
+    int bursts;
+    longint start;
+
+    start = scene_seed(70);
+    scene = new(start);
+    scene.region_size = 48;
+    for (int a = 0; a < 3; a++)
+      scene.region_low[a] = 4 * (60 + scene.random.below(40));
+    scene.set_plane(scene.random.between(-0.2, 0.2), scene.random.between(-0.2, 0.2), 1.0,
+                    real'(scene.region_low[0] + 24), real'(scene.region_low[1] + 24),
+                    real'(scene.region_low[2] + 24));
+    scene.band = 80.0;
+    scene.distance_scale = 256.0;
+    scene.bound_divider = 64;
+    scene.place(64'h6A_0000_0000 + (longint'(scene.random.below(4096)) << 20),
+                64'h8C_0000_0000 + (longint'(scene.random.below(4096)) << 20), scene.random.below(4096), 4, 0, 255);
+    scene.build();
+    progress($sformatf("held directory scene: %0d bricks, %0d nodes", scene.brick_count(), scene.node_count));
+
+    // Describe corner rays: their eight bricks, the L2 sets they read, the block of their first
+    // level-7 node and the block of their last brick
+    saved = bench.model.volume;
+    bench.use_memory(scene.memory);
+    bench.model.volume = scene.volume;
+
+    // Bound the candidate loops by variables, so that a compiled bench does not unroll them. Unrolled,
+    // they made the bench take minutes longer to build.
+    rays = CANDIDATES;
+    gathered = 8;
+    for (int c = 0; c < rays; c++) begin
+      int b[3];
+      for (int a = 0; a < 3; a++)
+        b[a] = scene.random.below(scene.region_size / 4 - 1);
+      candidate[c] = lattice_ray(scene, b[0], b[1], b[2], 1'b1);
+      for (int a = 0; a < 3; a++)
+        b[a] += scene.region_low[a] / 4;
+      for (int e = 0; e < gathered; e++)
+        bricks[c][e] = rcu_scene::pack_key(b[0] + (e & 1), b[1] + ((e >> 1) & 1), b[2] + ((e >> 2) & 1));
+      use_sets[c] = ray_sets(candidate[c]);
+      node_block[c] = scene.node_address(rcu_scene::node_key(7, b[0] >> 1, b[1] >> 1, b[2] >> 1)) >> 8;
+      fill_block[c] = scene.brick_address(bricks[c][7]) >> 8;
+    end
+
+    // Pick four rays with separate bricks, none reading an L2 set of a block that another holds back
+    for (int x = 0; x < rays; x++)
+      for (int y = 0; y < rays; y++) begin
+        apart[x][y] = x != y;
+        for (int i = 0; i < gathered; i++)
+          for (int j = 0; j < gathered; j++)
+            if (bricks[x][i] == bricks[y][j])
+              apart[x][y] = 1'b0;
+      end
+    found = 1'b0;
+    for (int d = 0; d < rays && !found; d++)
+      for (int c = 0; c < rays && !found; c++)
+        for (int b = 0; b < rays && !found; b++)
+          for (int a = 0; a < rays && !found; a++) begin
+            int role[4];
+            bit [63:0] held[4];
+            bit fits;
+            role = '{a, b, c, d};
+            for (int r = 0; r < 4; r++) begin
+              held[r] = '0;
+              if (r < 3)
+                held[r][node_block[role[r]] & 63] = 1'b1;
+              if (r > 0)
+                held[r][fill_block[role[r]] & 63] = 1'b1;
+            end
+            fits = 1'b1;
+            for (int r = 0; r < 4; r++)
+              for (int s = 0; s < 4; s++)
+                if (r != s && (!apart[role[r]][role[s]] || (held[r] & use_sets[role[s]]) != '0))
+                  fits = 1'b0;
+            if (fits) begin
+              pick = role;
+              found = 1'b1;
+            end
+          end
+
+    // Find nine one-brick rays on other bricks that read no held set
+    held_sets = '0;
+    for (int r = 0; r < 4 && found; r++) begin
+      if (r < 3)
+        held_sets[node_block[pick[r]] & 63] = 1'b1;
+      if (r > 0)
+        held_sets[fill_block[pick[r]] & 63] = 1'b1;
+      for (int e = 0; e < gathered; e++)
+        brick_taken[bricks[pick[r]][e]] = 1'b1;
+    end
+    for (int attempt = 0; attempt < 1000 && found && first.size() < 9; attempt++) begin
+      int b[3];
+      int key;
+      rcu_ray ray;
+      for (int a = 0; a < 3; a++)
+        b[a] = scene.random.below(scene.region_size / 4);
+      key = rcu_scene::pack_key(b[0] + scene.region_low[0] / 4, b[1] + scene.region_low[1] / 4,
+                                b[2] + scene.region_low[2] / 4);
+      if (brick_taken.exists(key))
+        continue;
+      ray = inner_ray(scene, b[0], b[1], b[2]);
+      if ((ray_sets(ray) & held_sets) != '0 || bench.model.samples == 0 || bench.model.gathers_across != 0)
+        continue;
+      brick_taken[key] = 1'b1;
+      first.push_back(ray);
+    end
+    bench.model.volume = saved;
+    if (!found || first.size() < 9) begin
+      bench.fail($sformatf("held directory scene: %s", !found ? "no four corner rays with separate bricks and L2 sets"
+                                                             : "fewer than nine one-brick rays"));
+      return;
+    end
+    progress($sformatf("held directory: candidates %0d %0d %0d %0d", pick[0], pick[1], pick[2], pick[3]));
+
+    // Fill entries 0 to 8
+    saved_reorder = bench.reorder;
+    bench.reorder = 1'b1;
+    bench.slow_blocks.delete();
+    bench.slow_low = 1;
+    bench.slow_high = 4;
+    bench.slow_held = 1'b1;
+    send_volume(scene);
+    offer_few(first, 5, 20000, "held directory, entries 0 to 8");
+    wait_outstanding(0, 20000, "held directory, entries 0 to 8");
+
+    // Hold the level-7 nodes of the three oldest rays and the last brick of the youngest
+    for (int r = 0; r < 3; r++)
+      bench.slow_blocks[node_block[pick[r]]] = 1'b1;
+    bench.slow_blocks[fill_block[pick[3]]] = 1'b1;
+    bursts = bench.slow_bursts;
+    for (int r = 0; r < 4; r++) begin
+      candidate[pick[r]].id = bench.take_id();
+      bench.queue_ray(candidate[pick[r]]);
+    end
+
+    // Let the younger rays wait on their last bricks, youngest first
+    for (int r = 3; r > 0; r--) begin
+      start = bench.core_cycle;
+      while (bench.slow_bursts < bursts + 7 - r && bench.core_cycle - start < 20000)
+        @(posedge clk_core);
+      if (bench.slow_bursts < bursts + 7 - r) begin
+        bench.fail($sformatf("held directory: slot %0d sent no AR for its last brick within 20000 cycles", r));
+        break;
+      end
+      progress($sformatf("held directory: slot %0d waits on its last brick", r));
+      core_cycles(100);
+      if (r > 1)
+        bench.slow_blocks[fill_block[pick[r - 1]]] = 1'b1;
+      bench.slow_blocks.delete(node_block[pick[r - 1]]);
+    end
+    wait_outstanding(3, 6000, "held directory, oldest ray on every entry");
+
+    // Send a copy of the ray whose held brick is in entry 0, and then return the held bursts
+    copy = new();
+    copy.unpack(candidate[pick[1]].pack());
+    offer_few('{copy}, 5, 4000, "held directory, copy on entry 0");
+    core_cycles(300);
+    bench.slow_held = 1'b0;
+    start = bench.core_cycle;
+    while (bench.expected.exists(copy.id) && bench.core_cycle - start < 3000)
+      @(posedge clk_core);
+    if (bench.expected.exists(copy.id))
+      bench.fail($sformatf("held directory: ray %0d, on the brick held in entry 0, without record %0d cycles %s",
+                           copy.id, bench.core_cycle - start,
+                           "after the held bursts were released, expected its record once that brick returned"));
+    else
+      progress($sformatf("held directory: copy's record out %0d cycles after the held bursts were released",
+                         bench.core_cycle - start));
+    drain("held directory, held bricks land", 2000);
+    bench.slow_blocks.delete();
+    bench.slow_low = 0;
+    bench.slow_high = 0;
+    bench.reorder = saved_reorder;
   endtask
 
   // Main
