@@ -2927,23 +2927,25 @@ module trombone_rcu_tb;
     if (bench.outstanding() == 0)
       check_lane0_only("filling entry 8");
 
-    // A replacement that wraps to the low entries never takes a filling one. Entries 0 to 7 and 9
-    // to 30 take one brick each, entry 8 the second held brick and entry 31 the fourth. A second
-    // lap takes entries 0 to 7 and 9 to 30 again, and the next miss finds every entry from 31 up
-    // filling. Were that miss given entry 8, the held fill would land over its brick.
+    // A replacement that wraps to the low entries never takes a filling one. Entry 0 takes the
+    // third held brick, entries 1 to 8 and 10 to 30 one brick each, entry 9 the second held brick
+    // and entry 31 the fourth. A second lap takes entries 1 to 8 and 10 to 30 again, and the next
+    // miss finds every entry from 31 up filling, so it wraps to entry 1. Were that miss given
+    // entry 9, the held fill would land over its brick.
     bench.slow_blocks.delete();
     bench.slow_held = 1'b1;
     send_volume(scene);
-    offer_few(lap[0:7], 5, 20000, "wrap past a filling entry, entries 0 to 7");
-    wait_outstanding(0, 20000, "wrap past a filling entry, entries 0 to 7");
-    offer_held(scene, held_ray[1], held[1], "wrap past a filling entry, entry 8");
-    offer_few(lap[8:29], 5, 20000, "wrap past a filling entry, entries 9 to 30");
-    wait_outstanding(1, 20000, "wrap past a filling entry, entries 9 to 30");
+    offer_held(scene, held_ray[2], held[2], "wrap past a filling entry, entry 0");
+    offer_few(lap[0:7], 4, 20000, "wrap past a filling entry, entries 1 to 8");
+    wait_outstanding(1, 20000, "wrap past a filling entry, entries 1 to 8");
+    offer_held(scene, held_ray[1], held[1], "wrap past a filling entry, entry 9");
+    offer_few(lap[8:28], 5, 20000, "wrap past a filling entry, entries 10 to 30");
+    wait_outstanding(2, 20000, "wrap past a filling entry, entries 10 to 30");
     offer_held(scene, held_ray[3], held[3], "wrap past a filling entry, entry 31");
-    offer_few(lap[30:59], 5, 20000, "wrap past a filling entry, second lap");
-    wait_outstanding(2, 20000, "wrap past a filling entry, second lap");
-    offer_few('{lap_last}, 3, 4000, "wrap past a filling entry, wrapped miss");
-    wait_outstanding(2, 4000, "wrap past a filling entry, wrapped miss");
+    offer_few(lap[29:57], 6, 20000, "wrap past a filling entry, second lap");
+    wait_outstanding(3, 20000, "wrap past a filling entry, second lap");
+    offer_few('{lap_last}, 4, 4000, "wrap past a filling entry, wrapped miss");
+    wait_outstanding(3, 4000, "wrap past a filling entry, wrapped miss");
     bench.slow_held = 1'b0;
     drain("wrap past a filling entry, held fills land", 20000);
 
