@@ -362,3 +362,23 @@ DRC the detailed router's violations.
      - 0
      - 54,437 placed (sign-off's count)
      - :doc:`release_1_2`
+   * - mutants-3 (m3-a, m3-b)
+     - both
+     - mutants and coverage of the RTL after the idle check and the tests for the default draw's survivors
+     - trombone_rcu 29 of 30 (20 of 20 control), rcu_lane 28 of 30 (18 of 20 control), default draw; coverage 100% at both levels
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_3`
+   * - mutants-3 (s2-a to s2-c)
+     - both
+     - sign-off's mutants with ``--seed 2``, before and after the tests written for that draw
+     - trombone_rcu 23 of 30 in s2-a, 26 of 30 in s2-c; rcu_lane 26 of 30 in s2-a, 29 of 30 in s2-c
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants_3`
