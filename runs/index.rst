@@ -382,3 +382,23 @@ DRC the detailed router's violations.
      -
      -
      - :doc:`mutants_3`
+   * - release-1.3
+     - rcu_lane
+     - ``make signoff`` with the release bars, fresh clone of 00baf3c, from synthesis; final DEF the same as release 1.2's
+     - +12.75 (sign-off)
+     - 0
+     - +12.27 (sign-off)
+     - 2
+     - 0
+     - 41,064 at synthesis
+     - :doc:`release_1_3`
+   * - release-1.3
+     - trombone_rcu
+     - ``make signoff`` with the release bars, fresh clone of 00baf3c, from synthesis; SIGNOFF PASS at both levels; final DEF the same as release 1.2's
+     - +36.55 (sign-off)
+     - 0
+     - +14.60 (sign-off, FF)
+     - 1,775
+     - 0
+     - 54,437 placed (sign-off's count)
+     - :doc:`release_1_3`

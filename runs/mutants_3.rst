@@ -42,8 +42,14 @@ design,bench,coverage,mutants -j 7`` in the development build, with its own
      - 20 of 20
      - 28 of 30 (2 equivalent)
      - 18 of 20 (2 equivalent)
+   * - release-1.3, commit 00baf3c
+     - default
+     - 29 of 30 (2 equivalent)
+     - 20 of 20
+     - 28 of 30 (2 equivalent)
+     - 18 of 20 (2 equivalent)
 
-Coverage in run m3-a is 100% of lines and branches at both levels (1,918
+Coverage in runs m3-a, m3-b and release-1.3 is 100% of lines and branches at both levels (1,918
 lines and 740 branches at the top, 1,070 and 419 at the lane), against 99.48%
 and 98.79% at the top and 99.81% and 99.28% at the lane in release-1.2.
 
