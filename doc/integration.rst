@@ -256,4 +256,5 @@ Every timing view that touches an SRAM is an estimate, since the SRAMs have
 a typical view only. The top's Liberty leaves out the exceptions that its
 writer cannot carry (the ten-cycle paths to ``scan_out``), so its scan
 outputs read about 1.6 ns late at SS. These are the hand-off views of
-release 1.2, which is signed off (run release-1.2).
+release 1.3, which is signed off (run release-1.3) and rebuilds release 1.2's
+layouts byte for byte.
