@@ -663,3 +663,6 @@ FORCE:
 
 # Power under three workloads and the static drop, on the final layout
 include checks/power/power.mk
+
+# Functional ECOs on the routed top
+include eco/eco.mk
