@@ -35,7 +35,7 @@ SYNTH_DONT_USE := $(LAYOUT_DONT_USE)
 # them as macro models, and a simulation of the RTL adds them.
 DESIGN_DIR ?= designs
 design_files = $(shell test -f $(DESIGN_DIR)/$(1).json && python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_DIR)/$(1).json)
-macro_models = $(shell python3 -c 'import sys,tomllib; print(" ".join(f for m in tomllib.load(open(sys.argv[1], "rb")).get("macro", []) for f in m.get("model", [])))' $(SIGNOFF_DIR)/$(1).toml)
+macro_models = $(shell python3 flow/macro_models.py $(SIGNOFF_DIR)/$(1).toml)
 design_clocks = $(shell python3 -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_DIR)/$(1).json)
 design_reset = $(shell python3 -c 'import json,sys; r=json.load(open(sys.argv[1]))["reset"]; print("%s=%d" % (r["port"], r["active"] == "high"))' $(DESIGN_DIR)/$(1).json)
 need_sources = @test -n "$(strip $(2))" || { echo "$(1): no sources in $(DESIGN_DIR)/$(1).json"; exit 1; }
