@@ -17,6 +17,8 @@ gds = "build/flow/trombone_rcu_eco1/final/trombone_rcu.gds"
 start = "build/flow/trombone_rcu/final/trombone_rcu.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["M8", "M9"]
+except = ["_65773_", "_65774_", "_65775_"]
+reason = "the old next-state cone of u_config.pin_pending_q, which no other register reads (an OA211, an AO32 and the inverter of the register's own output), is taken out for the new one"
 
 # Size of the change
 [[goal]]
@@ -30,6 +32,11 @@ max = 40
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# At most 1% of the 56,379 signal and clock nets of release 1.3's top
+[[goal]]
+figure = "nets_rerouted"
+max = 563
 
 # Timing margin in every mode and corner
 [[goal]]
