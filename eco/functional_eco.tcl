@@ -74,7 +74,7 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
 puts "eco: [llength $locked] cells locked"
@@ -410,8 +410,9 @@ filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 
 # Give back the placement status of the locked cells that remain
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
     $inst setPlacementStatus PLACED
   }
 }
