@@ -489,19 +489,44 @@ acceptance to its record alone therefore takes at most ``T + 8k (T / 7 + 1)``
 cycles (integer division) beside other rays of the lane, however long they are,
 where ``k`` is the number of rays that the lane holds.
 
-Each lane keeps eight of the 32 entries of its brick directory for its oldest
-ray, the first accepted of the rays that it holds. A younger ray takes no new
-entry while an older ray of the lane waits for bricks and eight or fewer
-entries are neither filling nor held by a gather. A ray that waits on a brick
-fill holds the entries of the bricks around its sample, at most eight. While at
-most three rays of a lane wait on bursts that the router holds back, and no
-other burst is held, these bursts never delay the lane's oldest ray. Its record
-leaves once the blocks that it reads itself have been returned.
+Each lane keeps the bricks that its rays sample in a brick directory of 32
+entries, and asks the L2 for every brick that the directory does not hold. A
+sample gathers from one brick, or from up to eight at brick edges and corners.
+A ray waits for bricks from the time that a sample of it cannot go on at once,
+for a brick fill, a free entry or the nodes that locate a brick, until that
+sample has read its bricks. You observe the directory through record timing,
+and through refill reads on ``m_refill_ar*`` for blocks that the L2 no longer
+holds. It follows these rules:
 
-A ray that needs a brick which the lane is already fetching for another ray
-goes on when that brick's burst returns, even after all 32 entries of the
-directory have been held at once. It needs no later ray or packet, and no burst
-other than those of the blocks that it reads itself, to give its record.
+* The bricks of a sample that goes on at once are kept until the sample has
+  read them.
+* Each time a sample cannot go on at once, the lane keeps its bricks, at most
+  eight, until the sample has read them, provided that no older ray of the
+  lane waits for bricks at that time. Otherwise the ray gives its bricks up
+  and looks them up again when it retries, so it may ask the L2 for one of
+  them again.
+* A brick is requested once while its fill is outstanding. A ray that needs a
+  brick which the lane is already fetching for another ray goes on when that
+  brick's burst returns, even after all 32 entries of the directory have been
+  held at once. It needs no later ray or packet, and no burst other than
+  those of the blocks that it reads itself, to give its record.
+* Eight entries are kept for rays that have no older ray of the lane waiting
+  for bricks, the lane's oldest ray among them. A younger ray takes a new
+  entry only while more than eight entries are neither filling nor held by
+  a sample. The count is taken a cycle late, so a younger ray can take
+  one entry more in the cycle after it falls to eight.
+* While at most three rays of a lane wait on bursts that the router holds
+  back, and no other burst is held, these bursts never delay the lane's
+  oldest ray, the first accepted of the rays that it holds. Its record leaves
+  once the blocks that it reads itself have been returned. The three rays
+  keep at most 24 entries, which leaves the eight kept entries to the oldest
+  ray.
+
+Which brick a lane replaces when it needs an entry is not specified, and a
+later revision can change it. A testbench must therefore expect no particular
+brick to be requested again, or kept, beyond the rules above. The slot in
+which a lane places a ray is not specified either, and is seen nowhere at the
+ports.
 
 Resets
 ------
