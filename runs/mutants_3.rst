@@ -560,6 +560,137 @@ now come after it, as in the bench's own runs. The power check then gave
 4.95% at idle and 39.47% for one lane on the development build's routed
 netlists, as in release 1.2.
 
+The directory's open rules
+--------------------------
+
+The directory phases (held fills, reserve and held directory) and the
+full-directory phase were run on release 1.3's RTL and testbench in the
+project's simulator, each time with one source replaced by a scratch copy
+outside the repository. Run d-1 is the whole ``test=directory,seed=12``. Run
+d-2 runs each phase alone, through a scratch copy of the testbench that adds
+one test name for each phase and changes nothing else. The mutant copies
+were written from the descriptions above, so they may differ from the drawn
+changes in detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - d-1
+     - d-2 full directory
+     - d-2 held fills
+     - d-2 reserve
+     - d-2 held directory
+   * - released
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - entries taken from 31 down, wrapping to the highest
+     - pass, every phase's cycle count the same
+     - pass
+     - pass
+     - pass
+     - pass
+   * - lowest free entry first, no pointer
+     - watchdog at 400 us
+     - pass
+     - pass
+     - pass
+     - pass
+   * - kept bricks replaceable (pins ignored)
+     - watchdog at 400 us
+     - 6 rays without record
+     - pass
+     - pass
+     - pass
+   * - no entries kept, every ray takes the last
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - entries kept from every ray, the oldest too
+     - fail
+     - pass
+     - pass
+     - fail, both rounds
+     - fail
+   * - ray placed in the highest free slot
+     - pass
+     - not run
+     - not run
+     - pass
+     - not run
+   * - lane 24, released order
+     - fail
+     - pass
+     - fail
+     - pass
+     - pass
+   * - lane 24, lowest free entry first
+     - not run
+     - not run
+     - pass
+     - not run
+     - pass
+   * - lane 24, entries from 31 down
+     - not run
+     - not run
+     - pass
+     - not run
+     - pass
+   * - lane 112, released order
+     - fail
+     - pass
+     - pass
+     - pass
+     - fail
+   * - lane 112, lowest free entry first
+     - not run
+     - not run
+     - pass
+     - not run
+     - pass
+   * - lane 112, entries from 31 down
+     - not run
+     - not run
+     - pass
+     - not run
+     - pass
+   * - second draw's lane 29, lowest free slot
+     - not run
+     - not run
+     - not run
+     - fail, second round
+     - not run
+   * - second draw's lane 29, highest free slot
+     - not run
+     - not run
+     - not run
+     - pass
+     - not run
+
+Only the lane 24 copy gave a wrong record. The expected results of
+the phases therefore rest on the rules that the interface (section Lanes)
+now states: a sample keeps its bricks until it reads them, a waiting ray
+with no older ray waiting keeps them too, a ray on a filling brick goes on
+when its burst returns, and the oldest ray may take the eight kept entries.
+Without the pins the full-directory phase left six rays without record
+after 400,000 cycles, with 14,197 ARs by the watchdog (run d-2). With the oldest ray refused the kept
+entries, both reserve rounds and the held-directory phase failed::
+
+    ERROR: reserve: expected the record of lane 0's oldest ray (slot 0) while the corner bricks are held, none 6000 cycles after its node returned
+    ERROR: held directory, oldest ray on every entry: 4 rays without record after 6000 cycles
+
+The replacement order, the entry that a new brick takes and the slot that a
+new ray takes are left out of the interface. Entry and slot numbers are seen
+nowhere at the ports, and the mirrored order gave the same cycle counts in
+every phase of run d-1. The order itself shows only in timing and in which
+blocks are read again, and a later revision may want another order for
+performance. The interface now says that none of the three is specified.
+
 Weaknesses left
 ---------------
 
@@ -578,10 +709,38 @@ Weaknesses left
   because that state clears the pending request after the edge detector
   sets it. This was found by reading the RTL. No run drives the pin there,
   no test was written for it, and the interface does not name the window.
-* The directory phases and the reserve phases reach their states through
-  the directory's present replacement order and the lane's lowest-free-slot
-  rule, neither of which the interface fixes. Only the mutants show that
-  they reach them now.
+* The held-fills and held-directory phases reach their entries (31, 8, the
+  wrap to entry 1, and entry 0 filling with every entry held) by counting
+  allocations in the present replacement order, which numbers entries from
+  0 after a volume setup and wraps to the lowest entry that is neither
+  filling nor held. The interface leaves that order open, so on another
+  order both phases pass without reaching those entries. Lane 24 and lane
+  112 were caught on the released order and missed with the lowest free
+  entry first or with entries taken from 31 down (runs d-1 and d-2). No
+  port shows which entry a brick took, so the phases cannot check that they
+  reached it.
+* The reserve phase's second round puts the oldest ray in slot 1 through
+  the lane's choice of its lowest free slot, which the interface also leaves
+  open. With the highest free slot the phase passes and lane 29 of the
+  second draw is missed (run d-2).
+* The reserve and held-directory phases hold 24 entries only because each
+  younger ray waits while no older ray waits, youngest first, and so keeps
+  its bricks. That rule is now stated, but a design that kept fewer bricks
+  for waiting rays would pass both phases with more room for the oldest ray.
+* No phase checks that a younger ray is refused the eight kept entries. In
+  the reserve phases every ray that takes an entry has no older ray
+  waiting, and a copy in which every ray may take the last entry passed the
+  whole directory run (run d-1). The interface's rule that the lane's oldest
+  ray is never delayed is checked only where no younger ray competes.
+* The directory run's time limits check a speed that the interface does not
+  give. With the lowest free entry replaced first every record stayed
+  correct, but the full-directory phase took 2.4 to 3.2 times as long, with
+  6,246 ARs against 2,399 (run d-2), and the whole run outran the bench's
+  400 us watchdog (run d-1).
+* The count of kept entries is taken a cycle late, so a younger ray can take
+  one entry more after the count falls to eight. This was found by reading
+  the RTL. The interface said "eight or fewer" before and now names the
+  cycle, and no test reaches that cycle on purpose.
 * The issue-turns bound is loose, about 4.4 times a ray's time alone, so it
   catches a ray held back until a longer one ends, not a milder unfairness.
 * The two simulators build different scenes from the same seed, so a phase
