@@ -48,8 +48,15 @@ def main():
             if pin in OUTPUT_PINS:
                 drivers[net] = (name, pin)
 
+    # Follow buffers to the net that they repeat, since a copied cone needs
+    # none of the drive that synthesis gave the release's nets
+    def source(net):
+        while net in drivers and instances[drivers[net][0]][0].startswith("BUF"):
+            net = instances[drivers[net][0]][1]["A"]
+        return net
+
     rows = []
-    cells = set()
+    cells = {}
     for register in args.register:
         if register not in instances:
             sys.exit(f"cone: FAIL, no register {register} in {args.netlist}")
@@ -58,10 +65,10 @@ def main():
             sys.exit(f"cone: FAIL, {register} is a {master}, not a register with a D pin")
 
         # Walk the cone from D back to registers and ports
-        stack = [pins["D"]]
+        stack = [source(pins["D"])]
         seen = set()
         while stack:
-            net = stack.pop()
+            net = source(stack.pop())
             if net in seen:
                 continue
             seen.add(net)
@@ -75,18 +82,21 @@ def main():
                 continue
             if name in cells:
                 continue
-            cells.add(name)
+            cells[name] = register
             for input_pin, input_net in cell_pins.items():
                 if input_pin not in OUTPUT_PINS:
                     stack.append(input_net)
-        rows.append(("d", register, "D", "net", args.prefix + "net" + pins["D"].strip("_")))
+        if source(pins["D"]) not in drivers or is_register(instances[drivers[source(pins["D"])][0]][0]):
+            sys.exit(f"cone: FAIL, the D pin of {register} is driven by no logic of its own")
+        rows.append(("d", register, "D", "net", args.prefix + "net" + source(pins["D"]).strip("_")))
 
     # Describe each new cell and where each of its pins connects
     for name in sorted(cells):
         master, pins = instances[name]
         new_name = args.prefix + name.strip("_")
-        rows.append(("cell", new_name, master))
+        rows.append(("cell", new_name, master, cells[name]))
         for pin, net in sorted(pins.items()):
+            net = source(net)
             if net in drivers and not is_register(instances[drivers[net][0]][0]):
                 rows.append(("pin", new_name, pin, "net", args.prefix + "net" + net.strip("_")))
             elif net in drivers:

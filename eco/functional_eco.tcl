@@ -193,8 +193,9 @@ foreach name [lsort -unique $touched_nets] {
 puts "eco: $dropped nets dropped with the old cones"
 
 # Pick a leaf net for each register output and port that a new cell reads
-# A port's own net drives only its buffer, so a new cell takes the nearest
-# net of that buffer's tree, which carries the same value.
+# A port's own net drives only its buffer, so a new cell takes the net of
+# that buffer's tree with a load nearest the changed register, which carries
+# the same value.
 proc eco_port_net {block name target} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -215,11 +216,13 @@ proc eco_port_net {block name target} {
       if {$out_net eq "NULL"} {
         continue
       }
-      set location [$inst getLocation]
-      set distance [expr {abs([lindex $location 0] - [lindex $target 0]) + abs([lindex $location 1] - [lindex $target 1])}]
-      if {$distance < $best_distance} {
-        set best $out_net
-        set best_distance $distance
+      foreach load [$out_net getITerms] {
+        set location [[$load getInst] getLocation]
+        set distance [expr {abs([lindex $location 0] - [lindex $target 0]) + abs([lindex $location 1] - [lindex $target 1])}]
+        if {$distance < $best_distance} {
+          set best $out_net
+          set best_distance $distance
+        }
       }
       lappend stack $out_net
     }
@@ -229,12 +232,14 @@ proc eco_port_net {block name target} {
 
 # Create the new cones' cells and nets
 set added {}
+set cell_register [dict create]
 set target [lindex $targets 0]
 foreach row $cone_rows {
   if {[lindex $row 0] ne "cell"} {
     continue
   }
-  lassign $row kind name master_name
+  lassign $row kind name master_name register
+  dict set cell_register $name $register
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "eco: FAIL, no cell $master_name"
@@ -280,7 +285,8 @@ foreach row $cone_rows {
       }
     }
     port {
-      set net [eco_port_net $block [lindex $row 4] $target]
+      set register_place [[eco_inst $block [dict get $cell_register [$inst getName]]] getLocation]
+      set net [eco_port_net $block [lindex $row 4] $register_place]
     }
     default {
       error "eco: FAIL, unknown source $source in the cone"
@@ -290,59 +296,142 @@ foreach row $cone_rows {
   lappend touched_nets [$net getName]
 }
 puts "eco: [llength $added] cells added: $added"
+
+# Hold the stream from the cycle of the pin edge
+# The stream's ready register reads the pin request as its hold term, and
+# only that term changes. The release's cone of the ready register carries
+# the port path from s_ray_tvalid, with 59 ps to spare, so it stays as placed
+# and routed, and its pins on the request's output take the new term
+# pin_pending_q_n & (pin_q_n | test_mode | pin_prev_q). A copy of the whole
+# cone from the patched synthesis missed that path by 481 ps.
+set hold_register [eco_inst $block $::env(ECO_HOLD_REGISTER)]
+set pending_net [[[eco_inst $block $::env(ECO_HOLD_SOURCE)] findITerm QN] getNet]
+set pin_net [[[eco_inst $block $::env(ECO_HOLD_PIN)] findITerm QN] getNet]
+set pin_prev_net [[[eco_inst $block $::env(ECO_HOLD_PIN_PREV)] findITerm QN] getNet]
+set test_net [eco_port_net $block test_mode [$hold_register getLocation]]
+set prev_inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco1_hold_prev]
+set hold_term [odb::dbInst_create $block [$db findMaster OA31x2_ASAP7_75t_R] eco1_hold_term]
+set prev_net [eco_net $block eco1_hold_prev_q]
+set hold_net [eco_net $block eco1_hold_n]
+[$prev_inverter findITerm A] connect $pin_prev_net
+[$prev_inverter findITerm Y] connect $prev_net
+[$hold_term findITerm A1] connect $pin_net
+[$hold_term findITerm A2] connect $test_net
+[$hold_term findITerm A3] connect $prev_net
+[$hold_term findITerm B1] connect $pending_net
+[$hold_term findITerm Y] connect $hold_net
+foreach inst [list $prev_inverter $hold_term] {
+  $inst setLocation {*}[$hold_register getLocation]
+  $inst setPlacementStatus PLACED
+  lappend added [$inst getName]
+  dict set cell_register [$inst getName] $::env(ECO_HOLD_REGISTER)
+}
+lappend touched_nets [$pin_net getName] [$pin_prev_net getName] [$test_net getName] [$pending_net getName] eco1_hold_prev_q eco1_hold_n
+
+# Move the hold pins of the ready register's cone onto the new term
+set stack [list [[$hold_register findITerm D] getNet]]
+set visited [dict create]
+set moved_pins 0
+while {[llength $stack]} {
+  set net [lindex $stack end]
+  set stack [lrange $stack 0 end-1]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  set driver [eco_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm getNet] eq $pending_net} {
+      $iterm disconnect
+      $iterm connect $hold_net
+      puts "eco: [$inst getName]/[[$iterm getMTerm] getName] of $::env(ECO_HOLD_REGISTER) takes the new hold term"
+      incr moved_pins
+    } else {
+      lappend stack [$iterm getNet]
+    }
+  }
+}
+if {$moved_pins == 0} {
+  error "eco: FAIL, no pin of the cone of $::env(ECO_HOLD_REGISTER) reads $::env(ECO_HOLD_SOURCE)"
+}
 global_connect
 
 # Choose a place for each new cell
-# A cell that reads a register sits beside that register, so that the
-# register's own net grows by a few microns only: a register output that ran
-# 40 um to the changed register put 60 ps onto a path of the hit merge. The
-# other new cells sit among the cells they connect to.
-set anchors [dict create]
-foreach row $cone_rows {
-  if {[lindex $row 0] eq "pin" && [lindex $row 3] eq "register" && ![dict exists $anchors [lindex $row 1]]} {
-    dict set anchors [lindex $row 1] [[eco_inst $block [lindex $row 4]] getLocation]
-  }
-}
-proc eco_neighbours {block inst} {
+# Each new cell goes to the weighted mean of the pins that it connects to,
+# found again and again as the new cells settle. A register output counts
+# three times, so that the register's own net grows by a few microns only: a
+# register output that ran 40 um to the changed register put 60 ps onto a
+# path of the hit merge. A net of a port's buffer tree counts where it has
+# its load nearest the changed register, since that is where the value
+# already is.
+proc eco_places {block inst added_names target} {
   set places {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set best {}
+    set best_distance 1e18
     foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
         continue
       }
-      if {[$iterm isInputSignal] && ![$other isOutputSignal]} {
+      set location [$other_inst getLocation]
+      set new [expr {[lsearch -exact $added_names [$other_inst getName]] >= 0}]
+      if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+        set weight [expr {$new ? 1 : 3}]
+        lappend places [list {*}$location $weight]
+        set best {}
+        break
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend places [list {*}$location 1]
         continue
       }
-      lappend places [[$other getInst] getLocation]
+      set distance [expr {abs([lindex $location 0] - [lindex $target 0]) + abs([lindex $location 1] - [lindex $target 1])}]
+      if {$distance < $best_distance} {
+        set best [list {*}$location 1]
+        set best_distance $distance
+      }
+    }
+    if {[llength $best]} {
+      lappend places $best
     }
   }
   return $places
 }
 foreach name $added {
-  set inst [$block findInst $name]
-  if {[dict exists $anchors $name]} {
-    lassign [dict get $anchors $name] x y
-    $inst setLocation $x $y
-  }
+  set register_place [[eco_inst $block [dict get $cell_register $name]] getLocation]
+  [$block findInst $name] setLocation {*}$register_place
 }
-for {set pass 0} {$pass < 20} {incr pass} {
+for {set pass 0} {$pass < 50} {incr pass} {
   foreach name $added {
-    if {[dict exists $anchors $name]} {
-      continue
-    }
     set inst [$block findInst $name]
-    set places [eco_neighbours $block $inst]
-    set sum_x 0
-    set sum_y 0
-    foreach place $places {
-      incr sum_x [lindex $place 0]
-      incr sum_y [lindex $place 1]
+    set register_place [[eco_inst $block [dict get $cell_register $name]] getLocation]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_weight 0
+    foreach place [eco_places $block $inst $added $register_place] {
+      lassign $place x y weight
+      set sum_x [expr {$sum_x + $weight * $x}]
+      set sum_y [expr {$sum_y + $weight * $y}]
+      incr sum_weight $weight
     }
-    $inst setLocation [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+    if {$sum_weight > 0} {
+      $inst setLocation [expr {round($sum_x / $sum_weight)}] [expr {round($sum_y / $sum_weight)}]
+    }
   }
 }
 
@@ -424,10 +513,12 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 foreach name $added {
-  set pins [get_pins -quiet $name/*]
-  if {[llength $pins]} {
-    report_checks -through [get_pins $name/Y] -path_delay max -format end -group_path_count 1
-    report_checks -through [get_pins $name/Y] -path_delay min -format end -group_path_count 1
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      report_checks -through $pin -path_delay max -format end -group_path_count 1
+      report_checks -through $pin -path_delay min -format end -group_path_count 1
+    }
   }
 }
 

@@ -20,12 +20,17 @@ eco-synth: eco-sources
 ECO_TOP := $(BUILD)/$(ECO_NAME)
 ECO_RESULTS := $(ECO_TOP)/results/asap7/trombone_rcu/base
 ECO_REGISTERS := u_config.pin_pending_q$$_SDFFE_PP0P_
+
+# The stream's ready register changes in its hold term only, which the
+# ECO stage mends in place
+ECO_HOLD_SETTINGS := ECO_HOLD_REGISTER='u_ingress.ready_q$$_SDFF_PP1_' ECO_HOLD_SOURCE='u_config.pin_pending_q$$_SDFFE_PP0P_' \
+	ECO_HOLD_PIN='u_config.pin_q$$_DFF_P_' ECO_HOLD_PIN_PREV='u_config.pin_prev_q$$_DFF_P_'
 ECO_WINDOW_X ?= 6
 ECO_WINDOW_Y ?= 1.2
 
 .PHONY: eco-layout eco-final
 
-$(ECO_OUT)/cone.tsv: eco/cone.py $(ECO_OUT)/stamps/synth
+$(ECO_OUT)/cone.tsv: eco/cone.py $(ECO_OUT)/stamps/synth eco/layout.mk
 	python3 eco/cone.py --netlist $(ECO_SYNTH)/trombone_rcu.v --top trombone_rcu \
 	  $(foreach register,$(ECO_REGISTERS),--register '$(register)') --out $@
 
@@ -37,7 +42,7 @@ eco-layout: eco-synth $(ECO_OUT)/cone.tsv
 	  ECO_SLOW_LIBS="$(SS_LIBS) $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_slow.lib" \
 	  ECO_FAST_LIBS="$(FF_LIBS) $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_fast.lib" \
 	  ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_SPEF=$(ECO_TOP)/reports/eco.spef \
-	  ECO_WINDOW_X=$(ECO_WINDOW_X) ECO_WINDOW_Y=$(ECO_WINDOW_Y) \
+	  ECO_WINDOW_X=$(ECO_WINDOW_X) ECO_WINDOW_Y=$(ECO_WINDOW_Y) $(ECO_HOLD_SETTINGS) \
 	  ECO_DRC_REPORT=$(ECO_TOP)/reports/eco_drc.rpt ECO_SUMMARY=$(ECO_TOP)/reports/eco_summary.tsv \
 	  ECO_FILL_CELLS="$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))" \
 	  ECO_DB_OUT=$(ECO_RESULTS)/5_route.odb ECO_SDC_OUT=$(ECO_RESULTS)/5_route.sdc \

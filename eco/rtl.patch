@@ -10,7 +10,7 @@
        case (state_q)
          IDLE: begin
            if (packet_valid) begin
-@@ -222,6 +219,12 @@
+@@ -222,11 +219,20 @@
            state_q <= IDLE;
          end
        endcase
@@ -23,3 +23,12 @@
      end
    end
  
+   // Hold the stream while a pin request waits or runs
+-  assign hold = pin_pending_q;
++  // The stream is held from the cycle in which the edge is seen, since
++  // cluster_idle is registered and a beat taken in the next cycle would not
++  // show in it before the request starts.
++  assign hold = pin_pending_q | (pin_q & ~pin_prev_q & ~test_mode);
+   assign packet_done = (state_q == FINISH) & from_packet_q;
+ 
+   assign lane_inval_req = {LANES{inval_q}};
