@@ -59,10 +59,15 @@
  
      // Every SRAM's chip enable is off while test_mode is high, so a March run with test_mode
      // raised after its start reads back a constant word and must fail
-@@ -1303,6 +1348,348 @@
+@@ -1303,6 +1348,353 @@
        progress($sformatf("%s: bist_done at edge %0d, bist_fail 0", what, rise));
    endtask
  
++  // Offset of a pin edge from the rise of bist_done, with its sign
++  function automatic string offset_name(int offset);
++    return offset < 0 ? $sformatf("%0d", offset) : $sformatf("+%0d", offset);
++  endfunction
++
 +  // Changes of bist_done and bist_fail from the log, as edge and value
 +  function automatic string result_text(int first);
 +    string text;
@@ -186,8 +191,8 @@
 +        end
 +      end
 +      if (result_edges.size() == 0 || result_values[0] != 2'b00) begin
-+        bench.fail($sformatf("BIST edge sweep, offset %+0d: expected the BIST packet to start a run within 40000 cycles, saw changes%s",
-+                             offset, result_text(0)));
++        bench.fail($sformatf("BIST edge sweep, offset %s: expected the BIST packet to start a run within 40000 cycles, saw changes%s",
++                             offset_name(offset), result_text(0)));
 +        sweep_logging = 1'b0;
 +        return;
 +      end
@@ -223,12 +228,12 @@
 +      if (faulty)
 +        rcu_sram_fault_pkg::clear();
 +      if (settled < 0)
-+        bench.fail($sformatf("BIST edge sweep, offset %+0d: not settled within 60000 cycles: %0d beats, %0d rays, %0d reports, bist_done %b, changes%s",
-+                             offset, bench.beats.size() + int'(bench.source_offering), bench.outstanding(),
++        bench.fail($sformatf("BIST edge sweep, offset %s: not settled within 60000 cycles: %0d beats, %0d rays, %0d reports, bist_done %b, changes%s",
++                             offset_name(offset), bench.beats.size() + int'(bench.source_offering), bench.outstanding(),
 +                             bench.reports.size(), bist_done, result_text(0)));
 +
 +      // Packet's run, its report and the run by pin that always follows
-+      packet_rise = check_run($sformatf("BIST edge sweep, offset %+0d after a packet-started run", offset), 0,
++      packet_rise = check_run($sformatf("BIST edge sweep, offset %s after a packet-started run", offset_name(offset)), 0,
 +                              packet_fall, faulty, packet_problem);
 +      if (packet_rise >= 0) begin
 +        bit report_seen;
@@ -237,59 +242,59 @@
 +          if (record_reports[i] && !report_seen) begin
 +            report_seen = 1'b1;
 +            if (record_edges[i] != packet_rise + 2)
-+              packet_problem = $sformatf("BIST edge sweep, offset %+0d after a packet-started run: expected its BIST report taken at edge %0d, 2 after bist_done rose at %0d, saw it at edge %0d",
-+                                         offset, packet_rise + 2, packet_rise, record_edges[i]);
++              packet_problem = $sformatf("BIST edge sweep, offset %s after a packet-started run: expected its BIST report taken at edge %0d, 2 after bist_done rose at %0d, saw it at edge %0d",
++                                         offset_name(offset), packet_rise + 2, packet_rise, record_edges[i]);
 +          end
 +        if (!report_seen)
-+          packet_problem = $sformatf("BIST edge sweep, offset %+0d after a packet-started run: no BIST report", offset);
-+        pin_rise = check_run($sformatf("BIST edge sweep, offset %+0d after a packet-started run, the run by pin that follows",
-+                                       offset), 2, first_accept(packet_rise) >= 0 && first_accept(packet_rise) < pin_fall ? -1 :
++          packet_problem = $sformatf("BIST edge sweep, offset %s after a packet-started run: no BIST report", offset_name(offset));
++        pin_rise = check_run($sformatf("BIST edge sweep, offset %s after a packet-started run, the run by pin that follows",
++                                       offset_name(offset)), 2, first_accept(packet_rise) >= 0 && first_accept(packet_rise) < pin_fall ? -1 :
 +                             packet_rise + (offset <= 1 ? 4 : offset + 3), 1'b0, packet_problem);
 +      end
 +      if (packet_problem == "" && offset <= 0 && first_accept(packet_rise) >= 0 && first_accept(packet_rise) < pin_rise + 3)
-+        packet_problem = $sformatf("BIST edge sweep, offset %+0d after a packet-started run: a beat was taken at edge %0d, expected the stream held until edge %0d",
-+                                   offset, first_accept(packet_rise), pin_rise + 3);
++        packet_problem = $sformatf("BIST edge sweep, offset %s after a packet-started run: a beat was taken at edge %0d, expected the stream held until edge %0d",
++                                   offset_name(offset), first_accept(packet_rise), pin_rise + 3);
 +
 +      // Edge around the end of the run by pin: inside it the edge is part of that run, from the
 +      // edge at which bist_done rises on it starts a second run
 +      if (packet_problem != "")
-+        pin_problem = $sformatf("BIST edge sweep, offset %+0d after a pin-started run: not checked, because the run by pin before it failed",
-+                                offset);
++        pin_problem = $sformatf("BIST edge sweep, offset %s after a pin-started run: not checked, because the run by pin before it failed",
++                                offset_name(offset));
 +      else begin
 +        runs = (result_edges.size() - 4) / 2;
 +        if (runs != (offset >= 0 ? 1 : 0))
-+          pin_problem = $sformatf("BIST edge sweep, offset %+0d after a pin-started run (bist_done rose at edge %0d, edge at %0d): expected %0d run to follow, saw %0d runs, changes%s",
-+                                  offset, pin_rise, pin_rise + offset, offset >= 0 ? 1 : 0, runs, result_text(3));
++          pin_problem = $sformatf("BIST edge sweep, offset %s after a pin-started run (bist_done rose at edge %0d, edge at %0d): expected %0d run to follow, saw %0d runs, changes%s",
++                                  offset_name(offset), pin_rise, pin_rise + offset, offset >= 0 ? 1 : 0, runs, result_text(3));
 +        else if (runs == 0 && first_accept(pin_rise) >= 0 && first_accept(pin_rise) != pin_rise + 3)
-+          pin_problem = $sformatf("BIST edge sweep, offset %+0d after a pin-started run: expected the first beat taken at edge %0d, 3 after bist_done rose, saw edge %0d",
-+                                  offset, pin_rise + 3, first_accept(pin_rise));
++          pin_problem = $sformatf("BIST edge sweep, offset %s after a pin-started run: expected the first beat taken at edge %0d, 3 after bist_done rose, saw edge %0d",
++                                  offset_name(offset), pin_rise + 3, first_accept(pin_rise));
 +        else if (runs == 1) begin
 +          longint second_rise;
-+          second_rise = check_run($sformatf("BIST edge sweep, offset %+0d after a pin-started run, the second run", offset), 4,
++          second_rise = check_run($sformatf("BIST edge sweep, offset %s after a pin-started run, the second run", offset_name(offset)), 4,
 +                                  first_accept(packet_rise) >= 0 && first_accept(packet_rise) < result_edges[4] ? -1 :
 +                                  pin_rise + offset + 3,
 +                                  1'b0, pin_problem);
 +          if (pin_problem == "" && offset == 0 && first_accept(pin_rise) >= 0 && first_accept(pin_rise) < second_rise + 3)
-+            pin_problem = $sformatf("BIST edge sweep, offset %+0d after a pin-started run: a beat was taken at edge %0d, expected the stream held until edge %0d",
-+                                    offset, first_accept(pin_rise), second_rise + 3);
++            pin_problem = $sformatf("BIST edge sweep, offset %s after a pin-started run: a beat was taken at edge %0d, expected the stream held until edge %0d",
++                                    offset_name(offset), first_accept(pin_rise), second_rise + 3);
 +        end
 +      end
 +
 +      // Reports of the packets, and the rays' records, which the bench has checked as they left
 +      take_reports(1, 100, taken);
 +      if (packet_problem == "" && (taken[0][61:60] != STATUS_REPORT || taken[0][67:64] != 4'd1 || taken[0][68] != faulty))
-+        packet_problem = $sformatf("BIST edge sweep, offset %+0d after a packet-started run: expected a BIST report with result %0d, saw 0x%032h",
-+                                   offset, faulty, taken[0]);
++        packet_problem = $sformatf("BIST edge sweep, offset %s after a packet-started run: expected a BIST report with result %0d, saw 0x%032h",
++                                   offset_name(offset), faulty, taken[0]);
 +      take_reports(4, 100, taken);
 +      if (bench.errors != errors && packet_problem == "" && pin_problem == "")
-+        pin_problem = $sformatf("BIST edge sweep, offset %+0d: records or reports wrong or missing, as above", offset);
++        pin_problem = $sformatf("BIST edge sweep, offset %s: records or reports wrong or missing, as above", offset_name(offset));
 +      if (packet_problem != "")
 +        bench.fail(packet_problem);
 +      if (pin_problem != "")
 +        bench.fail(pin_problem);
 +      if (packet_problem == "" && pin_problem == "")
-+        progress($sformatf("BIST edge sweep, offset %+0d: packet run done at edge %0d%s, pin run from %0d to %0d, %0d run%s after it, traffic through",
-+                           offset, packet_rise, faulty ? " with bist_fail 1" : "", pin_fall, pin_rise, runs,
++        progress($sformatf("BIST edge sweep, offset %s: packet run done at edge %0d%s, pin run from %0d to %0d, %0d run%s after it, traffic through",
++                           offset_name(offset), packet_rise, faulty ? " with bist_fail 1" : "", pin_fall, pin_rise, runs,
 +                           runs == 1 ? "" : "s"));
 +    end
 +  endtask
