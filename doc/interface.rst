@@ -566,6 +566,53 @@ reset has ended in the last 100 ``clk_core`` cycles. Counting the first rising
 edge of ``clk_core`` at which ``bist_start`` reads 1 as edge 0, ``bist_done``
 and ``bist_fail`` change at edge 2,577.
 
+Every run, however it was started, clears ``bist_done`` and ``bist_fail`` at the
+edge at which it starts and sets both exactly 2,574 edges later, whether it
+passes or fails. A rising edge of ``bist_start`` is a 1 at edge 0 after a 0 at
+the edge before it, and the request is taken at edge 1. ``s_ray_tready`` falls
+at edge 2 at the latest, and every ray taken before it falls is walked and
+leaves its record before the run starts. Holding ``bist_start`` high makes no
+further request.
+
+The table gives the effect of an edge near the end of a run. ``D`` is the edge
+at which ``bist_done`` rises on that run, and ``m_hit_tready`` is held high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run ending at ``D``
+     - Edge 0 of ``bist_start``
+     - Effect
+   * - started by the pin
+     - ``D - 1`` or earlier, while the run waits or runs
+     - No further run. The edge is part of the run that is ending.
+       ``s_ray_tready`` rises at ``D + 2``, so the first beat after the run is
+       taken at ``D + 3``.
+   * - started by the pin
+     - ``D``
+     - A second run. ``bist_done`` and ``bist_fail`` fall at ``D + 3`` and rise
+       at ``D + 2,577``. ``s_ray_tready`` stays low from the first run to the
+       end of the second.
+   * - started by a packet
+     - ``D`` or earlier, while the run waits or runs
+     - The BIST report is presented at ``D + 1`` and taken at ``D + 2``. Then a
+       run by the pin follows, with ``bist_done`` and ``bist_fail`` falling at
+       ``D + 4`` and rising at ``D + 2,578``. ``s_ray_tready`` stays low from the
+       packet to the end of the second run.
+   * - either
+     - ``D + 1`` or later
+     - A new request, as on an idle cluster. ``s_ray_tready`` rises at
+       ``D + 2``, and the run waits for every ray taken before it.
+
+An edge with ``test_mode`` at 1 at edge 1 starts no run and leaves the last
+result in place, whatever ``test_mode`` is at edge 0. The pin is sampled in
+reset as well, but a request is taken only once the synchronized core reset has
+ended. A core reset drops a pin request that is waiting or running. After
+``rst_core_n`` rises, the first edge 0 that starts a run is the second rising
+edge of ``clk_core`` after the pin rises. An edge 0 at the first edge after the
+pin rises starts none, and neither does ``bist_start`` held high across the
+release.
+
 After ``rst_core_n``, ``bist_done`` and ``bist_fail`` read 0 and no BIST report is
 sent until a BIST run that started after the reset has ended. This holds whether
 the reset comes before any BIST, after a run that passed or failed, or in the
