@@ -59,7 +59,7 @@
  
      // Every SRAM's chip enable is off while test_mode is high, so a March run with test_mode
      // raised after its start reads back a constant word and must fail
-@@ -1303,6 +1348,353 @@
+@@ -1303,6 +1348,352 @@
        progress($sformatf("%s: bist_done at edge %0d, bist_fail 0", what, rise));
    endtask
  
@@ -293,9 +293,8 @@
 +      if (pin_problem != "")
 +        bench.fail(pin_problem);
 +      if (packet_problem == "" && pin_problem == "")
-+        progress($sformatf("BIST edge sweep, offset %s: packet run done at edge %0d%s, pin run from %0d to %0d, %0d run%s after it, traffic through",
-+                           offset_name(offset), packet_rise, faulty ? " with bist_fail 1" : "", pin_fall, pin_rise, runs,
-+                           runs == 1 ? "" : "s"));
++        progress($sformatf("BIST edge sweep, offset %s: packet run done at edge %0d with bist_fail %0d, pin run from %0d to %0d, runs after it %0d, traffic through",
++                           offset_name(offset), packet_rise, faulty, pin_fall, pin_rise, runs));
 +    end
 +  endtask
 +
