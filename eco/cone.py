@@ -6,7 +6,7 @@ import sys
 
 # Output pins of the kit's standard cells
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*([^)]*?)\s*\)")
 
 

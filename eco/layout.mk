@@ -61,3 +61,27 @@ eco-final: eco-layout
 	  cmp -s $(ECO_RESULTS)/6_final.$$ext $(ECO_TOP)/final/trombone_rcu.$$ext || \
 	  cp $(ECO_RESULTS)/6_final.$$ext $(ECO_TOP)/final/trombone_rcu.$$ext || exit 1; \
 	done && echo "final $(ECO_NAME): views in $(ECO_TOP)/final"
+
+# Registers whose next state the patch changes, by name
+# The two synthesized netlists are simulated from the same random states,
+# inputs and block outputs, and every register, clock gate and block input
+# and every output port is compared. Only the registers that the ECO mends
+# may differ.
+ECO_CHANGED := $(ECO_REGISTERS) u_ingress.ready_q$$_SDFF_PP1_
+ECO_COMPARE_LIBS = $(SS_LIBS) $(call macro_libs,$(TOP_MACROS)) $(LANE_VIEWS)/rcu_lane_slow.lib
+
+.PHONY: eco-registers check-eco-registers-bad
+eco-registers: eco-synth
+	python3 eco/changed_registers.py --top trombone_rcu --liberty $(ECO_COMPARE_LIBS) \
+	  --before $(TOP)/synth/trombone_rcu.v --after $(ECO_SYNTH)/trombone_rcu.v \
+	  --expect $(foreach register,$(ECO_CHANGED),'$(register)')
+
+# The comparison must fail when it is given the release's netlist twice
+check-eco-registers-bad:
+	@if python3 eco/changed_registers.py --top trombone_rcu --liberty $(ECO_COMPARE_LIBS) \
+	  --before $(TOP)/synth/trombone_rcu.v --after $(TOP)/synth/trombone_rcu.v \
+	  --expect $(foreach register,$(ECO_CHANGED),'$(register)') > $(ECO_OUT)/registers_bad.log 2>&1; then \
+	  echo "changed registers: passed the release's netlist against itself"; exit 1; fi
+	@grep -q "changed registers: FAIL, expected .*, found none" $(ECO_OUT)/registers_bad.log \
+	  || { cat $(ECO_OUT)/registers_bad.log; echo "changed registers: the bad case failed for another reason"; exit 1; }
+	@echo "changed registers: the release's netlist against itself fails as expected"
