@@ -544,13 +544,16 @@ include checks/timing/timing.mk
 include tb/bench.mk
 
 # ---------------------------------------------------------------------------
-# Sign-off of every level, lane first, then the project's own checks
+# Sign-off of every level, lane first, then the project's own checks, and of
+# the functional ECO on the routed top
 # Each level is rebuilt to GDS from the committed sources, and sign-off runs
-# whole on it. The top's layout is built while the lane's sign-off runs, and
-# the hand-off views and the own checks run beside the top's sign-off, each
-# check beside its bad input. The drop check loads each instance with the
-# power that sign-off writes, so it runs after both levels' sign-off. Every
-# step runs even after a failure, and the target fails if any did.
+# whole on it. The top's layout is built while the lane's sign-off runs. The
+# ECO stage edits the rebuilt top, and the release build's own checks, each
+# beside its bad input, run beside the top's sign-off. The ECO build's
+# sign-off follows, beside its hand-off views, its equivalence proof and its
+# own checks. The drop checks load each instance with the power that
+# sign-off writes, so each runs after its build's sign-off. Every step runs
+# even after a failure, and the target fails if any did.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv, and SIGNOFF_RELEASE=--release
 # applies the release bars.
 
@@ -561,7 +564,9 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share check-bist-faults check-idle-gates \
 	check-scan-shift check-bist-netlist check-four-state check-power
 OWN_BAD_INPUTS := check-bist-faults-bad check-directory-bad check-idle-bad check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
-	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad
+	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad \
+	check-eco-bench-bad check-eco-registers-bad check-eco-equivalence-bad
+ECO_CHECKS := eco-registers check-eco-bench eco-equivalence eco-views eco-own-checks
 signoff_level = signoff run $(SIGNOFF_DIR)/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
 .PHONY: signoff
@@ -575,7 +580,7 @@ signoff: $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
 	cat $(SIGNOFF_LOGS)/rcu_lane.log; \
 	echo "signoff: trombone_rcu, log in $(SIGNOFF_LOGS)/trombone_rcu.log"; \
 	( $(call signoff_level,trombone_rcu) ) & top_run=$$!; \
-	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory eco-final || failed="$$failed $(ECO_NAME)-layout"; \
 	for check in $(OWN_CHECKS) $(OWN_BAD_INPUTS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -584,8 +589,18 @@ signoff: $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
 	cat $(SIGNOFF_LOGS)/trombone_rcu.log; \
 	echo "signoff: check-ir-drop"; \
 	$(MAKE) --no-print-directory check-ir-drop || failed="$$failed check-ir-drop"; \
+	echo "signoff: $(ECO_NAME), log in $(SIGNOFF_LOGS)/$(ECO_NAME).log"; \
+	( $(call signoff_level,$(ECO_NAME)) ) & eco_run=$$!; \
+	for check in $(ECO_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	wait $$eco_run || failed="$$failed $(ECO_NAME)-signoff"; \
+	cat $(SIGNOFF_LOGS)/$(ECO_NAME).log; \
+	echo "signoff: eco-check-ir-drop"; \
+	$(MAKE) --no-print-directory eco-check-ir-drop || failed="$$failed eco-check-ir-drop"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: every level and every own check passed"
+	echo "signoff: every level, the ECO build and every own check passed"
 
 # ---------------------------------------------------------------------------
 # The floorplan check fails on a bad layout
@@ -639,6 +654,11 @@ ci: tools-check
 	@$(call ci_step,every run with the idle check on every clock gate,$(CI_MAKE) check-idle-gates)
 	@$(call ci_step,the idle check on enables left on,$(CI_MAKE) check-idle-bad)
 	@$(call ci_step,the views check on bad views,$(CI_MAKE) check-views-bad)
+	@$(call ci_step,the ECO's patched sources,$(CI_MAKE) eco-sources)
+	@$(call ci_step,sources of $(ECO_NAME),signoff run $(SIGNOFF_DIR)/$(ECO_NAME).toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/$(ECO_NAME))
+	@$(call ci_step,the ECO's bench on release 1.3's RTL,$(CI_MAKE) check-eco-bench-bad)
+	@$(call ci_step,the registers that the ECO changes,$(CI_MAKE) eco-registers)
+	@$(call ci_step,the register comparison on the release's netlist twice,$(CI_MAKE) check-eco-registers-bad)
 	@echo "ci: PASS"
 
 # Layout pictures of the routed top and lane, committed under doc/images
