@@ -366,7 +366,7 @@ early-synth-trombone_rcu: synth-trombone_rcu
 # built with. The top's are written in the same way, one corner a session,
 # with the lanes timed by their own views.
 
-VIEWS := build/views
+VIEWS ?= build/views
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift bist
 VIEW_RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -375,7 +375,10 @@ VIEW_CELL_LIBS_typical = $(TT_LIBS)
 VIEW_CELL_LIBS_fast = $(FF_LIBS)
 VIEW_MACROS_rcu_lane = $(LANE_MACROS)
 VIEW_MACROS_trombone_rcu = $(TOP_MACROS)
-view_db = $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb
+# Layout folder of each level, whose final database and GDS are handed off
+VIEW_FLOW_rcu_lane ?= $(BUILD)/rcu_lane
+VIEW_FLOW_trombone_rcu ?= $(BUILD)/trombone_rcu
+view_db = $(VIEW_FLOW_$(1))/results/asap7/$(1)/base/6_final.odb
 view_spef = $(VIEWS)/$(1)/$(1)_$(2).spef
 view_work = $(VIEWS)/work/$(1)
 
@@ -434,7 +437,7 @@ endef
 # GDS as the final stage streamed it, then a look at every view
 # $(1) level
 define view_finish
-	@cp $(BUILD)/$(1)/final/$(1).gds $(VIEWS)/$(1)/$(1).gds
+	@cp $(VIEW_FLOW_$(1))/final/$(1).gds $(VIEWS)/$(1)/$(1).gds
 	@python3 flow/check_views.py --level $(1) --folder $(VIEWS)/$(1) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 endef
 

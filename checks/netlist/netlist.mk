@@ -6,8 +6,8 @@ NETLIST_LANE ?= $(BUILD)/rcu_lane/final/rcu_lane.v
 NETLIST_TOP ?= $(BUILD)/trombone_rcu/final/trombone_rcu.v
 NETLIST_OUT ?= build/checks/netlist
 NETLIST_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-NETLIST_MACRO_MODELS = $(foreach macro,$(LANE_MACROS) $(TOP_MACROS),rtl/macros/$(macro).sv)
-NETLIST_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/trombone_rcu.json) \
+NETLIST_MACRO_MODELS ?= $(foreach macro,$(LANE_MACROS) $(TOP_MACROS),rtl/macros/$(macro).sv)
+NETLIST_RTL ?= $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/trombone_rcu.json) \
 	$(call macro_models,trombone_rcu)
 
 NETLIST_SCAN_BAD := tests/cases/netlist_scan_broken

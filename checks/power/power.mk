@@ -2,7 +2,7 @@
 
 include tools/power.mk
 
-POWER_BUILD := build/checks/power
+POWER_BUILD ?= build/checks/power
 POWER_THREADS ?= 4
 POWER_PLATFORM := $(FLOW_HOME)/platforms/asap7
 POWER_CELL_MODELS := $(POWER_PLATFORM)/verilog/stdcell
@@ -39,13 +39,13 @@ POWER_LANE_LEFS = $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))
 POWER_TOP_LEFS = $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(BUILD)/rcu_lane/views/rcu_lane.lef
 
 # Testbench runs, from the top's design description
-POWER_DESIGN := $(or $(DESIGN_DIR),designs)/trombone_rcu.json
+POWER_DESIGN ?= $(or $(DESIGN_DIR),designs)/trombone_rcu.json
 power_design = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print($(1))' $(POWER_DESIGN))
 POWER_BENCH_TOP := $(call power_design,d["bench"]["top"])
 POWER_BENCH_FILES := $(call power_design," ".join(d["bench"]["files"]))
 POWER_PACKAGES := $(call power_design," ".join(f for f in d["files"] if f.endswith("_pkg.sv")))
 POWER_RTL_FILES := $(call power_design," ".join(d["files"]))
-POWER_SRAM_MODELS = $(foreach macro,$(LANE_MACROS) $(TOP_MACROS),rtl/macros/$(macro).sv)
+POWER_SRAM_MODELS ?= $(foreach macro,$(LANE_MACROS) $(TOP_MACROS),rtl/macros/$(macro).sv)
 power_plusargs = $(call power_design,next(p for p in d["bench"]["plusargs"] if p.split()[0] == "+test=$(1)"))
 power_seed = $(or $(patsubst +seed=%,%,$(filter +seed=%,$(call power_plusargs,$(1)))),1)
 POWER_SCOPE := $(POWER_BENCH_TOP)/dut
@@ -190,7 +190,8 @@ IR_VOLTS = $(eval IR_VOLTS := $(shell zcat -f $(firstword $(TT_LIBS)) | sed -n '
 IR_TOP_POWER ?= $(SIGNOFF_OUT)/trombone_rcu/power/instances.tsv
 IR_LANE_POWER ?= $(SIGNOFF_OUT)/rcu_lane/power/instances.tsv
 IR_BUMPS := $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
-IR_CONFIGS := $(SIGNOFF_DIR)/trombone_rcu.toml $(SIGNOFF_DIR)/trombone_rcu.limits.toml \
+IR_TOP_CONFIG ?= $(SIGNOFF_DIR)/trombone_rcu.toml
+IR_CONFIGS := $(IR_TOP_CONFIG) $(SIGNOFF_DIR)/trombone_rcu.limits.toml \
 	$(SIGNOFF_DIR)/rcu_lane.toml $(SIGNOFF_DIR)/rcu_lane.limits.toml
 IR_LEFS = $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS) $(TOP_MACROS))
 
@@ -231,7 +232,7 @@ drop_report = python3 checks/power/drop_report.py --model $(1) --volts $(IR_VOLT
 $(IR_WORK)/flat/model.def: $(POWER_TOP_DEF) $(POWER_LANE_DEF) $(IR_TOP_POWER) $(IR_LANE_POWER) $(IR_BUMPS) \
   $(IR_CONFIGS) checks/power/drop_model.py
 	@rm -f $(@D)/drop.txt
-	@$(call drop_model,$(@D),$(POWER_TOP_DEF),$(IR_TOP_POWER),$(SIGNOFF_DIR)/trombone_rcu.toml,$(POWER_LANE_DEF),$(IR_LANE_POWER),$(SIGNOFF_DIR)/rcu_lane.toml,$(IR_BUMPS),)
+	@$(call drop_model,$(@D),$(POWER_TOP_DEF),$(IR_TOP_POWER),$(IR_TOP_CONFIG),$(POWER_LANE_DEF),$(IR_LANE_POWER),$(SIGNOFF_DIR)/rcu_lane.toml,$(IR_BUMPS),)
 
 $(IR_WORK)/flat/drop.txt: $(IR_WORK)/flat/model.def checks/power/drop.tcl
 	@$(call drop_run,$(@D),)
@@ -244,7 +245,7 @@ check-ir-drop: $(IR_WORK)/flat/drop.txt
 $(IR_WORK)/lumped/model.def: $(POWER_TOP_DEF) $(POWER_LANE_DEF) $(IR_TOP_POWER) $(IR_LANE_POWER) $(IR_BUMPS) \
   $(IR_CONFIGS) checks/power/drop_model.py
 	@rm -f $(@D)/drop.txt
-	@$(call drop_model,$(@D),$(POWER_TOP_DEF),$(IR_TOP_POWER),$(SIGNOFF_DIR)/trombone_rcu.toml,$(POWER_LANE_DEF),$(IR_LANE_POWER),$(SIGNOFF_DIR)/rcu_lane.toml,$(IR_BUMPS),--lumped)
+	@$(call drop_model,$(@D),$(POWER_TOP_DEF),$(IR_TOP_POWER),$(IR_TOP_CONFIG),$(POWER_LANE_DEF),$(IR_LANE_POWER),$(SIGNOFF_DIR)/rcu_lane.toml,$(IR_BUMPS),--lumped)
 
 IR_LANE_LEF ?= $(BUILD)/rcu_lane/views/rcu_lane.lef
 $(IR_WORK)/lumped/drop.txt: $(IR_WORK)/lumped/model.def $(IR_LANE_LEF) checks/power/drop.tcl

@@ -1,6 +1,6 @@
 # Flat timing, clock insertion and SLVT share of the hierarchy
 
-TIMING_OUT := build/checks/timing
+TIMING_OUT ?= build/checks/timing
 TIMING_SCRIPTS := checks/timing
 
 # Targets of the specification
