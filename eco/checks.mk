@@ -41,7 +41,6 @@ eco_step = echo "eco checks: $(1)"; start=$$(date +%s); \
 	if $(2); then echo "eco checks: $(1) passed in $$(( $$(date +%s) - start )) s"; \
 	else echo "eco checks: $(1) FAILED after $$(( $$(date +%s) - start )) s"; failed="$$failed $(1)"; fi
 
-eco_check = $(MAKE) --no-print-directory $(1) $(ECO_CHECK_SETTINGS)
 
 .PHONY: eco-own-checks eco-check-ir-drop eco-views
 
@@ -51,7 +50,7 @@ eco-own-checks:
 	$(call eco_step,eco-sources,$(MAKE) --no-print-directory eco-sources); \
 	$(call eco_step,layout of $(ECO_NAME) in $(ECO_FINAL),ls -l $(ECO_LAYOUT_VIEWS)); \
 	for check in $(OWN_CHECKS); do \
-	  $(call eco_step,$$check,$(call eco_check,$$check)); \
+	  $(call eco_step,$$check,$(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS)); \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco checks: FAIL in$$failed"; exit 1; fi; \
 	echo "eco checks: every own check passed on $(ECO_NAME), outputs in $(ECO_CHECKS_OUT)"
@@ -62,7 +61,7 @@ eco-check-ir-drop:
 	@test -f $(ECO_SIGNOFF)/power/instances.tsv \
 	  || { echo "eco checks: FAIL, no sign-off power in $(ECO_SIGNOFF), run sign-off of $(ECO_NAME) first"; exit 1; }
 	@echo "eco checks: check-ir-drop with the power of $(ECO_SIGNOFF)"
-	@$(call eco_check,check-ir-drop)
+	@$(MAKE) --no-print-directory check-ir-drop $(ECO_CHECK_SETTINGS)
 
 # Hand-off views of the ECO build, under the names of the release's views
 # The lane's views are handed off as they stand, and the top's come from the
