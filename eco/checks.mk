@@ -12,11 +12,15 @@ ECO_LAYOUT_VIEWS = $(foreach ext,v def spef,$(ECO_FINAL)/trombone_rcu.$(ext))
 
 # Sources of the patched copy, from its design description
 # These are read when a check runs, after eco-sources has written the copy.
-eco_design = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print($(1))' $(ECO_DESIGN))
-ECO_RTL_FILES = $(call eco_design," ".join(d["files"]))
-ECO_BENCH_FILES = $(call eco_design," ".join(d["bench"]["files"]))
-ECO_BENCH_RUNS = $(call eco_design," ".join(p.replace(" ", ",") for p in d["bench"]["plusargs"]))
-ECO_MACRO_MODELS = $(addprefix $(ECO_COPY)/,$(call macro_models,$(ECO_NAME)))
+# An empty list stops the check's make, since a run over no files or no
+# runs would pass.
+eco_design = $(or $(shell test -f $(ECO_DESIGN) && python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print($(1))' $(ECO_DESIGN)),\
+	$(error eco checks: no $(2) in $(ECO_DESIGN), run make eco-sources))
+ECO_RTL_FILES = $(call eco_design," ".join(d["files"]),RTL files)
+ECO_BENCH_FILES = $(call eco_design," ".join(d["bench"]["files"]),bench files)
+ECO_BENCH_RUNS = $(call eco_design," ".join(p.replace(" ", ",") for p in d["bench"]["plusargs"]),bench runs)
+ECO_MACRO_MODELS = $(addprefix $(ECO_COPY)/,$(or $(call macro_models,$(ECO_NAME)),\
+	$(error eco checks: no macro models in $(SIGNOFF_DIR)/$(ECO_NAME).toml)))
 ECO_SRAM_MODELS = $(foreach macro,$(LANE_MACROS) $(TOP_MACROS),$(ECO_COPY)/rtl/macros/$(macro).sv)
 
 # Settings of a check's own make that point it at the ECO build
@@ -48,7 +52,7 @@ eco_step = echo "eco checks: $(1)"; start=$$(date +%s); \
 eco-own-checks:
 	@failed=""; \
 	$(call eco_step,eco-sources,$(MAKE) --no-print-directory eco-sources); \
-	$(call eco_step,layout of $(ECO_NAME) in $(ECO_FINAL),ls -l $(ECO_LAYOUT_VIEWS)); \
+	$(call eco_step,eco-layout,ls -l $(ECO_LAYOUT_VIEWS)); \
 	for check in $(OWN_CHECKS); do \
 	  $(call eco_step,$$check,$(MAKE) --no-print-directory $$check $(ECO_CHECK_SETTINGS)); \
 	done; \
