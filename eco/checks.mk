@@ -45,7 +45,6 @@ eco_step = echo "eco checks: $(1)"; start=$$(date +%s); \
 	if $(2); then echo "eco checks: $(1) passed in $$(( $$(date +%s) - start )) s"; \
 	else echo "eco checks: $(1) FAILED after $$(( $$(date +%s) - start )) s"; failed="$$failed $(1)"; fi
 
-
 .PHONY: eco-own-checks eco-check-ir-drop eco-views
 
 # Patched copy, the ECO's final layout, then every own check on them
