@@ -26,6 +26,7 @@ eco-sources:
 	fi
 	@python3 eco/design.py designs/trombone_rcu.json $(ECO_COPY) $(ECO_DESIGN)
 
-# Layout, testbench runs, equivalence and own checks of the ECO
+# Layout, testbench runs, equivalence, own checks and hand-off views of the ECO
 include eco/layout.mk
 include eco/bench.mk
+include eco/checks.mk
