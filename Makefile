@@ -554,8 +554,9 @@ include tb/bench.mk
 # ECO stage edits the rebuilt top, and the release build's own checks, each
 # beside its bad input, run beside the top's sign-off. The ECO build's
 # sign-off follows, beside its hand-off views, its equivalence proof and its
-# own checks. The drop checks load each instance with the power that
-# sign-off writes, so each runs after its build's sign-off. Every step runs
+# own checks, and the release build's drop check. The drop checks load each
+# instance with the power that sign-off writes, so each runs after its
+# build's sign-off. Every step runs
 # even after a failure, and the target fails if any did.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv, and SIGNOFF_RELEASE=--release
 # applies the release bars.
@@ -590,11 +591,9 @@ signoff: $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
 	done; \
 	wait $$top_run || failed="$$failed trombone_rcu-signoff"; \
 	cat $(SIGNOFF_LOGS)/trombone_rcu.log; \
-	echo "signoff: check-ir-drop"; \
-	$(MAKE) --no-print-directory check-ir-drop || failed="$$failed check-ir-drop"; \
 	echo "signoff: $(ECO_NAME), log in $(SIGNOFF_LOGS)/$(ECO_NAME).log"; \
 	( $(call signoff_level,$(ECO_NAME)) ) & eco_run=$$!; \
-	for check in $(ECO_CHECKS); do \
+	for check in check-ir-drop $(ECO_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
