@@ -17,6 +17,7 @@ held=$8
 liberty=$9
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-900}
+reset_cycles=${EQUIV_RESET_CYCLES:-2}
 
 # Turn "a=0 b=1" into the job's map {a: 0, b: 1}
 yaml_map() {
@@ -72,8 +73,29 @@ rm -rf "$folder/in" "$folder/report.json" "$folder/eqcheck.log"
 mkdir -p "$folder/in"
 cp "$netlist" "$folder/in/net.v"
 cp "$reference" "$folder/in/ref.v"
-cp "$reference.boxes" "$folder/in/ref.v.boxes"
 cp -r "$stages" "$folder/in/stages"
+
+# Leave out of the boxes each block that a Liberty of the list holds as a cell,
+# because eqcheck refuses a box that shadows a library cell, and the synthesis
+# stages know such a block only from its Liberty
+library_boxes=""
+for box in $(sed -n 's/^module \([A-Za-z_][A-Za-z0-9_$]*\).*/\1/p' "$reference.boxes"); do
+  for lib in $liberty; do
+    if zgrep -qE "^[[:space:]]*cell[[:space:]]*\([[:space:]]*\"?$box\"?[[:space:]]*\)" "$lib"; then
+      library_boxes="$library_boxes $box"
+      echo "equivalence: box $box taken from $lib"
+      break
+    fi
+  done
+done
+awk -v drop="$library_boxes" '
+  BEGIN { split(drop, names, " "); for (i in names) skip[names[i]] = 1 }
+  /^\(\* blackbox \*\)$/ { held = $0; next }
+  /^module / { name = $2; sub(/\(.*/, "", name); dropping = (name in skip) }
+  !dropping { if (held != "") print held; print }
+  { held = "" }
+  /^endmodule/ { dropping = 0 }
+' "$reference.boxes" > "$folder/in/ref.v.boxes"
 
 # Several clocks turn the pulse guard off, since crossings are checked elsewhere
 control_rule=on
@@ -96,7 +118,7 @@ golden_x: free
 coarse_cells: true
 clock: [$clock_list]
 reset: $(yaml_map "$reset")
-reset_cycles: 2
+reset_cycles: $reset_cycles
 constants: $(yaml_map "$held")
 control_rule: $control_rule
 hints: ['in/stages']
@@ -106,7 +128,7 @@ report_json: report.json
 EOF
 
 # Run; only a proof passes
-echo "equivalence: $top in $folder, reset $reset, held $held, every x of the reference free"
+echo "equivalence: $top in $folder, reset $reset for $reset_cycles cycles, held $held, every x of the reference free"
 cd "$folder"
 start=$(date +%s)
 set +e
