@@ -47,3 +47,9 @@ pnr_command = $(PNR_EXE) -no_init -threads $(THREADS) -exit
 # $(7) reset as PORT=LEVEL, $(8) held inputs as PORT=LEVEL, $(9) Liberty
 equivalence_command = env EQUIV_THREADS=$(THREADS) \
 	tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) "$(6)" "$(7)" "$(8)" "$(9)"
+
+# Equivalence of two netlists, register by register, proved by eqcheck
+# $(1) folder, $(2) top, $(3) golden netlist, $(4) candidate netlist, $(5) clocks,
+# $(6) held inputs as PORT=LEVEL, $(7) Liberty
+equivalence_pair_command = env EQUIV_THREADS=$(THREADS) \
+	tools/equivalence_pair.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)"
