@@ -25,3 +25,4 @@ eco-sources:
 	  rm -rf $(ECO_COPY) && mv $(ECO_OUT)/src.new $(ECO_COPY) && echo "eco: patched copy in $(ECO_COPY)"; \
 	fi
 	@python3 eco/design.py designs/trombone_rcu.json $(ECO_COPY) $(ECO_DESIGN)
+include eco/equivalence.mk
