@@ -137,6 +137,26 @@ status=$?
 set -e
 grep -E "Verdict|Found difference|why" eqcheck.log || tail -20 eqcheck.log
 if [ $status -ne 0 ]; then
+  # Name the points that differ or stay open by the reference's register names
+  if [ -f report.json ]; then
+    python3 - report.json in/ref.v <<'PYTHON' || true
+import json, re, sys
+report = json.load(open(sys.argv[1]))
+reference = open(sys.argv[2]).read()
+found = [("differs", d.get("golden", "")) for d in report.get("comparison", {}).get("differences", [])]
+match = re.search(r"not decided: (.*)", report.get("hints") or "")
+if match:
+    found += [("open", point.strip()) for point in match.group(1).split(",")]
+for kind, point in found:
+    cell = re.match(r"(_\d+_)(\[\d+\])?", point)
+    name = ""
+    if cell:
+        register = re.search(r"\) " + re.escape(cell.group(1)) + r" \((.*?)\);", reference, re.S)
+        output = register and re.search(r"\.Q\(\s*\\?(\S+?)\s*\)", register.group(1))
+        name = f" ({output.group(1)}{cell.group(2) or ''})" if output else ""
+    print(f"equivalence: {kind}: {point}{name}")
+PYTHON
+  fi
   echo "equivalence: FAIL (exit $status) after $(( $(date +%s) - start )) s, log in $folder/eqcheck.log"
   exit 1
 fi
