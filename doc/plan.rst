@@ -616,3 +616,47 @@ run is 10 x 256 = 2,560 operations plus the start, the compares and the
 invalidation, about 2,600 cycles. BIST is started by a configuration packet or
 by a rising ``bist_start`` with ``test_mode`` low, waits until the cluster is
 idle, and ends with every cache invalidated and the queue empty.
+
+Functional ECOs
+---------------
+
+A fault found after a release is fixed on that release's routed top, so that
+the signed-off lanes, clock tree and placement are kept and only a few cells
+and nets change. The release's RTL, testbench, model and layout scripts stay
+as they are, so that ``make`` still rebuilds the released databases. The RTL
+change and the tests for it are patches in ``eco/``, which ``make
+eco-sources`` applies to a copy under ``build/eco``. The copy is synthesized
+with the release's script and settings, and the synthesized netlists of the
+release and of the copy are simulated from the same random states to find
+by name every register whose next state changed (``make eco-registers``).
+
+The ECO stage (``eco/functional_eco.tcl``) then edits the release's final
+top database:
+
+1. Every placed cell is locked.
+2. For each changed register, the cells of its old next-state cone that no
+   other logic reads are removed, and the new cone is copied from the
+   patched synthesis, joined to the existing registers' outputs by name.
+   A port's value is taken from the net of its buffer tree nearest the
+   register.
+3. A register whose change is confined to one input term of a long,
+   timing-critical cone keeps its routed cone, and only the pins on that
+   term are moved onto a new gate that computes the new term.
+4. Each new cell is placed at the weighted mean of the pins that it joins,
+   with a register's output counted three times so that the register's own
+   net stays short. The fill cells around each place are taken out, and
+   the new cells are legalized with every other cell locked.
+5. The touched nets lose their wires and are routed again incrementally,
+   antennas are checked and repaired, the gaps are refilled and the supplies
+   reconnected. Timing is repaired only on the touched paths, and only if
+   they miss.
+
+The result goes through the release's final stage in a work folder of its
+own. An ECO has its own sign-off configuration, with the top's limits and
+setup, a ``[frozen]`` table that starts at the release's final top and keeps
+its ports, pins, pin order, outline, clock tree, placement and the M8 and M9
+supply layers, and its own targets: at most 40 cells added and 40 removed,
+no cell moved, at most 1% of the nets routed again, and 10 ps of setup and
+hold slack in every mode and corner. Equivalence is proved twice, against the
+patched synthesis by sign-off and against the patched RTL by the project's
+own proof.

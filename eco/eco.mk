@@ -25,6 +25,7 @@ eco-sources:
 	  rm -rf $(ECO_COPY) && mv $(ECO_OUT)/src.new $(ECO_COPY) && echo "eco: patched copy in $(ECO_COPY)"; \
 	fi
 	@python3 eco/design.py designs/trombone_rcu.json $(ECO_COPY) $(ECO_DESIGN)
+
 # Layout, testbench runs, equivalence, own checks and hand-off views of the ECO
 include eco/layout.mk
 include eco/bench.mk

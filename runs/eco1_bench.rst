@@ -94,12 +94,29 @@ lands on edge 2 of the new request. The same happens for a ray offered at edge
 2 after any pin edge on an idle cluster, so it is a fault of release 1.3 as
 well and not only of the ECO.
 
-As a trial outside the ECO's patch, the patched ``rcu_config.sv`` was given
+As a trial, the patched ``rcu_config.sv`` was given
 ``hold = pin_pending_q | (pin_q & ~pin_prev_q & ~test_mode)``, which takes the
 stream at edge 1. The bist run then passed in the project's simulator with all
 nine offsets, and all twelve runs passed in Verilator (sign-off run hold_trial,
-bench 16 of 16 items). That
-change is not in ``eco/rtl.patch`` and has been through no other check.
+bench 16 of 16 items). The ECO's RTL patch now carries that hold term, so ECO 1
+fixes both faults (run eco1-bench-eco-c below, and the bench check of sign-off
+run eco1-signoff-1 in ``runs/eco1_layout.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Simulator
+     - Result
+   * - eco1-bench-eco-c
+     - release 1.3 and the ECO's RTL patch with the hold term
+     - project's, ``make check-eco-bench``
+     - BENCH PASS, all nine offsets after both kinds of run
+   * - eco1-bench-rel-c
+     - release 1.3
+     - project's, ``make check-eco-bench-bad``
+     - fails with exactly the three lines above, as the target expects
 
 Bench time
 ----------
@@ -129,8 +146,6 @@ takes 8 to 12 s of walltime with four threads, its build included.
 Not run
 -------
 
-* No bench run passes on the ECO's RTL as it stands, so the ECO's bench is not
-  signed off, and ``check-eco-bench`` fails.
 * The project's simulator ran only the bist run with the patched bench. The
   other eleven runs ran in Verilator only.
 * The cycle-exact fall at edge 3 after an edge at ``D + 1`` or later is not
