@@ -255,6 +255,42 @@ Views
 Every timing view that touches an SRAM is an estimate, since the SRAMs have
 a typical view only. The top's Liberty leaves out the exceptions that its
 writer cannot carry (the ten-cycle paths to ``scan_out``), so its scan
-outputs read about 1.6 ns late at SS. These are the hand-off views of
-release 1.3, which is signed off (run release-1.3) and rebuilds release 1.2's
-layouts byte for byte.
+outputs read about 1.6 ns late at SS. The hand-off views of release 1.4
+come from the build of functional ECO 1 below, through ``make eco-views``,
+which writes them into ``build/views/LEVEL`` under the same names. ``make
+views`` still writes release 1.3's.
+
+Release 1.4 and ECO 1
+---------------------
+
+Release 1.4 is release 1.3's routed top with functional ECO 1, and the lanes
+are release 1.3's. Use its views in place of release 1.3's. The ECO fixes two
+faults of the ``bist_start`` pin that release 1.3 has (its erratum):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault of release 1.3
+     - What you see
+   * - A rising edge of ``bist_start`` read at the edge at which ``bist_done``
+       rises, at the end of a run started by the pin, is lost.
+     - No second run, so ``bist_done`` stays high.
+   * - A ray taken at edge 2 of a pin edge on an idle cluster, counting as
+       edge 0 the first rising edge of ``clk_core`` at which ``bist_start``
+       reads 1, is still in flight when the BIST run starts.
+     - The ray is walked through the March, and its record can be wrong.
+
+In release 1.4 both cases behave as the interface's Memory BIST section
+states. A tester that raises ``bist_start`` only while ``bist_done`` is high,
+and sends no rays while it waits for a run, never meets either fault.
+
+The fix changes the next state of two registers, ``u_config.pin_pending_q``
+and ``u_ingress.ready_q``, and adds 13 cells, removes 3 and moves none. The
+clock tree, the scan chains and their order, the pins and the outline are
+release 1.3's, so the abstract, the pin positions and the scan flush of
+release 1.3 stay valid. The RTL, testbench and model in ``rtl/``, ``tb/`` and
+``model/`` are still release 1.3's, so that ``make`` rebuilds release 1.3's
+databases, and the fix stands in ``eco/`` as patches to them. They take the
+fix at the next full rebuild. Until then the erratum stands in
+``signoff/pending``.
+

@@ -46,3 +46,27 @@ trombone_rcu,setup_slack_ns,0.036547
 trombone_rcu,synth_cells,38083
 trombone_rcu,timed_endpoints,74393
 trombone_rcu,wire_length_um,1.23513e+06
+trombone_rcu_eco1,bench_cycles,21641
+trombone_rcu_eco1,bench_idle_end_ns,7368.1
+trombone_rcu_eco1,bench_idle_start_ns,3600.1
+trombone_rcu_eco1,bench_issue_pct,100
+trombone_rcu_eco1,bench_lane_issue_pct,83.67
+trombone_rcu_eco1,bench_one_lane_end_ns,56197.6
+trombone_rcu_eco1,bench_one_lane_start_ns,256.9
+trombone_rcu_eco1,bench_rays,600
+trombone_rcu_eco1,bench_refill_bursts,538
+trombone_rcu_eco1,bench_window_end_ns,20443
+trombone_rcu_eco1,bench_window_start_ns,68.5
+trombone_rcu_eco1,cell_area_um2,8223.51
+trombone_rcu_eco1,core_area_um2,99041.4
+trombone_rcu_eco1,die_area_um2,195746
+trombone_rcu_eco1,excepted_endpoints,1077
+trombone_rcu_eco1,exceptions,14
+trombone_rcu_eco1,hold_slack_ns,0.014566
+trombone_rcu_eco1,max_delays_ns,0.941176
+trombone_rcu_eco1,period_ns,0.941176
+trombone_rcu_eco1,power_mw,298.566
+trombone_rcu_eco1,setup_slack_ns,0.036564
+trombone_rcu_eco1,synth_cells,38236
+trombone_rcu_eco1,timed_endpoints,74393
+trombone_rcu_eco1,wire_length_um,1.23549e+06
