@@ -14,10 +14,11 @@ RTL, which is sound because the lane ignores ``scan_in`` while ``scan_en`` is
 low and the lanes are compared at their pins. The lanes are read from their
 slow Liberty view, as in the top's synthesis, whose stages guide the search.
 
-The ECO's routed top does not exist yet, so every run below is on release
-1.3's routed top (its ``final/trombone_rcu.v``), with release 1.3's
-synthesis stages and the lanes' slow view copied into the build folder. Each
-run used four threads, under the equivalence check's wall budget of 900 s.
+The runs eco1-equiv-1 to -9 below are on release 1.3's routed top (its
+``final/trombone_rcu.v``), with release 1.3's synthesis stages and the lanes'
+slow view copied into the build folder, since the ECO's routed top did not
+exist yet. Each used four threads, under the equivalence check's wall budget
+of 900 s. Run eco1-equiv-10 is the proof of the ECO's routed top.
 
 Cause and fix
 -------------
@@ -114,12 +115,23 @@ the patched RTL". The gate copy proof failed, as it should, when one copy's
 enable was swapped for another gate's enable (by hand), and the netlist
 script stopped when a copy's clock was taken from ``clk_noc``.
 
+The ECO's routed top
+--------------------
+
+``make eco-equivalence`` with its defaults proves the ECO build's routed top
+(``build/flow/trombone_rcu_eco1/final/trombone_rcu.v``) against the patched
+RTL, guided by the patched synthesis' stages (run eco1-equiv-10, eight
+threads, on the development build of run eco1-signoff-1). The netlist script
+merged 84 gate copies into 15 gates, the copies' proof passed in 1 s and the
+proof against the RTL in 6 s, 23 s in all with the reference::
+
+   equivalence: PASS after 6 s
+   eco equivalence: build/flow/trombone_rcu_eco1/final/trombone_rcu.v equals the RTL of build/eco/trombone_rcu_eco1.json
+
 Not run
 -------
 
-``make eco-equivalence`` on the ECO's own routed top and patched synthesis
-stages was not run, because neither exists yet; it stops with "no netlist"
-until they do. No trace of the ECO's difference was found by the check, and
+No trace of the ECO's difference was found by the check, and
 glitches on clocks and resets are not looked for, since with two clocks the
 pulse guard is off. Copies of a clock gate are found by the clock tree's
 ``_region`` names, so a copy named otherwise would stay unmerged and leave the

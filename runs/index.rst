@@ -402,3 +402,43 @@ DRC the detailed router's violations.
      - 0
      - 54,437 placed (sign-off's count)
      - :doc:`release_1_3`
+   * - eco1-bench
+     - trombone_rcu
+     - the ECO's patched bench with the BIST pin edge swept across the end of a run, on release 1.3's RTL and on the patched RTL
+     - release 1.3 fails at offset +0 after a pin run and at +1; the patched RTL passes all nine offsets
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco1_bench`
+   * - eco1-equiv-1 to -10
+     - trombone_rcu
+     - equivalence of a routed top with its RTL, on release 1.3 and then on the ECO build
+     - release 1.3 and the ECO's routed top proved equal to their RTL once the clock gate copies are merged; the released netlist fails against the patched RTL
+     -
+     -
+     -
+     -
+     -
+     - :doc:`eco1_equivalence`
+   * - eco1-layout
+     - trombone_rcu
+     - functional ECO 1 on release 1.3's routed top: 13 cells added, 3 removed, none moved
+     - +24.8 (flow, unchanged); a copy of the ready register's whole cone missed by 481
+     - 0
+     - +14.5 (flow)
+     - not rerouted globally
+     - 0
+     - 54,447 placed (sign-off's count)
+     - :doc:`eco1_layout`
+   * - eco1-signoff-1, -2
+     - trombone_rcu_eco1
+     - whole sign-off of the ECO's development build with ``--record``, then levels and power again with release 1.3's lane report
+     - +36.56 (sign-off)
+     - 0
+     - +14.57 (sign-off, FF)
+     - release 1.3's
+     - 0
+     - 54,447 placed (sign-off's count)
+     - :doc:`eco1_layout`
