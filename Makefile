@@ -631,6 +631,7 @@ check-floorplan-bad:
 # run.
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_ECO_CHECKS ?= lock,design,bench
 CI_CORES ?= 8
 CI_OUT := build/ci
 CI_MAKE = $(MAKE) --no-print-directory PLACED_STAGE=3_3_place_gp LANE_VIEW_STAGE=3_3_place_gp SIGNOFF_OUT=$(CI_OUT)
@@ -657,7 +658,7 @@ ci: tools-check
 	@$(call ci_step,the idle check on enables left on,$(CI_MAKE) check-idle-bad)
 	@$(call ci_step,the views check on bad views,$(CI_MAKE) check-views-bad)
 	@$(call ci_step,the ECO's patched sources,$(CI_MAKE) eco-sources)
-	@$(call ci_step,sources of $(ECO_NAME),signoff run $(SIGNOFF_DIR)/$(ECO_NAME).toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/$(ECO_NAME))
+	@$(call ci_step,sources of $(ECO_NAME),signoff run $(SIGNOFF_DIR)/$(ECO_NAME).toml --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/$(ECO_NAME))
 	@$(call ci_step,the ECO's bench on release 1.3's RTL,$(CI_MAKE) check-eco-bench-bad)
 	@$(call ci_step,the registers that the ECO changes,$(CI_MAKE) eco-registers)
 	@$(call ci_step,the register comparison on the release's netlist twice,$(CI_MAKE) check-eco-registers-bad)
