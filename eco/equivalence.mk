@@ -63,10 +63,12 @@ eco-equivalence: $(if $(filter $(ECO_DESIGN),$(ECO_EQUIVALENCE_DESIGN)),eco-sour
 	$(call eco_equivalence,$(ECO_EQUIVALENCE_OUT),$(ECO_EQUIVALENCE_SOURCES),$(ECO_EQUIVALENCE_NETLIST),$(ECO_EQUIVALENCE_STAGES))
 	@echo "eco equivalence: $(ECO_EQUIVALENCE_NETLIST) equals the RTL of $(ECO_EQUIVALENCE_DESIGN)"
 
-# The released routed top against the patched RTL must fail at the pin request
-# register that the ECO changes. The search finds no trace of the difference,
-# and ends without an answer, but the ladder of stages leaves that register
-# alone open within two minutes, so the bad case gets a short budget.
+# The released routed top against the patched RTL must fail at a point that
+# the ECO changes: the pin request register, the stream's ready register or
+# the ready port behind it. With the hold term in the patch the proof finds
+# a trace at s_ray_tready in about 30 s. With the pin request's change alone
+# it found none and left that register the one open point within two
+# minutes, so the bad case keeps a short budget.
 ECO_EQUIVALENCE_BAD := $(ECO_OUT)/equivalence_bad
 RELEASE_NETLIST ?= $(TOP)/final/trombone_rcu.v
 RELEASE_STAGES ?= $(TOP)/synth/stages
@@ -78,6 +80,6 @@ check-eco-equivalence-bad: eco-sources
 	  > $(ECO_EQUIVALENCE_BAD).log 2>&1; then \
 	  cat $(ECO_EQUIVALENCE_BAD).log; echo "eco equivalence check: the released netlist passed against the patched RTL"; exit 1; fi
 	@grep -E "^equivalence: (differs|open): " $(ECO_EQUIVALENCE_BAD).log | sed 's/^/  /' || true
-	@grep -qE "^equivalence: (differs|open): .*\(u_config\.pin_pending_q" $(ECO_EQUIVALENCE_BAD).log \
-	  || { tail -30 $(ECO_EQUIVALENCE_BAD).log; echo "eco equivalence check: the bad case failed, but not at u_config.pin_pending_q"; exit 1; }
-	@echo "eco equivalence check: the released netlist fails against the patched RTL at u_config.pin_pending_q, as expected"
+	@grep -qE "^equivalence: (differs|open): .*(u_config\.pin_pending_q|u_ingress\.ready_q|s_ray_tready)" $(ECO_EQUIVALENCE_BAD).log \
+	  || { tail -30 $(ECO_EQUIVALENCE_BAD).log; echo "eco equivalence check: the bad case failed, but not at a point that the ECO changes"; exit 1; }
+	@echo "eco equivalence check: the released netlist fails against the patched RTL at a point that the ECO changes, as expected"

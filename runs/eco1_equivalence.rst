@@ -103,7 +103,17 @@ expected in 2 min 9 s (run eco1-equiv-9).
 
    eco equivalence check: the released netlist fails against the patched RTL at u_config.pin_pending_q, as expected
 
-The failure is no answer (exit 2), not a difference with a trace. The ladder
+Since the ECO's RTL patch also holds the stream from the pin edge, the same
+check finds a difference with a trace at ``s_ray_tready``, the output of the
+stream's ready register, in 25 s (exit 1), and the check now takes a
+difference or an open point at ``pin_pending_q``, ``ready_q`` or
+``s_ray_tready``. The release run at commit f256eba still expected
+``pin_pending_q`` and failed there (``runs/release_1_4.rst``); the check with
+the new expectation passed on the development build in 41 s and on the
+release run's build afterwards.
+
+Before the hold term was in the patch, the failure was no answer (exit 2),
+not a difference with a trace. The ladder
 of stages leaves the pin request register (``u_config.pin_pending_q[0]``) as
 the one open point, and the
 search finds no run that parts the designs. With the full 900 s budget the
