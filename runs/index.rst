@@ -442,3 +442,13 @@ DRC the detailed router's violations.
      - 0
      - 54,447 placed (sign-off's count)
      - :doc:`eco1_layout`
+   * - release-1.4
+     - trombone_rcu_eco1
+     - ``make signoff`` with the release bars, fresh clone of f256eba: release 1.3 rebuilt (both DEFs the same), the lane and release 1.3's top SIGNOFF PASS, ECO 1 built on the rebuilt top and SIGNOFF PASS
+     - +36.56 (sign-off)
+     - 0
+     - +14.57 (sign-off, FF)
+     - release 1.3's
+     - 0
+     - 54,447 placed (sign-off's count)
+     - :doc:`release_1_4`
