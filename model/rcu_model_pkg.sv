@@ -461,7 +461,7 @@ package rcu_model_pkg;
               if (level == 7) begin
                 for (int a = 0; a < 3; a++)
                   brick[a] = p[a] >>> 12;
-                t = saturate_t(t + step - 1) & ~(step - 1);
+                t = saturate_t((t + step - 1) & ~(step - 1));
                 sampling = 1;
                 if (trace)
                   $display("  model: ray %0d brick (%0d %0d %0d) sample from t 0x%05h", ray.id, brick[0], brick[1],

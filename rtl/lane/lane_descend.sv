@@ -397,9 +397,10 @@ module lane_descend
   // A clamped exit time of 2^21 - 1 always takes t past its limit
   assign s3_t_leave = (s3_leave_far || s3_leave_sum[T_W+1:T_W] != 2'b00) ? T_MAX : s3_leave_sum[T_W-1:0];
 
-  // Round up to the step. The sum saturates before the mask, as every addition to t does.
+  // Round up to the step at full width, then saturate. A masked saturated sum
+  // would fall below t near the end of the range and walk the same cell again.
   assign s3_round_sum = {1'b0, s3_t} + {1'b0, step} - (T_W+1)'(1);
-  assign s3_t_round = (s3_round_sum[T_W] ? T_MAX : s3_round_sum[T_W-1:0]) & ~(step - T_W'(1));
+  assign s3_t_round = s3_round_sum[T_W] ? T_MAX : (s3_round_sum[T_W-1:0] & ~(step - T_W'(1)));
 
   // Request a missing node
   assign miss_pending = s3_valid & s3_node_op & ~s3_lost & ~s3_hit;
