@@ -36,7 +36,7 @@ output_ns = [0.0, 0.470588]
 scheme = "reset"
 from = ["rst_core_n", "rst_noc_n"]
 modes = ["func", "bist"]
-reason = "asynchronous reset pins, each sampled by a two-stage rcu_sync in its own domain and reaching nothing else"
+reason = "asynchronous reset pins, each reaching only two-stage reset synchronizers: rst_core_n its own on clk_core and u_refill.u_core_reset_at_noc on clk_noc, which tells the refill engine of a core reset, and rst_noc_n its own on clk_noc"
 
 # In scan shift the interfaces keep their functional budgets
 [[timing.port]]
@@ -136,14 +136,14 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 # Lane record bits that a lane ties low
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.hit_data"]
+from = ["u_lane*.hit_data[62]", "u_lane*.hit_data[63]", "u_lane*.hit_data[64]", "u_lane*.hit_data[66]", "u_lane*.hit_data[67]", "u_lane*.hit_data[68]", "u_lane*.hit_data[69]", "u_lane*.hit_data[70]", "u_lane*.hit_data[71]"]
 reason = "record bits 63:62 and 71:64 but 65 are tied low inside the lane, so its timing view gives them no clock; they never change"
 
 # Coverage points that no input reaches
 [[coverage.exclude]]
 module = "rcu_config"
 text = ["default: begin"]
-reason = "op_q changes only in IDLE, and a packet whose opcode decodes to OP_DROP goes from there straight to FINISH while a pin request loads OP_BIST, so WAIT_IDLE only ever holds OP_VOLUME, OP_BIST or OP_COUNTERS and its default arm (OP_DROP) never runs"
+reason = "the text matches two arms. In WAIT_IDLE, op_q changes only in IDLE, and a packet whose opcode decodes to OP_DROP goes from there straight to FINISH while a pin request loads OP_BIST, so WAIT_IDLE only ever holds OP_VOLUME, OP_BIST or OP_COUNTERS and its default arm (OP_DROP) never runs. The default arm of the state_q case is never taken, because state_t's eight names use all eight codes of its three bits"
 
 [[coverage.exclude]]
 module = "rcu_config"
