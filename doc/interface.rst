@@ -257,7 +257,8 @@ opcode. Packets take effect in stream order with respect to rays.
      - counter report
      - none
 
-Any other opcode is dropped at once. Bits outside a packet's opcode and fields
+Any other opcode is dropped without waiting for the records of the rays ahead
+of it. Bits outside a packet's opcode and fields
 are ignored, so that a BIST start or a counter report may carry any value in
 bits 255:8. A volume setup waits until no ray is
 queued or in flight and every earlier record has left ``m_hit_tdata``, then loads the volume registers and invalidates the node caches, the
@@ -341,7 +342,8 @@ sample. Then repeat, ending the ray at the first record:
 
       * at ``L < 7`` the walk moves to that child node, ``L = L + 1``;
       * at ``L = 7`` the ray enters SAMPLE mode at
-        ``t = (t + step - 1) & ~(step - 1)`` (the next multiple of ``step``).
+        ``t = (t + step - 1) & ~(step - 1)``, the next multiple of ``step``,
+        taken at full width and then saturated at ``2^20 - 1``.
 
    b. Otherwise the child cell (size ``s = 512 >> L`` voxels, lower corner
       ``lo = int(p) & ~(s - 1)`` on each axis) is empty for this ray, and the ray
@@ -382,7 +384,8 @@ sample. Then repeat, ending the ray at the first record:
 An error response (``rresp`` other than OKAY) for the block that holds a node or
 brick that a ray needs ends that ray with error. The block is not installed, so
 every request that waits for that burst gets the error, and a later request
-reads memory again.
+reads memory again. Whether the error record waits for the other bursts that
+the ray waits on is free.
 
 Records
 -------
@@ -448,7 +451,9 @@ Ordering and shared resources
   keeps the block until each of these requests has read it, even while misses on
   other blocks of the same L2 set (address bits 13:8) wait, so the block is read
   from memory once for all of them. A refill reset is the exception, since it
-  drops the burst.
+  drops the burst. A block leaves the L2 when a miss on another block of its
+  set is taken, before that miss's AR, even if that burst then ends with an
+  error.
 * A request for a block that arrives as the block's error burst ends may get
   the error of that burst, or read memory again. Either outcome is correct.
 * Back-pressure on ``m_hit_tready`` stops records without losing any.
@@ -509,7 +514,8 @@ holds. It follows these rules:
   brick which the lane is already fetching for another ray goes on when that
   brick's burst returns, even after all 32 entries of the directory have been
   held at once. It needs no later ray or packet, and no burst other than
-  those of the blocks that it reads itself, to give its record.
+  those of the blocks that it reads itself and of other blocks in their L2
+  sets, to give its record.
 * Eight entries are kept for rays that have no older ray of the lane waiting
   for bricks, the lane's oldest ray among them. A younger ray takes a new
   entry only while more than eight entries are neither filling nor held by
@@ -517,8 +523,10 @@ holds. It follows these rules:
   one entry more in the cycle after it falls to eight.
 * While at most three rays of a lane wait on bursts that the router holds
   back, and no other burst is held, these bursts never delay the lane's
-  oldest ray, the first accepted of the rays that it holds. Its record leaves
-  once the blocks that it reads itself have been returned. The three rays
+  oldest ray, the first accepted of the rays that it holds, except where it
+  needs another block of a held burst's L2 set (address bits 13:8), whose miss
+  waits for that burst. Its record leaves once the blocks that it reads
+  itself, and the held bursts in their L2 sets, have been returned. The three rays
   keep at most 24 entries, which leaves the eight kept entries to the oldest
   ray.
 
@@ -565,7 +573,10 @@ of the refill FIFOs.
 synchronized reset ends, and a beat offered in that cycle is accepted. No new AR
 is issued, and ``m_refill_rready`` stays low, until both domains are out of reset
 and the FIFO reset handshake has completed. The handshake completes 9 to 13
-``clk_noc`` cycles after the later of the two releases.
+``clk_noc`` cycles after the later of the two releases. While old bursts wait
+to be drained, ``m_refill_rready`` is high from the end of the handshake, at
+the latest 14 ``clk_noc`` cycles after the later release. With no burst
+outstanding, its level is free.
 
 The ``clk_noc`` side sees ``rst_core_n`` only through its synchronizer, so at the
 first one or two ``clk_noc`` edges after ``rst_core_n`` falls one more AR can be
@@ -599,6 +610,11 @@ at edge 2 at the latest, and every ray taken before it falls is walked and
 leaves its record before the run starts. Holding ``bist_start`` high makes no
 further request.
 
+A BIST start packet and a ``bist_start`` request that wait at the same time
+make a run each, in either order. Only the packet's run sends a BIST report. A
+``bist_start`` request and a volume setup or counter report that wait at the
+same time act in either order.
+
 The table gives the effect of an edge near the end of a run. ``D`` is the edge
 at which ``bist_done`` rises on that run, and ``m_hit_tready`` is held high.
 
@@ -625,7 +641,11 @@ at which ``bist_done`` rises on that run, and ``m_hit_tready`` is held high.
        ``D + 4`` and rising at ``D + 2,578``. ``s_ray_tready`` stays low from the
        packet to the end of the second run.
    * - either
-     - ``D + 1`` or later
+     - ``D + 1``
+     - A new request. ``s_ray_tready`` stays low from the first run to the end
+       of the second.
+   * - either
+     - ``D + 2`` or later
      - A new request, as on an idle cluster. ``s_ray_tready`` rises at
        ``D + 2``, and the run waits for every ray taken before it.
 
