@@ -99,19 +99,22 @@ through their own pins.
 Power
 -----
 
-VDD and VSS come from bumps at a 50 um pitch, each rail on a square grid of
-its own, with a 16 um pad on three 4 um M9 straps (5 um apart) that the pad
-feeds. The VDD columns stand at x = 24.58 + 50 k um and the VSS columns at
-x = 41.58 + 50 k um from the cluster's origin, and the bump centres at
-y = 36.08 + 50 k um on VDD and y = 19.08 + 50 k um on VSS. These columns put
-each lane's centre line within 18.2 um of a column of each rail. M8 runs
-1.7 um straps 1 um apart, each rail every 5.4 um, over every pair of the
-lanes' M6 supply straps. M7 keeps a VSS and VDD pair every 10.752 um, and a
-band of six pairs covers each lane's centre line. The bump table
-(``flow/trombone_rcu/bump_table.txt``) is the source of the grid's M9
-columns, of sign-off's feed points and of the project's own drop check, and
-the chip's bump grid must be aligned with it where the cluster is placed.
-Every pad lies inside the die.
+VDD and VSS come from a bump array at a 50 um pitch, one site in each 50 um
+square, which the two rails share in a checkerboard. The array has 15 columns
+and 5 rows, centred on the die, with the first site at (33.184, 27.71) um
+from the cluster's origin. That site and every site an even number of steps
+from it in x and y together is VDD, and the others are VSS, which gives 38
+VDD and 37 VSS bumps. Each 16 um pad feeds the two 4 um M9 straps of its
+rail under it. M9 covers the die with 4 um straps 1 um apart, VDD and VSS in
+turn, a VDD strap's centre 2.5 um east of each bump column and a VSS strap's
+2.5 um west of it. Every lane's centre line is within 9.4 um of a bump
+column. M8 runs 1.7 um straps 1 um apart, each rail every 5.4 um, over every
+pair of the lanes' M6 supply straps. M7 keeps a VSS and VDD pair every
+10.752 um, and a band of six pairs covers each lane's centre line. The bump
+table (``flow/trombone_rcu/bump_table.txt``) is the source of the M9 straps,
+of sign-off's feed points and of the project's own drop check. The chip's
+bump array must put a site of the same rail on each of these sites where the
+cluster is placed. Every pad lies inside the die.
 
 Standard-cell power of the routed netlists at TT (run top-route-10, in release-1.2,
 ``make check-power``), with the SRAMs' estimates of the specification on top:

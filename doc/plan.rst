@@ -580,16 +580,26 @@ M7      0.544 um straps at 10.752 um pitch, top only, dropping onto the
         each lane's centre line
 M8      1.7 um straps 1 um apart, each rail every 5.4 um, a VSS and a VDD
         strap 1.35 um either side of each pair of a lane's M6 straps
-M9      three 4 um straps 5 um apart under each bump column, each rail
-        every 50 um, VDD at 24.58 um and VSS at 41.58 um past a multiple of
-        50 um, each 16 um pad feeding its three straps
+M9      4 um straps 1 um apart, VDD and VSS in turn, each rail every
+        10 um, a VDD strap's centre 2.5 um east of each bump column and a
+        VSS strap's 2.5 um west of it, each 16 um pad feeding the two
+        straps of its rail under it
 ======  ====================================================================
+
+The bumps stand on a 50 um array, one site in each 50 um square, which VDD
+and VSS share in a checkerboard. The array is centred on the die, 15 columns
+by 5 rows from (33.184, 27.71) um, and every column carries both rails. Each
+rail therefore has a bump every 100 um along a row and along a column, and
+its nearest bumps stand on the diagonals, 71 um apart.
 
 Sign-off's drop check joins each lane's supply pins at one node and feeds a
 lane's whole current, about 91 mA a rail, at the middle of each M6 strap. The
-M7 band, the M8 rows over the lanes' M6 rows and the bump columns near the
-centre lines serve that load (run top-ir-2), and the M7 pairs across the
-whole lane serve the lane's real current, which is spread over its cells.
+M7 band and the M8 rows over the lanes' M6 rows take that load to M9. The
+lanes' centre lines lie 23.8 to 42.6 um past a multiple of 50 um, so every
+centre line is within 9.4 um of a bump column of each rail, and M9, which
+covers the whole die, carries the current north and south to the bumps of
+that column and its neighbours. The M7 pairs across the whole lane serve the
+lane's real current, which is spread over its cells.
 
 Test
 ----

@@ -5,6 +5,7 @@ import fnmatch
 import os
 import sys
 import time
+import tomllib
 
 import klayout.db as db
 import klayout.lay as lay
@@ -46,6 +47,7 @@ parser.add_argument("--blocks", nargs="*", default=[], help="hardened partition 
 parser.add_argument("--resolution", type=float, required=True, help="microns per pixel")
 parser.add_argument("--placement", help="PNG of the blocks, SRAMs and standard cells")
 parser.add_argument("--supply", help="PNG of the VDD and VSS straps")
+parser.add_argument("--sources", help="sign-off's feed points, drawn over the supply straps")
 arguments = parser.parse_args()
 if not arguments.placement and not arguments.supply:
     fail("name --placement, --supply or both")
@@ -190,10 +192,29 @@ if arguments.supply:
         if not metals:
             fail(f"no {net} straps in {arguments.def_file}")
         say(f"{net} straps on {' '.join(metals)}, {sum(counts.get((metal, net), 0) for metal in METALS)} shapes")
+
+    # Mark the feed points of each bump as 4 um squares
+    # M9 is then drawn as outlines, so that the bumps and the metal below show.
+    feeds = {}
+    if arguments.sources:
+        sources = tomllib.loads(open(arguments.sources).read()).get("power", {}).get("sources", {})
+        for net in SUPPLY_COLOURS:
+            feeds[net] = layout.layer(db.LayerInfo(500 + len(feeds), 0))
+            points = sources.get(net, [])
+            if not points:
+                fail(f"{arguments.sources} gives no feed points of {net}")
+            half = round(2.0 / layout.dbu)
+            for _, x, y in points:
+                centre = db.Point(round(x / layout.dbu), round(y / layout.dbu))
+                drawing.shapes(feeds[net]).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+            say(f"{net} feed points: {len(points)}")
     view = new_view(drawing)
     for number, metal in enumerate(METALS):
         for net, colours in SUPPLY_COLOURS.items():
-            add_layer(view, layout.get_info(nets[(metal, net)]), colours[number], colours[number])
+            hollow = bool(feeds) and metal == METALS[-1]
+            add_layer(view, layout.get_info(nets[(metal, net)]), colours[number], colours[number], hollow)
+    for net, layer in feeds.items():
+        add_layer(view, layout.get_info(layer), 0xffe040 if net == "VDD" else 0x20e0e0, 0x000000)
     save(view, arguments.supply)
 
 say(f"done in {time.time() - started:.0f} s")

@@ -59,37 +59,29 @@ set m8_offset [expr {fmod($lane_pair_middle - 1.35 - $core_y + 100 * 5.4, 5.4)}]
 puts [format "pdn: lanes at %s um, M7 every %.3f um from %.3f um, M8 from %.3f um" \
   $lane_origins $m7_pitch $m7_offset $m8_offset]
 
-# Read the bump columns
-# Each bump column of a rail gets a few 4 um M9 straps, the widest that the
-# deck passes, under its 16 um pad, and the pad feeds every one of them. The
-# bump table places the columns so that each lane's centre line lies within
-# 18.2 um of a column of each rail (run top-ir-2).
-set bump_pitch ""
-set bump_straps ""
-set bump_strap_pitch ""
-set bump_rails {}
+# Read the bump array and the M9 straps
+# M9 is a mesh of VDD and VSS straps in turn, the widest that the deck
+# passes, with a VDD strap half a strap pitch east of each bump column's
+# centre. Each column carries both rails, and each lane's centre line lies
+# within 9.4 um of a column.
+set bump_table {}
 set handle [open $::env(BUMP_TABLE)]
 foreach line [split [read $handle] \n] {
   set words [regexp -all -inline {\S+} $line]
-  switch -- [lindex $words 0] {
-    pitch {
-      set bump_pitch [lindex $words 1]
-    }
-    straps {
-      set bump_straps [lindex $words 1]
-    }
-    strap_pitch {
-      set bump_strap_pitch [lindex $words 1]
-    }
-    rail {
-      lappend bump_rails [lrange $words 1 2]
-    }
+  if {[llength $words] > 1 && ![string match #* [lindex $words 0]]} {
+    dict set bump_table [lindex $words 0] [lrange $words 1 end]
   }
 }
 close $handle
-if {$bump_pitch eq "" || $bump_straps eq "" || $bump_strap_pitch eq "" || ![llength $bump_rails]} {
-  utl::error PDN 990 "pdn: $::env(BUMP_TABLE) lacks the pitch, the straps or a rail"
+foreach key {first strap_width strap_pitch} {
+  if {![dict exists $bump_table $key]} {
+    utl::error PDN 990 "pdn: $::env(BUMP_TABLE) gives no $key"
+  }
 }
+set bump_column [lindex [dict get $bump_table first] 0]
+set m9_width [dict get $bump_table strap_width]
+set m9_pitch [expr {2 * [dict get $bump_table strap_pitch]}]
+set m9_offset [expr {fmod($bump_column + $m9_pitch / 4.0 - $m9_width / 2.0 - $core_x + 100 * $m9_pitch, $m9_pitch)}]
 
 # Standard cell grid and the straps above it
 define_pdn_grid -name top -voltage_domains CORE
@@ -99,12 +91,8 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset $m8_offset -starts_with GROUND
-foreach rail $bump_rails {
-  lassign $rail net column
-  set first [expr {$column - ($bump_straps - 1) * $bump_strap_pitch / 2.0}]
-  add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing [expr {$bump_strap_pitch - 4.0}] -pitch $bump_pitch \
-    -offset [expr {fmod($first - $core_x + 100 * $bump_pitch, $bump_pitch)}] -nets [lrepeat $bump_straps $net]
-}
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -pitch $m9_pitch \
+  -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
