@@ -547,17 +547,13 @@ include checks/timing/timing.mk
 include tb/bench.mk
 
 # ---------------------------------------------------------------------------
-# Sign-off of every level, lane first, then the project's own checks, and of
-# the functional ECO on the routed top
+# Sign-off of every level, lane first, then the project's own checks
 # Each level is rebuilt to GDS from the committed sources, and sign-off runs
-# whole on it. The top's layout is built while the lane's sign-off runs. The
-# ECO stage edits the rebuilt top, and the release build's own checks, each
-# beside its bad input, run beside the top's sign-off. The ECO build's
-# sign-off follows, beside its hand-off views, its equivalence proof and its
-# own checks, and the release build's drop check. The drop checks load each
-# instance with the power that sign-off writes, so each runs after its
-# build's sign-off. Every step runs
-# even after a failure, and the target fails if any did.
+# whole on it. The top's layout is built while the lane's sign-off runs, and
+# the hand-off views and the own checks run beside the top's sign-off, each
+# check beside its bad input. The drop check loads each instance with the
+# power that sign-off writes, so it runs after both levels' sign-off. Every
+# step runs even after a failure, and the target fails if any did.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv, and SIGNOFF_RELEASE=--release
 # applies the release bars.
 
@@ -568,9 +564,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_logs
 OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share check-bist-faults check-idle-gates \
 	check-scan-shift check-bist-netlist check-four-state check-power
 OWN_BAD_INPUTS := check-bist-faults-bad check-directory-bad check-idle-bad check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
-	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad \
-	check-eco-bench-bad check-eco-registers-bad check-eco-equivalence-bad
-ECO_CHECKS := eco-registers check-eco-bench eco-equivalence eco-views eco-own-checks
+	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad
 signoff_level = signoff run $(SIGNOFF_DIR)/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) > $(SIGNOFF_LOGS)/$(1).log 2>&1
 
 .PHONY: signoff
@@ -584,25 +578,17 @@ signoff: $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
 	cat $(SIGNOFF_LOGS)/rcu_lane.log; \
 	echo "signoff: trombone_rcu, log in $(SIGNOFF_LOGS)/trombone_rcu.log"; \
 	( $(call signoff_level,trombone_rcu) ) & top_run=$$!; \
-	$(MAKE) --no-print-directory eco-final || failed="$$failed $(ECO_NAME)-layout"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
 	for check in $(OWN_CHECKS) $(OWN_BAD_INPUTS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$top_run || failed="$$failed trombone_rcu-signoff"; \
 	cat $(SIGNOFF_LOGS)/trombone_rcu.log; \
-	echo "signoff: $(ECO_NAME), log in $(SIGNOFF_LOGS)/$(ECO_NAME).log"; \
-	( $(call signoff_level,$(ECO_NAME)) ) & eco_run=$$!; \
-	for check in check-ir-drop $(ECO_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	wait $$eco_run || failed="$$failed $(ECO_NAME)-signoff"; \
-	cat $(SIGNOFF_LOGS)/$(ECO_NAME).log; \
-	echo "signoff: eco-check-ir-drop"; \
-	$(MAKE) --no-print-directory eco-check-ir-drop || failed="$$failed eco-check-ir-drop"; \
+	echo "signoff: check-ir-drop"; \
+	$(MAKE) --no-print-directory check-ir-drop || failed="$$failed check-ir-drop"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: every level, the ECO build and every own check passed"
+	echo "signoff: every level and every own check passed"
 
 # ---------------------------------------------------------------------------
 # The floorplan check fails on a bad layout
@@ -631,7 +617,6 @@ check-floorplan-bad:
 # run.
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_ECO_CHECKS ?= lock,design,bench
 CI_CORES ?= 8
 CI_OUT := build/ci
 CI_MAKE = $(MAKE) --no-print-directory PLACED_STAGE=3_3_place_gp LANE_VIEW_STAGE=3_3_place_gp SIGNOFF_OUT=$(CI_OUT)
@@ -657,23 +642,19 @@ ci: tools-check
 	@$(call ci_step,every run with the idle check on every clock gate,$(CI_MAKE) check-idle-gates)
 	@$(call ci_step,the idle check on enables left on,$(CI_MAKE) check-idle-bad)
 	@$(call ci_step,the views check on bad views,$(CI_MAKE) check-views-bad)
-	@$(call ci_step,the ECO's patched sources,$(CI_MAKE) eco-sources)
-	@$(call ci_step,sources of $(ECO_NAME),signoff run $(SIGNOFF_DIR)/$(ECO_NAME).toml --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(CI_OUT)/$(ECO_NAME))
-	@$(call ci_step,the ECO's bench on release 1.3's RTL,$(CI_MAKE) check-eco-bench-bad)
-	@$(call ci_step,the registers that the ECO changes,$(CI_MAKE) eco-registers)
-	@$(call ci_step,the register comparison on the release's netlist twice,$(CI_MAKE) check-eco-registers-bad)
 	@echo "ci: PASS"
 
 # Layout pictures of the routed top and lane, committed under doc/images
 # The top is drawn twice, as its placement and as its supply grid.
 .PHONY: picture
-picture:
+picture: $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
 	@test -f $(TOP)/final/trombone_rcu.def || { echo "picture: no routed top, run make final-trombone_rcu"; exit 1; }
 	@test -f $(LANE)/final/rcu_lane.def || { echo "picture: no routed lane, run make final-rcu_lane"; exit 1; }
 	python3 flow/picture.py --def $(TOP)/final/trombone_rcu.def \
 	  --lef $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(LANE)/views/rcu_lane.lef \
 	  --macros $(TOP_MACROS) --blocks rcu_lane --resolution 0.479 \
-	  --placement doc/images/trombone_rcu_routed.png --supply doc/images/trombone_rcu_supply.png
+	  --placement doc/images/trombone_rcu_routed.png --supply doc/images/trombone_rcu_supply.png \
+	  --sources $(SIGNOFF_DIR)/trombone_rcu.bumps.toml
 	python3 flow/picture.py --def $(LANE)/final/rcu_lane.def \
 	  --lef $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS)) \
 	  --macros $(LANE_MACROS) --resolution 0.25 --placement doc/images/rcu_lane_routed.png
@@ -687,5 +668,3 @@ FORCE:
 # Power under three workloads and the static drop, on the final layout
 include checks/power/power.mk
 
-# Functional ECOs on the routed top
-include eco/eco.mk
