@@ -2317,6 +2317,168 @@ module trombone_rcu_tb;
     drain("rays past the range of t", 20000);
   endtask
 
+  // A scene of one brick at (bx, by, bz) with the surface beyond its +x face, so that every
+  // sample near its -x face reads a positive distance
+  function automatic rcu_scene lone_brick_scene(rcu_scene scene, int bx, int by, int bz);
+    rcu_scene lone;
+    longint unsigned start;
+    start = scene_seed(11);
+    lone = new(start);
+    lone.region_size = 4;
+    lone.region_low[0] = 4 * bx;
+    lone.region_low[1] = 4 * by;
+    lone.region_low[2] = 4 * bz;
+    lone.add_sphere(real'(4 * bx) + 4.5, real'(4 * by) + 2.0, real'(4 * bz) + 2.0, 1.8);
+    lone.zero_weight_per_mille = 0;
+    lone.low_weight_per_mille = 0;
+    lone.place(scene.volume.node_base, scene.volume.brick_base, scene.volume.root_ptr, 0, 1, 255);
+    lone.build();
+    return lone;
+  endfunction
+
+  // A ray along +x at 1/512 of a unit vector that enters brick (bx, by, bz) at t_enter, after
+  // leaving the empty cell of brick bx - 1 from a distance below the brick's -x face. A
+  // distance of 0 starts the ray in the brick at t_enter.
+  function automatic rcu_ray round_up_ray(int bx, int by, int bz, longint t_enter, longint distance);
+    rcu_ray ray;
+    longint face;
+    ray = new();
+    ray.id = bench.take_id();
+    ray.direction[0] = 64;
+    ray.set_reciprocals();
+    ray.t_start = distance > 0 ? t_enter - ((distance * ray.reciprocal[0]) >> 10) - 1 : t_enter;
+    ray.t_end = T_LIMIT;
+    face = longint'(4 * bx) << 10;
+    ray.origin[0] = face - distance - position(0, ray.direction[0], ray.t_start);
+    ray.origin[1] = (longint'(4 * by) + 2) << 10;
+    ray.origin[2] = (longint'(4 * bz) + 2) << 10;
+    return ray;
+  endfunction
+
+  // Rays that reach a brick near the end of t, so that the round-up to the step lands on, past
+  // or below 2^20, checked against the walk of the Ray walk section and then the record
+  task automatic round_up_near_limit(rcu_scene scene);
+    localparam int RECORD_CYCLES = 2000;
+    int shifts[5] = '{2, 6, 10, 14, 15};
+    longint distances[7] = '{0, 1, 5, 64, 1000, 2048, 4095};
+    rcu_scene lone;
+    int bx;
+    int by;
+    int bz;
+    longint first_cycle;
+    longint longest;
+    int cases;
+    int held;
+
+    // Place the brick at odd x, so that brick bx - 1 is the empty child of the same level-7 node
+    bx = 2 * scene.random.range(8, 120) + 1;
+    by = scene.random.range(8, 240);
+    bz = scene.random.range(8, 240);
+    lone = lone_brick_scene(scene, bx, by, bz);
+    bench.use_memory(lone.memory);
+    if (lone.brick_count() != 1)
+      bench.fail($sformatf("round-up: the scene holds %0d bricks, not one", lone.brick_count()));
+    progress($sformatf("round-up: one brick at (%0d %0d %0d), node base 0x%010h", bx, by, bz, lone.volume.node_base));
+    first_cycle = bench.core_cycle;
+    longest = 0;
+    cases = 0;
+    held = 0;
+
+    foreach (shifts[s]) begin
+      longint step;
+      longint t_enter[$];
+      rcu_ray rays[$];
+      string names[$];
+      bit done[$];
+      longint group_cycle;
+      int left;
+      int group_held;
+      step = 64'sd1 << shifts[s];
+      lone.volume.step_shift = shifts[s];
+
+      // Entry times: the sum landing exactly on 2^20, past it from the middle of the last step
+      // and from the last t below the limit, exactly 2^20 - 1, the last step below the limit
+      // from one unit below it, three steps below, and the limit itself
+      t_enter = '{T_LIMIT - step + 2, T_LIMIT + 1 - step / 2, T_LIMIT - 1, T_LIMIT - step + 1, T_LIMIT - step,
+                  T_LIMIT - 4 * step + 4, T_LIMIT};
+      foreach (t_enter[i])
+        rays.push_back(round_up_ray(bx, by, bz, t_enter[i], distances[(i + s) % 7]));
+      if (shifts[s] == 14)
+        rays.push_back(round_up_ray(bx, by, bz, 20'hFC281, 5));
+
+      // Expect the walk of the Ray walk section from the model, a miss at every entry
+      foreach (rays[i]) begin
+        bit [127:0] record;
+        longint distance;
+        longint entry;
+        longint rounded;
+        int samples;
+        entry = i < t_enter.size() ? t_enter[i] : 20'hFC281;
+        distance = i < t_enter.size() ? distances[(i + s) % 7] : 5;
+        rounded = (entry + step - 1) & ~(step - 1);
+        samples = entry >= T_LIMIT || rounded > T_LIMIT ? 0 : int'((T_LIMIT - 1 - rounded) / step) + 1;
+        names.push_back($sformatf("round-up shift %0d, %0d below the brick, entry t 0x%05h (t_start 0x%05h)",
+                                  shifts[s], distance, entry, rays[i].t_start));
+        record = scene_record(lone, rays[i]);
+        if (record[61:60] != STATUS_MISS || bench.model.samples != samples || bench.model.exits != (distance > 0) ||
+            (samples > 0 && bench.model.last_sample_t != rounded + longint'(samples - 1) * step))
+          bench.fail($sformatf("%s: the model gives %s after %0d exits and %0d samples, the last at t 0x%05h; expected a miss after %0d exits and %0d samples from t 0x%05h",
+                               names[i], record_text(record), bench.model.exits, bench.model.samples,
+                               bench.model.last_sample_t, distance > 0, samples, rounded));
+        progress($sformatf("%s: rounds up to 0x%05h, expect a miss after %0d %s", names[i], rounded, samples,
+                           samples == 1 ? "sample" : "samples"));
+        done.push_back(1'b0);
+      end
+
+      // Send the group behind its volume setup, and bound each record from its acceptance
+      group_cycle = bench.core_cycle;
+      send_volume(lone);
+      foreach (rays[i])
+        offer_raw_ray(rays[i]);
+      left = rays.size();
+      group_held = 0;
+      while (left > 0) begin
+        @(posedge clk_core);
+        foreach (rays[i]) begin
+          int id;
+          id = int'(rays[i].id);
+          if (done[i])
+            continue;
+          if (bench.finished.exists(id)) begin
+            if (bench.core_cycle - bench.ray_accept_cycle[id] > longest)
+              longest = bench.core_cycle - bench.ray_accept_cycle[id];
+            done[i] = 1'b1;
+            left--;
+          end else if (bench.ray_accept_cycle.exists(id) &&
+                       bench.core_cycle - bench.ray_accept_cycle[id] >= RECORD_CYCLES) begin
+            bench.fail($sformatf("%s: no record for ray %0d within %0d cycles of its acceptance", names[i], id,
+                                 RECORD_CYCLES));
+            group_held++;
+            done[i] = 1'b1;
+            left--;
+          end else if (!bench.ray_accept_cycle.exists(id) && bench.core_cycle - group_cycle >= RECORD_CYCLES) begin
+            bench.fail($sformatf("%s: ray %0d not accepted within %0d cycles of its volume setup", names[i], id,
+                                 RECORD_CYCLES));
+            group_held++;
+            done[i] = 1'b1;
+            left--;
+          end
+        end
+      end
+      cases += rays.size();
+      held += group_held;
+
+      // Drop the rays left without a record by a core reset, since they would hold every later
+      // volume setup
+      if (group_held > 0) begin
+        progress($sformatf("round-up: core reset to drop %0d rays of step shift %0d", bench.outstanding(), shifts[s]));
+        reset_pulse(1'b1, 1'b0, RESET_NS, 0.0, null);
+      end
+    end
+    progress($sformatf("round-up: %0d rays in %0d cycles, %0d without a record, the longest %0d cycles from acceptance to record",
+                       cases, bench.core_cycle - first_cycle, held, longest));
+  endtask
+
   task automatic run_backpressure();
     rcu_scene scene;
     scene = make_scene(1, 48, 6, 20, 9, 8);
@@ -2455,6 +2617,9 @@ module trombone_rcu_tb;
 
     // Rays whose t saturates
     rays_past_range(second);
+
+    // Entries to SAMPLE mode whose round-up to the step passes t's limit
+    round_up_near_limit(second);
   endtask
 
   // Crossings in the last sample, corner gathers, cold misses and L2 set conflicts
