@@ -63,6 +63,24 @@ check-directory-bad: $(NETLIST_OUT)/cells.v
 	@echo "directory: the bad gather fails as expected"
 
 # ---------------------------------------------------------------------------
+# The review run must fail on a descent that saturates t before rounding it to the step
+
+ROUND_UP_BAD := tests/cases/round_up_saturated/lane_descend.sv
+
+.PHONY: check-round-up-bad
+check-round-up-bad: $(NETLIST_OUT)/cells.v
+	@echo "round-up: a descent that masks the saturated sum, below t near the end of its range"
+	@if $(call bench_run,$(BENCH_OUT)/round_up_bad,$(patsubst rtl/lane/lane_descend.sv,$(ROUND_UP_BAD),$(BENCH_SOURCES)),,+test=review_a +seed=10); then \
+	  echo "round-up: passed a descent whose round-up falls below t"; exit 1; fi
+	@grep "ERROR: round-up" $(BENCH_OUT)/round_up_bad/sim.log
+	@grep -q "ERROR: round-up shift 14, 5 below the brick, entry t 0xfc281 .*: no record for ray" $(BENCH_OUT)/round_up_bad/sim.log \
+	  || { echo "round-up: the bad descent gave a record for entry t 0xfc281 at step shift 14"; exit 1; }
+	@test "$$(grep "ERROR:" $(BENCH_OUT)/round_up_bad/sim.log | grep -v "ERROR: round-up shift .*: no record for ray" \
+	  | grep -vc "test review_a failed")" = 0 \
+	  || { echo "round-up: the bad descent also failed for another reason"; exit 1; }
+	@echo "round-up: the bad descent fails as expected"
+
+# ---------------------------------------------------------------------------
 # Workload and directory runs with the lane monitor bound in, for the figures that only
 # internal signals give
 
