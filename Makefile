@@ -567,7 +567,7 @@ SIGNOFF_RELEASE ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 OWN_CHECKS := check-flat-timing check-clock-insertion check-slvt-share check-bist-faults check-idle-gates \
 	check-scan-shift check-bist-netlist check-four-state check-power
-OWN_BAD_INPUTS := check-bist-faults-bad check-directory-bad check-idle-bad check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
+OWN_BAD_INPUTS := check-bist-faults-bad check-directory-bad check-round-up-bad check-idle-bad check-floorplan-bad check-views-bad check-flat-timing-bad check-clock-insertion-bad check-slvt-share-bad \
 	check-scan-shift-bad check-bist-netlist-bad check-four-state-bad check-power-bad check-ir-drop-bad \
 	check-eco-bench-bad check-eco-registers-bad check-eco-equivalence-bad
 ECO_CHECKS := eco-registers check-eco-bench eco-equivalence eco-views eco-own-checks
@@ -654,6 +654,7 @@ ci: tools-check
 	@$(call ci_step,memory BIST with a stuck bit in each SRAM,$(CI_MAKE) check-bist-faults)
 	@$(call ci_step,the BIST fault check on its bad inputs,$(CI_MAKE) check-bist-faults-bad)
 	@$(call ci_step,the full directory on a bad gather,$(CI_MAKE) check-directory-bad)
+	@$(call ci_step,the round-up to the step on a descent that saturates first,$(CI_MAKE) check-round-up-bad)
 	@$(call ci_step,every run with the idle check on every clock gate,$(CI_MAKE) check-idle-gates)
 	@$(call ci_step,the idle check on enables left on,$(CI_MAKE) check-idle-bad)
 	@$(call ci_step,the views check on bad views,$(CI_MAKE) check-views-bad)
