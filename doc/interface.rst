@@ -231,8 +231,9 @@ when its position leaves the volume.
 
 The ray walk below still gives the record of a descriptor outside these rules,
 for example one whose ``t_end`` is above the limit or whose direction is much
-shorter than a unit vector. Its ``t`` can then reach ``2^20 - 1`` by a step or
-by leaving an empty cell, and the ray ends there as a miss.
+shorter than a unit vector. Its ``t`` can then reach ``2^20 - 1`` by a step, by
+leaving an empty cell or by the round-up to the step on entering SAMPLE mode,
+and the ray ends there as a miss.
 
 Configuration packets
 ---------------------
