@@ -2413,6 +2413,7 @@ module trombone_rcu_tb;
         longint entry;
         longint rounded;
         int samples;
+        string noun;
         entry = i < t_enter.size() ? t_enter[i] : 20'hFC281;
         distance = i < t_enter.size() ? distances[(i + s) % 7] : 5;
         rounded = (entry + step - 1) & ~(step - 1);
@@ -2425,8 +2426,12 @@ module trombone_rcu_tb;
           bench.fail($sformatf("%s: the model gives %s after %0d exits and %0d samples, the last at t 0x%05h; expected a miss after %0d exits and %0d samples from t 0x%05h",
                                names[i], record_text(record), bench.model.exits, bench.model.samples,
                                bench.model.last_sample_t, distance > 0, samples, rounded));
-        progress($sformatf("%s: rounds up to 0x%05h, expect a miss after %0d %s", names[i], rounded, samples,
-                           samples == 1 ? "sample" : "samples"));
+        // Choose the word outside a ternary, which pads the shorter literal with a NUL in Verilator
+        if (samples == 1)
+          noun = "sample";
+        else
+          noun = "samples";
+        progress($sformatf("%s: rounds up to 0x%05h, expect a miss after %0d %s", names[i], rounded, samples, noun));
         done.push_back(1'b0);
       end
 
