@@ -372,8 +372,11 @@ foreach net $trunk_nets {
     $net setDoNotTouch 1
   }
 }
+# Keep the lane gates too, since repair moves cells off sagging supply rails
+# and took the west gate 31 um from its lane's pin (run top-route-11).
 foreach entry $gates {
   [[[lindex $entry 1] findITerm GCLK] getNet] setDoNotTouch 1
+  [lindex $entry 1] setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
   if {[string match clock_trunk_* [$inst getName]] || [string match clock_*tap_* [$inst getName]]} {
