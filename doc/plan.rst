@@ -423,19 +423,21 @@ Every lane pin is about 790 um of clock wire from the root (129 um north,
 clusters of 30 sinks within 50 um keep the tree to five levels.
 
 ===============================================  ======  ========================
-Insertion delay of ``clk_core`` at SS            Budget  Routed (run top-route-2)
+Insertion delay of ``clk_core`` at SS            Budget  Routed (run top-route-11)
 ===============================================  ======  ========================
-port to a lane's clock pin, lane gate included   330 ps  348 to 395 ps, by difference
-lane clock pin to the lane's registers           235 ps  174 ps (lane alone)
+port to a lane's clock pin, lane gate included   330 ps  392.6 to 399.8 ps
+lane clock pin to the lane's registers           235 ps  162.4 to 193.7 ps
 spare                                            30 ps
-total, the specification's limit                 595 ps  522 to 569 ps
+total, the specification's limit                 595 ps  555.4 to 593.1 ps
 ===============================================  ======  ========================
 
-The lanes meet the limit through both levels. The top's own registers do not:
-behind the tap, the tree to the top's clock gates and the trees behind those
-gates bring them to 437 to 742 ps, so the skew over all ``clk_core`` registers
-of both levels is 305 ps against 100 ps. ``clk_noc`` has a small tree of its
-own in the refill region.
+The top takes about 65 ps more than its budget and the lane about 40 ps
+less, and the lanes' registers meet the limit through both levels. The
+top's own registers are balanced to them at 507.0 to 590.7 ps, so the skew
+over all ``clk_core`` registers of both levels is 86.1 ps against 100 ps.
+These are late arrivals with the 5% derates, from ``make
+check-clock-insertion`` on the routed hierarchy. ``clk_noc`` has a small
+tree of its own in the refill region.
 
 Timing budgets
 --------------
