@@ -75,6 +75,22 @@ foreach entry $gates x $pin_x {
   $gate setPlacementStatus PLACED
 }
 
+# Give each lane gate's test enable a buffer of its own beside the gate
+# Repair leaves the pins of the kept gates on their net as it stands, which
+# gave a 394 ps slew at two of them (run top-route-11). It can size this
+# buffer and buffer the net in front of it.
+set enable_master [$db findMaster $::env(TRUNK_ENABLE_BUFFER)]
+foreach entry $gates x $pin_x {
+  set gate [lindex $entry 1]
+  set enable [$gate findITerm SE]
+  set net [$enable getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 952 "trunk: nothing drives [$gate getName]/SE"
+  }
+  $enable disconnect
+  $enable connect [trunk_buffer $block $enable_master "[$gate getName]_enable" $x [expr {$lane_bottom - 5.0}] $net]
+}
+
 # Take every other sink off the root: the top's own clock gates go on the gate
 # tap, everything else on the register tap
 set gate_pins [lmap entry $gates {[lindex $entry 1] findITerm CLK}]
@@ -365,8 +381,11 @@ foreach iterm $noc_sinks {
 puts "trunk: [llength $noc_sinks] ungated clk_noc sinks on a tap [llength $noc_chain] buffers deep"
 
 # Route the trunk nets by the rule, and keep repair off them
-# Repair would otherwise buffer the trunk for slew as if it were data.
+# Repair would otherwise buffer the trunk for slew as if it were data. The
+# nets are marked as clock nets, since the router keeps only those to M6 and
+# M7: as signal nets, one trunk net took 120 um of M4 (run top-route-11).
 foreach net $trunk_nets {
+  $net setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$net getName]
   if {$net ni [list $tap $gate_tap $noc_tap]} {
     $net setDoNotTouch 1
@@ -385,6 +404,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 detailed_placement
+
 
 # List the trees that the tree builder makes: below both taps, behind the
 # top's own clock gates, and on clk_noc

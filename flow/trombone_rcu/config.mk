@@ -80,6 +80,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/repair_settings.tcl
 export PRE_CTS_TCL = $(TOP_DIR)/clock_trunk.tcl
 export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 export TRUNK_GATE = ICGx4_ASAP7_75t_SL
+export TRUNK_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export TRUNK_STEP = 150.0
 
 # The top's registers meet the lanes' sinks, which the lane pins reach about
