@@ -138,7 +138,10 @@ eco_results = $(BUILD)/$(1)/results/asap7/$(1)/base
 # ports' paths where 25 ps of hold slack stays (run top-route-7). The reset
 # synchronizer's output stage no longer moves up its tree, since the ungated
 # registers' deeper tap keeps it within the port skew (run top-route-10).
-TOP_ECO_SETTINGS := TRIM_PORTS='s_ray_* m_hit_tready bist_start m_refill_arready m_refill_r*' \
+# test_mode's tree reaches over 100 clock gates across the die, and its
+# extracted wires put five of them 1 to 16 ps over the slew limit (run
+# top-route-11), so the top's ECO repairs that tree first.
+TOP_ECO_SETTINGS := ECO_STATIC_PORTS=test_mode TRIM_PORTS='s_ray_* m_hit_tready bist_start m_refill_arready m_refill_r*' \
   ECO_TRIM_TCL=flow/trombone_rcu/port_hold_trim.tcl TRIM_REGISTERS='u_ingress.* u_config.pin_q*' TRIM_HOLD_MARGIN=25
 TOP_ECO_INPUTS := flow/trombone_rcu/port_hold_trim.tcl
 

@@ -72,6 +72,18 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers input ports buffered"
 
+# Repair slew and load of the static test ports' trees, where the level names
+# them. The constraints hold these ports at 0 outside scan, so their nets
+# carry no slew and no repair before this one buffers them, while sign-off
+# judges their slew. Its extraction reads such slews a few percent higher
+# than the flow's, so a tenth of each limit is kept in hand.
+if {[info exists ::env(ECO_STATIC_PORTS)] && $::env(ECO_STATIC_PORTS) ne ""} {
+  set static_ports [get_ports $::env(ECO_STATIC_PORTS)]
+  unset_case_analysis $static_ports
+  repair_design -slew_margin 10
+  set_case_analysis 0 $static_ports
+}
+
 # Balance the clock first, where the level has a step for it
 if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   source $::env(ECO_CLOCK_TCL)
