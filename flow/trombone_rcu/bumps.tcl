@@ -71,9 +71,13 @@ for {set point 0} {$point < $feeds} {incr point} {
 set points [dict create [lindex $rails 0] {} [lindex $rails 1] {}]
 set sites [dict create [lindex $rails 0] 0 [lindex $rails 1] 0]
 set column 0
-for {set x $first_x} {$x <= $width - $edge_margin} {set x [expr {$x + $pitch}]} {
+# A site stands up to the edge margin inside the die's east and north edges,
+# within a rounding error.
+set last_x [expr {$width - $edge_margin + 1e-6}]
+set last_y [expr {$height - $edge_margin + 1e-6}]
+for {set x $first_x} {$x <= $last_x} {set x [expr {$x + $pitch}]} {
   set row 0
-  for {set y $first_y} {$y <= $height - $edge_margin} {set y [expr {$y + $pitch}]} {
+  for {set y $first_y} {$y <= $last_y} {set y [expr {$y + $pitch}]} {
     set net [lindex $rails [expr {($column + $row) % 2}]]
     dict incr sites $net
     foreach offset [dict get $under $net] {
