@@ -452,3 +452,43 @@ DRC the detailed router's violations.
      - 0
      - 54,447 placed (sign-off's count)
      - :doc:`release_1_4`
+   * - lane-route-3
+     - rcu_lane
+     - final, with the round-up to the step mended; whole sign-off of the development build, then again with ``--record``
+     - +5.81 (sign-off)
+     - 0
+     - +14.20 (sign-off, FF)
+     - 0
+     - 0
+     - 49,157 placed (sign-off's count)
+     - :doc:`lane_route_3`
+   * - top-route-11
+     - trombone_rcu
+     - final, on the 50 um bump array and with ECO 1's fix in the RTL; a second build keeps the lane gates under their pins
+     - +24.0 (flow's extraction)
+     - 0
+     - +13.0 (flow's extraction)
+     - 1,896
+     - 0
+     - 54,854 placed (sign-off's count)
+     - :doc:`top_route_11`
+   * - top-ir-4
+     - trombone_rcu
+     - drop of top-route-11's layout on five placings of the array's rows
+     - unchanged
+     - 0
+     - unchanged
+     - unchanged
+     - 0
+     - unchanged
+     - :doc:`top_ir_4`
+   * - release-1.5
+     - both
+     - ``make signoff`` with ``--record``, fresh clone of 9f52753: both levels from synthesis, SIGNOFF PASS for each, every own check passed
+     - lane +5.81, top +66.15 (sign-off)
+     - 0
+     - lane +14.20, top +8.31 (sign-off, FF)
+     - 1,896
+     - 0
+     - lane 49,157, top 54,854 placed (sign-off's count)
+     - :doc:`release_1_5`

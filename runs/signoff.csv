@@ -10,18 +10,18 @@ rcu_lane,bench_rays,600
 rcu_lane,bench_refill_bursts,538
 rcu_lane,bench_window_end_ns,20443
 rcu_lane,bench_window_start_ns,68.5
-rcu_lane,cell_area_um2,7354.24
+rcu_lane,cell_area_um2,7339.38
 rcu_lane,core_area_um2,21771
 rcu_lane,die_area_um2,22426.3
 rcu_lane,excepted_endpoints,0
 rcu_lane,exceptions,4
-rcu_lane,hold_slack_ns,0.01227
+rcu_lane,hold_slack_ns,0.014201
 rcu_lane,period_ns,0.941176
-rcu_lane,power_mw,63.8161
-rcu_lane,setup_slack_ns,0.01275
-rcu_lane,synth_cells,41064
+rcu_lane,power_mw,63.5748
+rcu_lane,setup_slack_ns,0.005807
+rcu_lane,synth_cells,40994
 rcu_lane,timed_endpoints,54043
-rcu_lane,wire_length_um,335570
+rcu_lane,wire_length_um,327362
 trombone_rcu,bench_cycles,21641
 trombone_rcu,bench_idle_end_ns,7368.1
 trombone_rcu,bench_idle_start_ns,3600.1
@@ -33,19 +33,19 @@ trombone_rcu,bench_rays,600
 trombone_rcu,bench_refill_bursts,538
 trombone_rcu,bench_window_end_ns,20443
 trombone_rcu,bench_window_start_ns,68.5
-trombone_rcu,cell_area_um2,8222.81
+trombone_rcu,cell_area_um2,8095.88
 trombone_rcu,core_area_um2,99041.4
 trombone_rcu,die_area_um2,195746
 trombone_rcu,excepted_endpoints,1077
 trombone_rcu,exceptions,14
-trombone_rcu,hold_slack_ns,0.014597
+trombone_rcu,hold_slack_ns,0.008312
 trombone_rcu,max_delays_ns,0.941176
 trombone_rcu,period_ns,0.941176
-trombone_rcu,power_mw,298.566
-trombone_rcu,setup_slack_ns,0.036547
-trombone_rcu,synth_cells,38083
-trombone_rcu,timed_endpoints,74393
-trombone_rcu,wire_length_um,1.23513e+06
+trombone_rcu,power_mw,297.923
+trombone_rcu,setup_slack_ns,0.066151
+trombone_rcu,synth_cells,38736
+trombone_rcu,timed_endpoints,74402
+trombone_rcu,wire_length_um,1.23845e+06
 trombone_rcu_eco1,bench_cycles,21641
 trombone_rcu_eco1,bench_idle_end_ns,7368.1
 trombone_rcu_eco1,bench_idle_start_ns,3600.1
