@@ -58,13 +58,13 @@ R8   Lane 0 misses block X and lane 2 misses   medium    A set with a miss outst
      can take 24, so its last words come
      from X + 64.
 R9   Every lane clock pin is about 700 um of   high      Trunk and H on M7 and M6 at double width  passes: the latest register at
-     clock wire from the southwest root, at              and spacing, buffers in the port street,  593.1 ps and the skew 86.1 ps
+     clock wire from the southwest root, at              and spacing, buffers in the port street,  581.4 ps and the skew 75.8 ps
      least 332 ps repeated on M6 and M7, or              the tree builder's clock RC set to those  at SS through both levels
      372 ps with the lane gate. With 235 ps              layers. Budget 330 ps at the top, 235 ps  (top-route-11, own check)
      in the lane that is 607 ps against 595.             in the lane, 30 ps spare.
 R10  Counted from the clock port edge, with    medium    Budgets count from the mean clock         passes: sign-off's clocks and
      top registers at about 565 ps, a 420 ps             arrival at each interface's registers,    sdc items at both levels
-     output budget leaves 491 ps for data                which form one tight cluster.             (lane-route-3, top-signoff-3)
+     output budget leaves 491 ps for data                which form one tight cluster.             (release-1.5)
      that arrives at about 688 ps, and input
      hold fails by about 200 ps.
 R11  At one lane's throughput, round-robin     medium    Rays are packed into the lowest-numbered  passes: ``one_lane`` (lanes 1

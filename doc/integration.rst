@@ -60,8 +60,8 @@ four lane clock gates. The top's own registers sit behind region copies of
 their clock gates, which are balanced to the lanes' registers on the routed
 tree, and the registers that drive the lanes' inputs are brought later than
 the rest. Each SRAM is clocked about one region tree early. Measured through
-both levels with extracted parasitics (run top-route-10, the layout of
-release-1.2, ``make check-clock-insertion``):
+both levels with extracted parasitics (run top-route-11, ``make
+check-clock-insertion``):
 
 .. list-table::
    :header-rows: 1
@@ -71,25 +71,26 @@ release-1.2, ``make check-clock-insertion``):
      - Insertion to the latest register (ps)
      - Skew (ps)
    * - SS, 0.63 V, 100 C
-     - 505.5
-     - 593.8
-     - 88.3
+     - 505.6
+     - 581.4
+     - 75.8
    * - TT
-     - 404.4
-     - 485.6
-     - 81.3
+     - 401.0
+     - 474.8
+     - 73.8
    * - FF
-     - 349.9
-     - 429.5
-     - 79.6
+     - 344.1
+     - 420.5
+     - 76.5
 
 The figures are late arrivals with the 5% derates, and the specification's
 limits of 595 ps and 100 ps apply at SS. The lanes' registers are clocked at
-561 to 594 ps at SS, 460 to 486 ps at TT and 404 to 430 ps at FF, and the
-top's at 506 to 591 ps, 404 to 475 ps and 350 to 414 ps. You balance the
-chip's ``clk_core`` to the fusion cluster with these insertion delays. The
-latest register is 1.2 ps inside the limit at SS. The 28 scan lockup latches
-on ``clk_core`` open while the clock is low and are not counted.
+546.5 to 581.0 ps at SS, 446.5 to 474.8 ps at TT and 393.9 to 420.5 ps at FF,
+and the top's at 505.6 to 581.4 ps, 401.0 to 464.6 ps and 344.1 to 404.0 ps.
+You balance the chip's ``clk_core`` to the fusion cluster with these insertion
+delays. The latest register is 13.6 ps inside the limit at SS. The 29 scan
+lockup latches on ``clk_core`` open while the clock is low and are not
+counted.
 
 ``clk_noc`` is the router's 1.0 GHz clock. It is asynchronous to
 ``clk_core``, drives only the refill engine, and has a small tree of its own
@@ -101,23 +102,23 @@ Power
 
 VDD and VSS come from a bump array at a 50 um pitch, one site in each 50 um
 square, which the two rails share in a checkerboard. The array has 15 columns
-and 5 rows, centred on the die, with the first site at (33.184, 27.71) um
-from the cluster's origin. That site and every site an even number of steps
-from it in x and y together is VDD, and the others are VSS, which gives 38
-VDD and 37 VSS bumps. Each 16 um pad feeds the two 4 um M9 straps of its
-rail under it. M9 covers the die with 4 um straps 1 um apart, VDD and VSS in
-turn, a VDD strap's centre 2.5 um east of each bump column and a VSS strap's
-2.5 um west of it. Every lane's centre line is within 9.4 um of a bump
-column. M8 runs 1.7 um straps 1 um apart, each rail every 5.4 um, over every
-pair of the lanes' M6 supply straps. M7 keeps a VSS and VDD pair every
-10.752 um, and a band of six pairs covers each lane's centre line. The bump
-table (``flow/trombone_rcu/bump_table.txt``) is the source of the M9 straps,
-of sign-off's feed points and of the project's own drop check. The chip's
-bump array must put a site of the same rail on each of these sites where the
-cluster is placed. Every pad lies inside the die.
+centred on the die and 5 rows, the north one 12 um inside the die's north
+edge, with the first site at (33.184, 43.42) um from the cluster's origin.
+That site and every site an even number of steps from it in x and y together
+is VDD, and the others are VSS, which gives 38 VDD and 37 VSS bumps. Each
+16 um pad feeds the two 4 um M9 straps of its rail under it. M9 covers the die
+with 4 um straps 1 um apart, VDD and VSS in turn, a VDD strap's centre 2.5 um
+east of each bump column and a VSS strap's 2.5 um west of it. Every lane's
+centre line is within 9.4 um of a bump column. M8 runs 1.7 um straps 1 um
+apart, each rail every 5.4 um, over every pair of the lanes' M6 supply straps.
+M7 keeps a VSS and VDD pair every 10.752 um, and a band of six pairs covers
+each lane's centre line. The bump table (``flow/trombone_rcu/bump_table.txt``)
+is the source of the M9 straps, of sign-off's feed points and of the project's
+own drop check. The chip's bump array must put a site of the same rail on each
+of these sites where the cluster is placed. Every pad lies inside the die.
 
-Standard-cell power of the routed netlists at TT (run top-route-10, in release-1.2,
-``make check-power``), with the SRAMs' estimates of the specification on top:
+Standard-cell power of the routed netlists at TT (run release-1.5, ``make
+check-power``), with the SRAMs' estimates of the specification on top:
 
 .. list-table::
    :header-rows: 1
@@ -128,32 +129,33 @@ Standard-cell power of the routed netlists at TT (run top-route-10, in release-1
      - Standard cells (mW)
      - SRAM estimate (mW)
    * - full load (the testbench's sustained workload)
-     - 19.7
-     - 60.2
-     - 79.9
+     - 20.0
+     - 59.3
+     - 79.4
      - 139.6
    * - idle (clocks running, no rays)
-     - 3.5
+     - 3.8
      - 0.4
-     - 4.0 (4.95% of full load)
+     - 4.3 (5.36% of full load)
      - 5.6
    * - one lane busy
-     - 17.3
-     - 14.2
-     - 31.5 (39.47% of full load)
-     - 43.2
+     - 17.8
+     - 14.0
+     - 31.8 (40.05% of full load)
+     - 43.1
 
 The static drop budget is 3% per rail at 1.25 times full-load power, 1.6%
 of it at the top and 0.8% in each lane, which is 2.4% in all at full load.
 The project's own check (``make check-ir-drop``) analyses both levels flat at
 full load with sign-off's power of every instance, and reads the top's share
-at the lanes' supply pins on probes along their M6 straps. In release-1.2 it
-read the top's share at the lanes' pins as 1.18% on VDD and 1.10% on VSS
-against 1.6%, and the worst cell at 1.56% and 1.84% against 2.4%, at full
-load. Sign-off, which feeds each lane at the middle of each of
-its M6 supply straps, reads 0.69% in the lane and 1.41% at the top on each
-rail. Both sets of figures rest on the SRAMs' typical views and the
-specification's SRAM estimates.
+at the lanes' supply pins on probes along their M6 straps. In run
+release-1.5 it read the top's share at the lanes' pins as 1.139% on VDD and
+1.567% on VSS against 1.6%, and the worst cell, a stack SRAM at a lane's
+north edge, at 1.586% and 2.186% against 2.4%. Sign-off, which feeds each
+lane at the middle of each of its M6 supply straps, reads 0.69% in the lane
+and 1.54% on VDD and 1.09% on VSS at the top. Both sets of figures rest on
+the bump map above, the SRAMs' typical views and the specification's SRAM
+estimates.
 
 Resets
 ------
@@ -258,42 +260,35 @@ Views
 Every timing view that touches an SRAM is an estimate, since the SRAMs have
 a typical view only. The top's Liberty leaves out the exceptions that its
 writer cannot carry (the ten-cycle paths to ``scan_out``), so its scan
-outputs read about 1.6 ns late at SS. The hand-off views of release 1.4
-come from the build of functional ECO 1 below, through ``make eco-views``,
-which writes them into ``build/views/LEVEL`` under the same names. ``make
-views`` still writes release 1.3's.
+outputs read about 1.6 ns late at SS.
 
-Release 1.4 and ECO 1
----------------------
+Changes from release 1.4
+------------------------
 
-Release 1.4 is release 1.3's routed top with functional ECO 1, and the lanes
-are release 1.3's. Use its views in place of release 1.3's. The ECO fixes two
-faults of the ``bist_start`` pin that release 1.3 has (its erratum):
+Release 1.5 is a new layout of both levels from synthesis. Use its views in
+place of release 1.4's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Fault of release 1.3
+   * - Change
      - What you see
-   * - A rising edge of ``bist_start`` read at the edge at which ``bist_done``
-       rises, at the end of a run started by the pin, is lost.
-     - No second run, so ``bist_done`` stays high.
-   * - A ray taken at edge 2 of a pin edge on an idle cluster, counting as
-       edge 0 the first rising edge of ``clk_core`` at which ``bist_start``
-       reads 1, is still in flight when the BIST run starts.
-     - The ray is walked through the March, and its record can be wrong.
-
-In release 1.4 both cases behave as the interface's Memory BIST section
-states. A tester that raises ``bist_start`` only while ``bist_done`` is high,
-and sends no rays while it waits for a run, never meets either fault.
-
-The fix changes the next state of two registers, ``u_config.pin_pending_q``
-and ``u_ingress.ready_q``, and adds 13 cells, removes 3 and moves none. The
-clock tree, the scan chains and their order, the pins and the outline are
-release 1.3's, so the abstract, the pin positions and the scan flush of
-release 1.3 stay valid. The RTL, testbench and model in ``rtl/``, ``tb/`` and
-``model/`` are still release 1.3's, so that ``make`` rebuilds release 1.3's
-databases, and the fix stands in ``eco/`` as patches to them. They take the
-fix at the next full rebuild. Until then the erratum stands in
-``signoff/pending``.
-
+   * - A ray whose round-up to the step on entering SAMPLE mode passes
+       ``2^20 - 1`` ends as a miss, as the interface's Ray walk section
+       states.
+     - Release 1.4 gave such a ray no record, and the cluster then took no
+       beat until a core reset. Only a descriptor outside the front end's
+       rules (``t_end`` above its limit, or a direction much shorter than a
+       unit vector) reaches this case.
+   * - The fix of the ``bist_start`` pin that release 1.4 carried as
+       functional ECO 1 is in the RTL.
+     - The same behaviour as release 1.4.
+   * - The supply bumps stand on the 50 um array of the Power section above,
+       which VDD and VSS share.
+     - The chip's bump array must match the new map. Release 1.4 had a
+       grid of its own for each rail.
+   * - The top's pins stand on the same edges, within 4.8 um of their
+       release 1.4 places. The lane's pins have not moved, and the outline
+       is the same.
+     - Take the new abstract and place the chip's drivers of the top's
+       ports again.

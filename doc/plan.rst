@@ -425,16 +425,16 @@ clusters of 30 sinks within 50 um keep the tree to five levels.
 ===============================================  ======  ========================
 Insertion delay of ``clk_core`` at SS            Budget  Routed (run top-route-11)
 ===============================================  ======  ========================
-port to a lane's clock pin, lane gate included   330 ps  392.6 to 399.8 ps
-lane clock pin to the lane's registers           235 ps  162.4 to 193.7 ps
+port to a lane's clock pin, lane gate included   330 ps  383.7 to 387.2 ps
+lane clock pin to the lane's registers           235 ps  162.4 to 193.8 ps
 spare                                            30 ps
-total, the specification's limit                 595 ps  555.4 to 593.1 ps
+total, the specification's limit                 595 ps  546.5 to 581.0 ps
 ===============================================  ======  ========================
 
-The top takes about 65 ps more than its budget and the lane about 40 ps
+The top takes about 55 ps more than its budget and the lane about 40 ps
 less, and the lanes' registers meet the limit through both levels. The
-top's own registers are balanced to them at 507.0 to 590.7 ps, so the skew
-over all ``clk_core`` registers of both levels is 86.1 ps against 100 ps.
+top's own registers are balanced to them at 505.6 to 581.4 ps, so the skew
+over all ``clk_core`` registers of both levels is 75.8 ps against 100 ps.
 These are late arrivals with the 5% derates, from ``make
 check-clock-insertion`` on the routed hierarchy. ``clk_noc`` has a small
 tree of its own in the refill region.
@@ -589,8 +589,10 @@ M9      4 um straps 1 um apart, VDD and VSS in turn, each rail every
 ======  ====================================================================
 
 The bumps stand on a 50 um array, one site in each 50 um square, which VDD
-and VSS share in a checkerboard. The array is centred on the die, 15 columns
-by 5 rows from (33.184, 27.71) um, and every column carries both rails. Each
+and VSS share in a checkerboard. The 15 columns are centred on the die, and
+the 5 rows stand from (33.184, 43.42) um as far north as a pad allows,
+since the lanes along the north edge draw about 85% of the power. Every
+column carries both rails. Each
 rail therefore has a bump every 100 um along a row and along a column, and
 its nearest bumps stand on the diagonals, 71 um apart.
 
@@ -671,4 +673,6 @@ supply layers, and its own targets: at most 40 cells added and 40 removed,
 no cell moved, at most 1% of the nets routed again, and 10 ps of setup and
 hold slack in every mode and corner. Equivalence is proved twice, against the
 patched synthesis by sign-off and against the patched RTL by the project's
-own proof.
+own proof. Once the RTL carries an ECO's fix, its scripts and patches stay in
+``eco/`` but leave the build and CI, and run only at the commit that the
+README names.
