@@ -1,4 +1,4 @@
-// Descent ring
+// Descent ring that saturates the round-up sum before the mask, so the round-up can fall below t
 module lane_descend
   import rcu_pkg::*;
 (
