@@ -488,7 +488,17 @@ DRC the detailed router's violations.
      - lane +5.81, top +66.15 (sign-off)
      - 0
      - lane +14.20, top +8.31 (sign-off, FF)
-     - 1,896
+     - 1,539 (recorded as 1,896 at first, see top-cells-3)
      - 0
      - lane 49,157, top 54,854 placed (sign-off's count)
      - :doc:`release_1_5`
+   * - top-cells-3
+     - trombone_rcu
+     - count of release-1.5's top: overflow by place, repair buffers by net class and stage
+     -
+     -
+     -
+     - 1,539
+     -
+     - 12,601 repair buffers, 11,142 of them after global placement
+     - :doc:`top_cells_3`
