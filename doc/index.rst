@@ -22,6 +22,9 @@ the lane-to-bank crossbar and the hit merge.
      - the cases that broke the plan, their fixes and the runs that cover them
    * - Trombone-RCU integration notes
      - views, placement on the chip, clocks, resets, test access and power
+   * - Trombone-RCU power report
+     - power of the routed netlists under the three workloads, and the
+       static drop of both levels, for hand-off
 
 .. toctree::
    :maxdepth: 1
@@ -30,3 +33,4 @@ the lane-to-bank crossbar and the hit merge.
    plan
    design_review
    integration
+   power_report
