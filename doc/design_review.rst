@@ -69,9 +69,9 @@ R10  Counted from the clock port edge, with    medium    Budgets count from the 
      hold fails by about 200 ps.
 R11  At one lane's throughput, round-robin     medium    Rays are packed into the lowest-numbered  passes: ``one_lane`` (lanes 1
      dispatch puts about two rays in each                awake lane with a free slot, and another  to 3 issue nothing), and
-     lane, so all four lane gates stay on and            lane is woken only when the awake lanes   one-lane power is 41% of full
-     one-lane power exceeds 45%.                         are full.                                 load on the routed netlists
-                                                                                                   (top-route-3)
+     lane, so all four lane gates stay on and            lane is woken only when the awake lanes   one-lane power is 40.05% of
+     one-lane power exceeds 45%.                         are full.                                 full load on the routed
+                                                                                                   netlists (release-1.5)
 S1   The dispatcher decides to send while a    high      ``wake`` is held from the decision to     passes: ``review_a``
      lane's ``busy`` is still high. ``busy``             send, to an awake lane too, until four
      falls, the gate suppresses the edge that            cycles after the send, and the lane's

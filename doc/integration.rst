@@ -151,11 +151,12 @@ full load with sign-off's power of every instance, and reads the top's share
 at the lanes' supply pins on probes along their M6 straps. In run
 release-1.5 it read the top's share at the lanes' pins as 1.139% on VDD and
 1.567% on VSS against 1.6%, and the worst cell, a stack SRAM at a lane's
-north edge, at 1.586% and 2.186% against 2.4%. Sign-off, which feeds each
-lane at the middle of each of its M6 supply straps, reads 0.69% in the lane
-and 1.54% on VDD and 1.09% on VSS at the top. Both sets of figures rest on
-the bump map above, the SRAMs' typical views and the specification's SRAM
-estimates.
+north edge, at 1.586% and 2.186% against 2.4%. Sign-off, which draws each
+lane's current at the middle of each of its M6 supply straps, reads 0.69%
+in the lane and 1.54% on VDD and 1.09% on VSS at the top. Both sets of
+figures rest on the bump map above, the SRAMs' typical views and the
+specification's SRAM estimates. The *Trombone-RCU power report* gives them
+in full.
 
 Resets
 ------
@@ -211,7 +212,7 @@ Test access
 
 Each chain holds 5,644 or 5,645 flops, 1,324 in the top's segment and 4,320
 or 4,321 in the lane's, with a lockup latch where it passes from ``clk_noc``
-to ``clk_core`` flops (run top-route-7, ``make check-scan-shift``). The
+to ``clk_core`` flops (run release-1.5, ``make check-scan-shift``). The
 kit's scan flop has only an inverted output, so chains 0, 2, 4 and 6 invert
 the data that they shift and the others do not. Scan shift runs at 100 MHz and capture is
 timed as the functional mode. BIST runs March C- over all 43 SRAMs at speed
@@ -259,8 +260,11 @@ Views
 
 Every timing view that touches an SRAM is an estimate, since the SRAMs have
 a typical view only. The top's Liberty leaves out the exceptions that its
-writer cannot carry (the ten-cycle paths to ``scan_out``), so its scan
-outputs read about 1.6 ns late at SS.
+writer cannot carry, so the ten-cycle paths to ``scan_out`` stand in it as
+single-cycle arcs. At SS, with an ideal clock edge and the smallest load, it
+gives the scan outputs 0.86 to 1.35 ns after ``clk_core``, against 0.75 to
+0.80 ns for ``m_hit_tdata`` (run release-1.5, ``make views``). Time the scan
+outputs in scan shift at 100 MHz, as the cluster's own constraints do.
 
 Changes from release 1.4
 ------------------------

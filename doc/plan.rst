@@ -329,21 +329,23 @@ The outline is planned from that synthesis: 6,216 um2 of cells, plus the scan
 flops, tap cells and about 5% of repair buffers, is about 7,320 um2, and with
 the 4,448 um2 of SRAMs the core needs about 21,800 um2 at 54%. At 3:2 on the
 site and row grid that is a core of 180.8 x 120.4 um inside a 1.08 um margin,
-a die of 182.952 x 122.58 um. The placed lane fills 53.1% of it (run
-lane-place-1). The 837 signal pins take 80 um of the 183 um south edge at two
+a die of 182.952 x 122.58 um. The lane fills 52.8% of the core after
+placement and 54.6% once routed, by the placer's and sign-off's counts (run
+release-1.5). The 837 signal pins take 80 um of the 183 um south edge at two
 M5 tracks (0.096 um) a pin.
 
 The top is four lane dies and three channels of 10.8 um (the limit is 12 um),
 764.208 um, and with the margins a die of 766.368 um. A third of that on the
-row grid gives a height of 255.42 um. The top's own logic came to 36,387
-cells at synthesis (run top-place-1), against the 16,000 estimate. The difference is
-mainly storage in flops, about 7,900 bits with their load multiplexers:
-the L2 tags and valid bits (1,728), the L2 fill words and beat halves
+row grid gives a height of 255.42 um. The top's own logic comes to 38,736
+cells at synthesis (run release-1.5), against the 16,000 estimate. The
+difference is mainly storage in flops, about 7,900 bits with their load
+multiplexers: the L2 tags and valid bits (1,728), the L2 fill words and beat halves
 (1,152), the merge FIFOs and output buffer (1,280), the crossbar's response
 registers (1,048), the R and AR FIFOs with the R capture register (1,365), and
-the ingress, queue output and dispatch registers (1,282). Below the lane row the core is 130.7 um high,
-about 99,900 um2, of which the top's SRAMs and logic fill about 13%. The top's
-height is set by the 3:1 outline, not by its logic.
+the ingress, queue output and dispatch registers (1,282). Below the lane row
+the core is 130.7 um high, about 99,900 um2, of which the top's SRAMs and
+routed cells fill about 15%. The top's height is set by the 3:1 outline, not
+by its logic.
 
 Floorplan
 ---------
