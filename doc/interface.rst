@@ -261,12 +261,12 @@ opcode. Packets take effect in stream order with respect to rays.
 Any other opcode is dropped without waiting for the records of the rays ahead
 of it. Bits outside a packet's opcode and fields
 are ignored, so that a BIST start or a counter report may carry any value in
-bits 255:8. A volume setup waits until no ray is
-queued or in flight and every earlier record has left ``m_hit_tdata``, then loads the volume registers and invalidates the node caches, the
-brick directories and the L2, so that every ray after it sees only the new
-volume. A BIST start and a counter report also wait until no ray is queued or in
-flight. While a packet waits, ``s_ray_tready`` stays low. It is low from the
-cycle after the packet is taken until the packet has acted, so no beat behind a
+bits 255:8. A volume setup waits until no ray is queued, no lane holds a ray
+(see Lanes) and every earlier record has left ``m_hit_tdata``. It then loads the
+volume registers and invalidates the node caches, the brick directories and the
+L2, so that every ray after it sees only the new volume. A BIST start and a
+counter report wait in the same way. While a packet waits, ``s_ray_tready``
+stays low. It is low from the cycle after the packet is taken until the packet has acted, so no beat behind a
 volume setup, BIST start or counter report is taken while a ray accepted ahead
 of it still has no record. After reset the volume registers are 0 (root pointer
 0, step shift 0, minimum weight 0, cull bound 0), and a ray accepted before the
@@ -425,8 +425,8 @@ them by ray ID. Bits not listed are 0.
      - counter report: lane cycles with at least seven rays ready
 
 A counter report sends one record for each lane and clears that lane's
-counters. The counters also clear at reset. A ray is ready while its slot holds
-it and it waits for no fill, directory slot or returning sample. Rays in the
+counters. The counters also clear at reset. A ray is ready while it has not
+ended and it waits for no fill, directory slot or returning sample. Rays in the
 ring count as ready. The lane's sustained rate is the count in bits 99:72 over
 the count in bits 127:100.
 
@@ -470,17 +470,27 @@ the counter reports which lane took which rays:
   the lowest-numbered awake lane that has a free slot.
 * A sleeping lane is woken only when no awake lane has a free slot, and the
   lowest-numbered sleeping lane is woken first.
-* A lane holds a ray from its dispatch until its record has left on
-  ``m_hit_tdata``. A lane that holds no ray falls asleep within 100 ``clk_core``
-  cycles after its last record has left, if no volume setup, counter report or
-  BIST run has started since. The lane has no idle timer. Its clock gate closes
-  a few cycles after the lane's busy flag falls and its ports last change, and
-  the hit merge returns the lane's credit for a record no later than the record
-  leaves, so 100 cycles is a loose bound.
+* A lane holds a ray from its dispatch until it has passed the ray's record
+  to the hit merge, every node or brick fill that the ray requested or waits on
+  has ended, and the ray's last step and sample have left the lane's
+  pipelines. A fill ends when the L2 has answered the lane with the node or
+  brick, or with an error. For a block that the L2 reads from memory, this is
+  after the end of the block's burst on ``m_refill_r*``.
+* The hit merge buffers a few records of each lane. While ``m_hit_tready`` is
+  low, a lane can therefore free a slot, and take another ray, before the
+  record of the ray that it held there has left on ``m_hit_tdata``.
+* A lane that holds no ray falls asleep within 100 ``clk_core`` cycles after
+  it last held one and its last record has left, if no volume setup, counter
+  report or BIST run has started since. The lane has no idle timer. Its clock
+  gate closes a few cycles after the lane's busy flag falls and its ports last
+  change. The flag falls a few cycles after the lane last held a ray, or after
+  the hit merge has returned the lane's credit for its last record, whichever
+  is later, and the credit returns no later than the record leaves. 100 cycles
+  is therefore a loose bound.
 * A volume setup, counter report or BIST run wakes every lane, and a reset
   holds every clock gate on. Every lane falls asleep again within 100
   ``clk_core`` cycles after the last of these: a volume setup acting (on its
-  acceptance, or once the last record ahead of it has left), the last record
+  acceptance, or when its wait ends, see Configuration packets), the last record
   of a counter report leaving, ``bist_done`` rising, or both resets ending.
   The testbench's runs settle within 15 cycles of each, so this bound has
   the same margin as the one above.
@@ -495,14 +505,32 @@ acceptance to its record alone therefore takes at most ``T + 8k (T / 7 + 1)``
 cycles (integer division) beside other rays of the lane, however long they are,
 where ``k`` is the number of rays that the lane holds.
 
+A ray's next step or sample issues as soon as the one before it has left the
+lane's seven-stage ring, which is before the sampler has tested the previous
+sample for a crossing. A ray that ends with a hit can therefore issue up to two
+more steps or samples after its crossing sample, and never more:
+
+* The first can make every read that a step or sample makes. That is one node,
+  or the bricks of one sample, which are at most two: the brick that holds the
+  sample and one neighbouring brick whose nodes the ray has read to locate it.
+  If it is a sample, it can also be interpolated, and its result is dropped.
+* The second requests nothing unless it is a sample. It can then request up
+  to two bricks, but no node, and it is never interpolated.
+
+These requests go to the L2 as any others do, and a block that the L2 does not
+hold is read on ``m_refill_ar*``, which can be after the ray's record has left.
+Their fills never change a record, even when they end with an error. The two
+operations count in the counter reports as any step or sample does. A ray that
+ends as a miss or error makes no read once its end is found.
+
 Each lane keeps the bricks that its rays sample in a brick directory of 32
 entries, and asks the L2 for every brick that the directory does not hold. A
 sample gathers from one brick, or from up to eight at brick edges and corners.
 A ray waits for bricks from the time that a sample of it cannot go on at once,
 for a brick fill, a free entry or the nodes that locate a brick, until that
-sample has read its bricks. You observe the directory through record timing,
-and through refill reads on ``m_refill_ar*`` for blocks that the L2 no longer
-holds. It follows these rules:
+sample has read its bricks or the ray has ended. You observe the directory
+through record timing, and through refill reads on ``m_refill_ar*`` for blocks
+that the L2 no longer holds. It follows these rules:
 
 * The bricks of a sample that goes on at once are kept until the sample has
   read them.
@@ -518,18 +546,18 @@ holds. It follows these rules:
   those of the blocks that it reads itself and of other blocks in their L2
   sets, to give its record.
 * Eight entries are kept for rays that have no older ray of the lane waiting
-  for bricks, the lane's oldest ray among them. A younger ray takes a new
-  entry only while more than eight entries are neither filling nor held by
-  a sample. The count is taken a cycle late, so a younger ray can take
-  one entry more in the cycle after it falls to eight.
+  for bricks, among them the lane's oldest ray that has not ended. A younger
+  ray takes a new entry only while more than eight entries are neither
+  filling nor held by a sample. The count is taken a cycle late, so a younger
+  ray can take one entry more in the cycle after it falls to eight.
 * While at most three rays of a lane wait on bursts that the router holds
   back, and no other burst is held, these bursts never delay the lane's
-  oldest ray, the first accepted of the rays that it holds, except where it
-  needs another block of a held burst's L2 set (address bits 13:8), whose miss
-  waits for that burst. Its record leaves once the blocks that it reads
-  itself, and the held bursts in their L2 sets, have been returned. The three rays
-  keep at most 24 entries, which leaves the eight kept entries to the oldest
-  ray.
+  oldest ray, the first accepted of the rays that it holds and that have not
+  ended, except where it needs another block of a held burst's L2 set
+  (address bits 13:8), whose miss waits for that burst. Its record leaves
+  once the blocks that it reads itself, and the held bursts in their L2 sets,
+  have been returned. The three rays keep at most 24 entries, which leaves the
+  eight kept entries to the oldest ray.
 
 Which brick a lane replaces when it needs an entry is not specified, and a
 later revision can change it. A testbench must therefore expect no particular
@@ -589,17 +617,16 @@ Memory BIST
 
 BIST runs March C- over all 43 SRAMs at speed on ``clk_core``. It starts on a
 BIST start packet or a rising edge of ``bist_start`` seen after reset (with
-``test_mode`` = 0),
-waits until no ray is queued or in flight, and takes about 2,600 cycles.
-While it runs, ``s_ray_tready`` is low. It ends, after the caches are invalidated, with
-``bist_done`` and ``bist_fail`` rising together.
+``test_mode`` = 0), waits as a configuration packet does, and takes about 2,600
+cycles. While it runs, ``s_ray_tready`` is low. It ends, after the caches are
+invalidated, with ``bist_done`` and ``bist_fail`` rising together.
 
 A run started by ``bist_start`` on a quiet cluster takes a fixed number of
 cycles, so that you can strobe ``bist_done`` and ``bist_fail`` at a set cycle
 on a tester. The cluster is quiet when ``test_mode`` is 0, both resets are high,
 no ray or packet is offered, queued or in flight, every burst issued on
-``m_refill_ar*`` has ended, and no record has left, no BIST run has ended and no
-reset has ended in the last 100 ``clk_core`` cycles. Counting the first rising
+``m_refill_ar*`` has ended, and no record has left, no burst has ended, no BIST
+run has ended and no reset has ended in the last 100 ``clk_core`` cycles. Counting the first rising
 edge of ``clk_core`` at which ``bist_start`` reads 1 as edge 0, ``bist_done``
 and ``bist_fail`` change at edge 2,577.
 

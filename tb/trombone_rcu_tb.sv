@@ -761,7 +761,7 @@ module trombone_rcu_tb;
       return;
     end
 
-    // Let every lane fall asleep, then offer the rays a few at a time, so that lane 0 always has a free slot
+    // Let every lane fall asleep, then offer the rays a few at a time, so that lane 0 can take them all
     send_volume(scene);
     counter_report("cull bound, counters before", active, issue, ready);
     core_cycles(LANE_SLEEP_CYCLES);
@@ -3256,7 +3256,9 @@ module trombone_rcu_tb;
     return bench.model.walk(moved.pack());
   endfunction
 
-  // Offer rays with a few in flight at most, so that lane 0 always has a free slot and takes every one
+  // Offer rays with at most in_flight of them still without a record, so that lane 0 has a free slot for each and
+  // takes every one. A lane also keeps a ray after its record until the reads past its crossing end, so each
+  // caller checks that lane 0 took every ray.
   task automatic offer_few(rcu_ray rays[$], int in_flight, int limit, string what);
     longint start;
     start = bench.core_cycle;
